@@ -56,14 +56,14 @@ synth: synth-lane synth-top
 synth-lane: $(BUILD)/kvs_lane/synth.v
 synth-top: $(BUILD)/kvs_top/synth.v
 
-$(BUILD)/kvs_lane/synth.v: $(addprefix rtl/,$(LANE_RTL)) flow/kvs_lane/rtl.mk flow/kvs_lane/config.mk $(wildcard constraints/kvs_lane/*.sdc) $(KIT)/dont_use.txt
+$(BUILD)/kvs_lane/synth.v: $(addprefix rtl/,$(LANE_RTL)) flow/kvs_lane/rtl.mk flow/kvs_lane/config.mk constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc $(KIT)/dont_use.txt
 	$(call synthesize,kvs_lane)
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/count_flops.py $@ --cells $(KIT)/cells.json --top kvs_lane | tee $(CHECKS)/kvs_lane_flops.txt; test $${PIPESTATUS[0]} -eq 0
 
 # the lanes' parameters are their defaults, and OpenROAD's netlist reader takes no overrides, so
 # they are cut from the netlist.
-$(BUILD)/kvs_top/synth.v: $(addprefix rtl/,$(LANE_RTL) $(TOP_RTL)) flow/kvs_top/rtl.mk flow/kvs_top/config.mk $(wildcard constraints/kvs_top/*.sdc) $(KIT)/dont_use.txt
+$(BUILD)/kvs_top/synth.v: $(addprefix rtl/,$(LANE_RTL) $(TOP_RTL)) flow/kvs_top/rtl.mk flow/kvs_top/config.mk constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc $(KIT)/dont_use.txt
 	$(call synthesize,kvs_top)
 	perl -0pi -e 's/(\n\s*kvs_lane)\s*#\(\s*(?:\.\w+\([^()]*\)\s*,?\s*)*\)/$$1/g' $@
 	! grep -q "kvs_lane #" $@
@@ -89,14 +89,14 @@ $(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/kvs_lane/pdn.tcl flow/common/che
 $(LANE)/4_scan.odb: $(LANE)/3_pdn.odb flow/common/scan_swap.tcl
 	$(LANE_ENV) $(OPENROAD) flow/common/scan_swap.tcl 2>&1 | tee $(LANE)/4_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/common/place.tcl flow/common/checks.tcl $(wildcard constraints/kvs_lane/*.sdc)
+$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl constraints/kvs_lane/flow.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(LANE)/5_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # the views come from the placed lane until the routed one exists, one session for each corner,
 # because a session with several corners gives every view the slow clock-to-output.
 LANE_VIEW_SOURCE := 5_place
 
-$(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl $(wildcard constraints/kvs_lane/*.sdc)
+$(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
@@ -120,7 +120,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/kvs_top/pdn.tcl flow/common/checks
 $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/common/scan_swap.tcl
 	$(TOP_ENV) $(OPENROAD) flow/common/scan_swap.tcl 2>&1 | tee $(TOP)/4_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/common/place.tcl flow/common/checks.tcl $(wildcard constraints/kvs_top/*.sdc)
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/kvs_top/pins.tcl flow/kvs_top/regions.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl constraints/kvs_top/flow.sdc constraints/kvs_top/interface.sdc
 	$(TOP_ENV) $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(TOP)/5_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # cell list, threshold mix and flop masters at each level
@@ -188,4 +188,5 @@ flow-selftest: $(LANE)/4_scan.odb
 clean:
 	rm -rf $(KIT) $(CHECKS) $(BUILD)/kvs_lane $(BUILD)/kvs_top
 
+include flow/backend.mk
 include flow/ci.mk

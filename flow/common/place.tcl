@@ -2,7 +2,8 @@ source $::env(PROJECT_HOME)/flow/common/checks.tcl
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $build/4_scan.odb
 source $platform/setRC.tcl
-read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/func.sdc
+# scan_en and test_mode stay free here, so that repair buffers the scan enable and sees shift paths
+read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/flow.sdc
 
 # entry checks
 check_macros [block_macros]
@@ -14,12 +15,24 @@ set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
 set_dont_use [read $dont_use_file]
 close $dont_use_file
 
+# level-specific regions and blockages
+set regions $::env(PROJECT_HOME)/flow/$level/regions.tcl
+if {[file exists $regions]} {
+  source $regions
+}
+
 # global placement
 # a first pass without the pins lets the pins be ordered by where their cells land, then the
 # timing-driven pass places against them.
 global_placement -skip_io -density 0.60
 source $::env(PROJECT_HOME)/flow/$level/pins.tcl
+# the scan chains are stitched again in the order the cells landed, before the timing-driven pass
+source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
+stitch_by_location $level
 global_placement -timing_driven -routability_driven -density 0.60
+if {[info procs release_regions] ne ""} {
+  release_regions
+}
 write_db $build/5_1_global_place.odb
 
 # electrical repair and legal placement

@@ -79,8 +79,8 @@ dict for {name clock} $flop_clock {
 puts "scan: $swapped flops swapped to SDFH"
 
 # stitch
-# flops go in name order for now, which keeps each unit together, and the chains of a clock are
-# filled evenly. The constant that drove each scan_out in the RTL is cut away.
+# flops go in name order here, and the chains of a clock are filled evenly. Placement stitches
+# them again by location (scan_stitch.tcl) once the cells have landed. The constant that drove each scan_out in the RTL is cut away.
 set chain 0
 set chains_of [dict create]
 foreach clock $chain_clocks {

@@ -79,8 +79,9 @@ puts [format "lane: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.
 # memories
 # the table ways stack at the lower west edge, mirrored so that their pins face east into the
 # core. The queue memories stand at the upper east edge in R0, pins facing west, key memory on top.
-# each sits on the row grid, so an edge that is no whole number of rows from the core edge stays
-# up to one row (0.27 um) short of it.
+# their signal pins are M4 bars 1.5 um above each pin row's origin, so every memory stands on
+# the 2.16 um grid where the rows and the M4 tracks meet. Off that grid, half the pins fall
+# between tracks and the router reaches them only off-grid.
 set ways {}
 set queue_key {}
 set queue_locator {}
@@ -100,19 +101,19 @@ if {[llength $ways] != 2 || [llength $queue_key] != 1 || [llength $queue_locator
 }
 set ways [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ways]
 
-set y $core_bottom
+set y [snap_up $core_bottom 2.16]
 foreach inst $ways {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
-  set y [snap_up [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}] 0.27]
+  set y [snap_up [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}] 2.16]
 }
 
 set key_master [[lindex $queue_key 0] getMaster]
 set key_x [snap_down [expr {$core_right - [$key_master getWidth] / double($dbu)}] 0.054]
-set key_y [snap_down [expr {$core_top - [$key_master getHeight] / double($dbu)}] 0.27]
+set key_y [snap_down [expr {$core_top - [$key_master getHeight] / double($dbu)}] 2.16]
 place_macro -macro_name [[lindex $queue_key 0] getName] -location [list $key_x $key_y] -orientation R0 -exact
 set locator_master [[lindex $queue_locator 0] getMaster]
 set locator_x [snap_down [expr {$core_right - [$locator_master getWidth] / double($dbu)}] 0.054]
-set locator_y [snap_down [expr {$key_y - [$locator_master getHeight] / double($dbu)}] 0.27]
+set locator_y [snap_down [expr {$key_y - [$locator_master getHeight] / double($dbu)}] 2.16]
 place_macro -macro_name [[lindex $queue_locator 0] getName] -location [list $locator_x $locator_y] -orientation R0 -exact
 
 foreach inst $macros {

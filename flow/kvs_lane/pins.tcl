@@ -19,7 +19,7 @@ foreach term [$block getBTerms] {
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set clock_x [expr {floor($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {[$die yMax] / double($dbu)}]] -pin_size {0.024 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {[$die yMax] / double($dbu) - 0.096}]] -pin_size {0.024 0.192}
 set_io_pin_constraint -pin_names $south -region bottom:*
 set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks

@@ -69,9 +69,9 @@ foreach inst $lanes {
 }
 
 # register files
-# the three FIFO macros stand in a row at the east end of the strip, flush with the north core
-# edge, in R0 with their pins facing west. Each has a 10 um pin channel to its west for the
-# write and read buffers.
+# the three FIFO macros stand in a row at the east end of the strip, against the north core edge
+# on the 2.16 um grid where rows and M4 tracks meet (their M4 pins then lie on tracks), in R0 with
+# their pins facing west. Each has a 10 um pin channel to its west for the write and read buffers.
 set core [$block getCoreArea]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
@@ -84,7 +84,7 @@ set pin_channel 10.0
 set x $core_right
 foreach inst [lreverse $regfiles] {
   set x [expr {$core_left + [snap_down [expr {$x - $regfile_width - $core_left}] 0.054]}]
-  set y [expr {$core_bottom + [snap_down [expr {$core_top - $regfile_height - $core_bottom}] 0.27]}]
+  set y [snap_down [expr {$core_top - $regfile_height}] 2.16]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   set x [expr {$x - $pin_channel}]
 }

@@ -41,7 +41,7 @@ set_io_pin_constraint -pin_names $north -region top:40-*
 set_io_pin_constraint -pin_names core_rst_n -region top:0-20
 
 set clock_x [expr {floor(10.0 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192}
 set dma_y [expr {floor(($die_height - 18.0) / 0.064) * 0.064 + 0.016}]
-place_pin -pin_name dma_clk -layer M6 -location [list $die_width $dma_y] -pin_size {0.192 0.032}
+place_pin -pin_name dma_clk -layer M6 -location [list [expr {$die_width - 0.096}] $dma_y] -pin_size {0.192 0.032}
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,19 @@
+# Implementation constraints for clock tree, repair and routing: both functional clocks with
+# scan_en and test_mode left free, so that repair sees the functional paths, the scan shift paths
+# (hold) and the reset bypass in one mode. Sign-off judges func, shift and capture each with its
+# own case analysis.
+create_clock -name core_clk -period 937 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+create_clock -name dma_clk -period 1250 [get_ports dma_clk]
+set_clock_uncertainty -setup 38 [get_clocks dma_clk]
+set_clock_uncertainty -hold 10 [get_clocks dma_clk]
+
+source [file join [file dirname [info script]] interface.sdc]
+
+# scan_en is left free only so that the scan multiplexers' shift paths are timed and repaired. It
+# changes only while the clock is stopped between shift and capture, and every sign-off mode holds
+# it constant by case analysis, so its own paths to the SE pins are not timed here: they would ask
+# for a functional-period tree across every flop. Repair still keeps its slew and load legal.
+set_false_path -from [get_ports scan_en]

@@ -1,0 +1,148 @@
+# scan chains by location
+# after global placement each clock's scan flops are ordered along a serpentine of horizontal
+# bands, one clock branch (a clock gate's flops, or the ungated ones) at a time, and the order is
+# cut into that clock's chains in turn. Each chain then covers one stretch of the level, and few
+# shift paths run between branches of the tree. The chains keep their ports and clocks and the
+# limit of 800 flops, and a chain never ends on a synchronizer's first stage.
+
+proc scan_chain_clocks {level} {
+  return [dict get [dict create \
+    kvs_lane {core_clk core_clk core_clk core_clk core_clk core_clk} \
+    kvs_top {core_clk core_clk core_clk dma_clk}] $level]
+}
+
+proc serpentine_key {x y band name} {
+  set row [expr {int($y) / $band}]
+  return [list $row [expr {$row % 2 ? -int($x) : int($x)}] $name]
+}
+
+# lsort is stable: along the band first, then by band
+proc serpentine_sort {keyed} {
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc stitch_by_location {level {band_um 5.4}} {
+  set block [ord::get_db_block]
+  set chain_clocks [scan_chain_clocks $level]
+  set chain_limit 800
+  set band [expr {int($band_um * [$block getDbUnitsPerMicron])}]
+
+  # scan flops by clock, as the scan stage grouped them
+  set flop_clock [dict create]
+  foreach clock [lsort -unique $chain_clocks] {
+    foreach cell [all_registers -cells -clock $clock] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      dict set flop_clock [$inst getName] $clock
+    }
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+      if {![dict exists $flop_clock [$inst getName]]} {
+        error "scan stitch: [$inst getName] is on no chain clock"
+      }
+    }
+  }
+
+  set chains_of [dict create]
+  set chain 0
+  foreach clock $chain_clocks {
+    dict lappend chains_of $clock $chain
+    incr chain
+  }
+
+  set stitched 0
+  dict for {clock chains} $chains_of {
+    # serpentine order, one clock branch at a time
+    # flops behind one clock gate (or on the ungated branch) are kept together, and the branches
+    # follow each other by their centres, so that a shift path rarely runs between two branches
+    # of the tree, whose skew would need hold buffers.
+    set members_of [dict create]
+    foreach name [dict keys [dict filter $flop_clock value $clock]] {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      set branch [[[$inst findITerm CLK] getNet] getName]
+      dict lappend members_of $branch [list $x $y $name]
+    }
+    set branches {}
+    dict for {branch members} $members_of {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $members]
+      lappend branches [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band $branch]
+    }
+    set flops {}
+    foreach branch [serpentine_sort $branches] {
+      set keyed {}
+      foreach member [dict get $members_of $branch] {
+        lassign $member x y name
+        lappend keyed [serpentine_key $x $y $band $name]
+      }
+      lappend flops {*}[serpentine_sort $keyed]
+    }
+
+    set per_chain [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+    if {$per_chain > $chain_limit} {
+      error "scan stitch: $clock has [llength $flops] flops, more than [llength $chains] chains of $chain_limit"
+    }
+    set index 0
+    foreach chain $chains {
+      set members [lrange $flops $index [expr {$index + $per_chain - 1}]]
+      incr index $per_chain
+      if {![llength $members]} {
+        error "scan stitch: chain $chain would be empty"
+      }
+      set last [lindex $members end]
+      if {[string match "*_sync*stage*0*" $last]} {
+        set members [linsert [lrange $members 0 end-1] 0 $last]
+      }
+
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      if {$previous eq "NULL"} {
+        error "scan stitch: scan_in\[$chain\] has no net"
+      }
+      foreach name $members {
+        set inst [$block findInst $name]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "${name}_scan_q"]
+          [$inst findITerm QN] connect $previous
+        }
+        incr stitched
+      }
+      set out [$block findBTerm "scan_out\[$chain\]"]
+      $out disconnect
+      $out connect $previous
+      puts "scan stitch: chain $chain on $clock, [llength $members] flops by location"
+    }
+  }
+  if {$stitched != $scan_flops} {
+    error "scan stitch: $stitched of $scan_flops scan flops stitched"
+  }
+
+  # a scan net left with no load after the restitch (an old scan_out link) is removed
+  foreach net [$block getNets] {
+    if {[string match "*_scan_q" [$net getName]] && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+      set keep 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set keep 1 }
+      }
+      if {!$keep} {
+        foreach iterm [$net getITerms] { $iterm disconnect }
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}

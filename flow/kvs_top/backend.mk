@@ -1,0 +1,12 @@
+# kvs_top from the clock tree to GDS: the synthesis settings, the shared back-end settings, the
+# routed lane's abstract, timing views and GDS, and the top's routing layers (M2 to M7 for
+# signals; M8 and M9 carry power only).
+include $(PROJECT_HOME)/flow/kvs_top/config.mk
+include $(PROJECT_HOME)/flow/common/backend.mk
+export ADDITIONAL_LEFS += $(LANE_DIR)/kvs_lane.lef
+export SLOW_LIB_FILES += $(LANE_DIR)/kvs_lane_slow.lib
+export FAST_LIB_FILES += $(LANE_DIR)/kvs_lane_fast.lib
+export ADDITIONAL_GDS = $(LANE_DIR)/final.gds
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_top/flow.sdc
