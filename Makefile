@@ -89,18 +89,17 @@ $(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/kvs_lane/pdn.tcl flow/common/che
 $(LANE)/4_scan.odb: $(LANE)/3_pdn.odb flow/common/scan_swap.tcl
 	$(LANE_ENV) $(OPENROAD) flow/common/scan_swap.tcl 2>&1 | tee $(LANE)/4_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl constraints/kvs_lane/flow.sdc constraints/kvs_lane/interface.sdc
+$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/kvs_lane/regions.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl constraints/kvs_lane/flow.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(LANE)/5_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # the views come from the placed lane until the routed one exists, one session for each corner,
 # because a session with several corners gives every view the slow clock-to-output.
-LANE_VIEW_SOURCE := 5_place
+LANE_VIEW_SOURCE ?= 5_place
 
 $(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
-	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 
 # top stages
 TOP_ENV = LEVEL=kvs_top LEVEL_DIR=$(BUILD)/kvs_top LANE_DIR=$(LANE)
@@ -190,3 +189,6 @@ clean:
 
 include flow/backend.mk
 include flow/ci.mk
+include flow/signoff.mk
+include flow/scan_sim.mk
+include flow/xprop.mk

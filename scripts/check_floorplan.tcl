@@ -64,7 +64,7 @@ if {$::env(STAGE) eq "floorplan"} {
   exit 0
 }
 
-load $build/5_place.odb
+load [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/5_place.odb"}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]

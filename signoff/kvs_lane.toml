@@ -3,7 +3,8 @@ design = "designs/kvs_lane.json"
 
 [files]
 synth = "build/kvs_lane/synth.v"
-odb = "build/kvs_lane/5_place.odb"
+odb = "build/kvs_lane/final.odb"
+gds = "build/kvs_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,6 +30,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# the scan chains are stitched after synthesis: the RTL has the scan ports with their outputs
+# tied low, and equivalence compares functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chained after synthesis, by location"
 
 [power]
 workload = "test=workload"

@@ -1,9 +1,10 @@
-include = "signoff/kvs_top.limits.toml"
+include = ["signoff/kvs_top.limits.toml", "signoff/kvs_top_bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/kvs_top/synth.v"
-odb = "build/kvs_top/5_place.odb"
+odb = "build/kvs_top/final.odb"
+gds = "build/kvs_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +21,7 @@ sdc = ["constraints/kvs_top/capture.sdc"]
 [[macro]]
 name = "kvs_lane"
 lef = "build/kvs_lane/kvs_lane.lef"
+gds = "build/kvs_lane/final.gds"
 lib = { slow = "build/kvs_lane/kvs_lane_slow.lib", typical = "build/kvs_lane/kvs_lane_typical.lib", fast = "build/kvs_lane/kvs_lane_fast.lib" }
 
 [[macro]]
@@ -33,6 +35,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chained after synthesis, by location"
 
 [power]
 workload = "test=workload"

@@ -16,23 +16,44 @@ set_dont_use [read $dont_use_file]
 close $dont_use_file
 
 # level-specific regions and blockages
+# they steer global placement only. Legalization and repair keep none, because the buffers that
+# repair adds join no group, and the row check takes a partial blockage for a full one.
+set ::placement_steering {}
 set regions $::env(PROJECT_HOME)/flow/$level/regions.tcl
 if {[file exists $regions]} {
   source $regions
 }
 
+proc release_steering {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  foreach blockage $::placement_steering {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "placement: regions and blockages released after global placement"
+}
+
 # global placement
 # a first pass without the pins lets the pins be ordered by where their cells land, then the
 # timing-driven pass places against them.
-global_placement -skip_io -density 0.60
+# the top's own cells fill about a fifth of its free area, and at the lane's target density the
+# placer packed the four merges into one part of the strip, where global routing overflowed
+set density [dict get {kvs_lane 0.60 kvs_top 0.40} $level]
+global_placement -skip_io -density $density
 source $::env(PROJECT_HOME)/flow/$level/pins.tcl
 # the scan chains are stitched again in the order the cells landed, before the timing-driven pass
 source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
 stitch_by_location $level
-global_placement -timing_driven -routability_driven -density 0.60
-if {[info procs release_regions] ne ""} {
-  release_regions
-}
+global_placement -timing_driven -routability_driven -density $density
+release_steering
 write_db $build/5_1_global_place.odb
 
 # electrical repair and legal placement

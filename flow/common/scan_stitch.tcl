@@ -11,6 +11,53 @@ proc scan_chain_clocks {level} {
     kvs_top {core_clk core_clk core_clk dma_clk}] $level]
 }
 
+# a net left without loads when a scan_out port moves is removed with the buffers and tie cells
+# that drove only it, so that no stale driver keeps the port's old net
+proc remove_dead_logic {net} {
+  set block [ord::get_db_block]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(BUF|TIE|INV|HB)} [[$driver getMaster] getName]]} return
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_logic $input
+  }
+}
+
+# a chain must not end on a synchronizer's first stage: the last such flop trades places with
+# the nearest ordinary one before it
+proc keep_synchronizer_off_end {members} {
+  set pattern {_sync[^/]*\.stage\\?\[0\\?\]}
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![regexp $pattern [lindex $members $index]]} break
+  }
+  if {$index < 0} {
+    error "scan stitch: every flop of a chain is a synchronizer's first stage"
+  }
+  set last [expr {[llength $members] - 1}]
+  if {$index == $last} {
+    return $members
+  }
+  set ordinary [lindex $members $index]
+  set members [lreplace $members $index $index]
+  return [linsert $members end $ordinary]
+}
+
 proc serpentine_key {x y band name} {
   set row [expr {int($y) / $band}]
   return [list $row [expr {$row % 2 ? -int($x) : int($x)}] $name]
@@ -99,10 +146,7 @@ proc stitch_by_location {level {band_um 5.4}} {
       if {![llength $members]} {
         error "scan stitch: chain $chain would be empty"
       }
-      set last [lindex $members end]
-      if {[string match "*_sync*stage*0*" $last]} {
-        set members [linsert [lrange $members 0 end-1] 0 $last]
-      }
+      set members [keep_synchronizer_off_end $members]
 
       set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
       if {$previous eq "NULL"} {
@@ -123,8 +167,12 @@ proc stitch_by_location {level {band_um 5.4}} {
         incr stitched
       }
       set out [$block findBTerm "scan_out\[$chain\]"]
+      set old [$out getNet]
       $out disconnect
       $out connect $previous
+      if {$old ne $previous} {
+        remove_dead_logic $old
+      }
       puts "scan stitch: chain $chain on $clock, [llength $members] flops by location"
     }
   }

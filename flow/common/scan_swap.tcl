@@ -1,5 +1,6 @@
 source $::env(PROJECT_HOME)/flow/common/checks.tcl
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
+source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
 read_db $build/3_pdn.odb
 source $platform/setRC.tcl
 read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/func.sdc
@@ -98,11 +99,7 @@ dict for {clock chains} $chains_of {
     set members [lrange $flops $index [expr {$index + $per_chain - 1}]]
     incr index $per_chain
 
-    # a chain must not end on a synchronizer's first stage, so such a flop moves to the front.
-    set last [lindex $members end]
-    if {[string match "*_sync*stage*0*" $last]} {
-      set members [linsert [lrange $members 0 end-1] 0 $last]
-    }
+    set members [keep_synchronizer_off_end $members]
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach name $members {
@@ -119,17 +116,7 @@ dict for {clock chains} $chains_of {
     set tied [$out getNet]
     $out disconnect
     $out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
-      foreach iterm [$tied getITerms] {
-        set driver [$iterm getInst]
-        if {[string match TIE* [[$driver getMaster] getName]] && [llength [$driver getITerms]] <= 3} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
-      }
-    }
+    remove_dead_logic $tied
     puts "scan: chain $chain on $clock, [llength $members] flops"
   }
 }

@@ -1,16 +1,12 @@
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 source $platform/setRC.tcl
-read_sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
-
-# the model would otherwise carry the clock port's driver into every arc (about 25 ps), which
-# the top already times through its own tree.
-set_drive 0 [get_ports core_clk]
 
 # a placed lane has no clock tree, and its bare clock net would put nanoseconds of insertion
-# into the model. The session builds a plain tree, which it does not save, so that the top sees
-# a realistic insertion delay until the routed lane gives the final views.
+# into the model. The session then builds a plain tree, which it does not save, so that the top
+# sees a realistic insertion delay until the routed lane gives the final views.
 if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
+  read_sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
   set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
   set_dont_use [read $dont_use_file]
   close $dont_use_file
@@ -18,11 +14,26 @@ if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable
   detailed_placement
-  set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# the port budgets follow the tree, so the constraints are read once it stands
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
+
+# the model would otherwise carry the clock port's driver into every arc (about 25 ps), which
+# the top already times through its own tree.
+set_drive 0 [get_ports core_clk]
 
 set corner [lindex $corners 0]
+set spef $build/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+report_clock_latency -clock core_clk
+
 write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $build/kvs_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/kvs_lane.lef

@@ -20,7 +20,17 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set clock_x [expr {floor($die_width / 2 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {[$die yMax] / double($dbu) - 0.096}]] -pin_size {0.024 0.192}
+# the queue's key memory stands against the north edge at the east side, and over it only M5
+# (upright) is free, so the north pins stop 2 um short of it to keep a horizontal escape.
+set north_end [expr {$die_width - 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$die yMax] - [$box yMax] < 5 * $dbu} {
+    set north_end [expr {min($north_end, [$box xMin] / double($dbu) - 2)}]
+  }
+}
 set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $north -region top:2-$north_end
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 

@@ -1,0 +1,73 @@
+# four-state simulation after reset, at RTL and on the netlists
+XPROP := $(BUILD)/xprop
+XPROP_TB := tb/xprop/kvs_xprop_tb.sv tb/xprop/kvs_xprop_probe.sv tb/xprop/kvs_xprop_lane.sv
+XPROP_RTL := kvs_pkg.sv $(filter-out kvs_pkg.sv,$(sort $(LANE_RTL) $(TOP_RTL)))
+XPROP_RTL_DIR ?= rtl
+XPROP_RTL_OUT ?= $(XPROP)/rtl
+XPROP_MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
+XPROP_TIME_LIMIT := 900
+TOP_NETLIST ?= $(BUILD)/kvs_top/final.v
+LANE_NETLIST ?= $(BUILD)/kvs_lane/final.v
+
+.PHONY: xprop-rtl xprop-gate xprop-selftest
+
+# compile and run: folder, sources, defines
+# Icarus only warns on a port of the wrong width, so every warning stops the run. Two of its notes
+# are expected: always_comb blocks that read part of a vector become sensitive to all of it, and the
+# cells' ifnone timing paths are dropped. Any other note stops the run as well.
+define xprop_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	iverilog -g2012 $(3) -s kvs_xprop_tb -o $(1)/xprop.vvp $(XPROP_TB) $(2) > $(1)/compile.log 2>&1 \
+	  || { cat $(1)/compile.log; echo "FAIL xprop: compile errors"; exit 1; }
+	if grep -i warning $(1)/compile.log; then echo "FAIL xprop: compile warnings"; exit 1; fi
+	if grep sorry $(1)/compile.log | grep -v -e "constant selects in always_" -e "ifnone with an edge-sensitive path"; then \
+	  echo "FAIL xprop: unsupported construct"; exit 1; \
+	fi
+	timeout $(XPROP_TIME_LIMIT) vvp -n $(1)/xprop.vvp 2>&1 | tee $(1)/sim.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q "^PASS xprop" $(1)/sim.log
+endef
+
+xprop-rtl:
+	$(call xprop_run,$(XPROP_RTL_OUT),$(addprefix $(XPROP_RTL_DIR)/,$(XPROP_RTL)) $(XPROP_MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv,)
+
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT models are copies with the
+# suffix changed, since the three share their functions. Flop outputs get a 10 ps delay, so that a
+# flop behind a clock gate or a clock buffer, which sees the edge a few zero-time steps late, cannot
+# capture data launched by the same edge.
+XPROP_CELL_SOURCES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+xprop-gate:
+	test -f "$(TOP_NETLIST)" || { echo "FAIL xprop: no top netlist '$(TOP_NETLIST)'"; exit 1; }
+	test -f "$(LANE_NETLIST)" || { echo "FAIL xprop: no lane netlist '$(LANE_NETLIST)'"; exit 1; }
+	test -n "$(XPROP_CELL_SOURCES)" || { echo "FAIL xprop: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(XPROP)/cells
+	for vt in R L SL; do \
+	  for model in $(XPROP_CELL_SOURCES); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (Q/\1buf #(0.01) (Q/' $$model; \
+	  done; \
+	done > $(XPROP)/cells/asap7_cells.v
+	$(call xprop_run,$(XPROP)/gate,$(TOP_NETLIST) $(LANE_NETLIST) $(XPROP_MACRO_MODELS) $(XPROP)/cells/asap7_cells.v,-DGATE)
+
+# each case removes the reset of one control register from a copy of the RTL and must fail the
+# check on the signal that its .expect file names
+XPROP_CASES := $(patsubst tests/cases/xprop/%.patch,%,$(wildcard tests/cases/xprop/*.patch))
+
+xprop-selftest:
+	test -n "$(XPROP_CASES)" || { echo "FAIL: no cases in tests/cases/xprop"; exit 1; }
+	@for name in $(XPROP_CASES); do \
+	  folder=$(XPROP)/selftest/$$name; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  cp -r rtl $$folder/rtl; \
+	  patch -s -p1 -d $$folder < tests/cases/xprop/$$name.patch || { echo "FAIL: $$name does not apply"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-rtl XPROP_RTL_DIR=$$folder/rtl \
+	      XPROP_RTL_OUT=$$folder/check > $$folder/check.log 2>&1; then \
+	    echo "FAIL: $$name passes the four-state check"; exit 1; \
+	  fi; \
+	  expected=$$(head -1 tests/cases/xprop/$$name.expect); \
+	  if ! grep -Eq -- "$$expected" $$folder/check.log; then \
+	    echo "FAIL: $$name stopped the check for another reason"; tail -5 $$folder/check.log; exit 1; \
+	  fi; \
+	  echo "ok: $$name failed as expected: $$(grep -Eh -m1 -- "$$expected" $$folder/check.log)"; \
+	done
