@@ -33,6 +33,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 # the scan chains are stitched after synthesis: the RTL has the scan ports with their outputs
 # tied low, and equivalence compares functional mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset bypass; test_mode is kept so that every partition has the same scan interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,7 +1,6 @@
 # Implementation constraints for clock tree, repair and routing: both functional clocks with
-# scan_en and test_mode left free, so that repair sees the functional paths, the scan shift paths
-# (hold) and the reset bypass in one mode. Sign-off judges func, shift and capture each with its
-# own case analysis.
+# scan_en left free, so that repair sees the functional paths and the scan shift paths (hold) in
+# one mode. Sign-off judges func, shift and capture each with its own case analysis.
 create_clock -name core_clk -period 937 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -9,6 +8,10 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 create_clock -name dma_clk -period 1250 [get_ports dma_clk]
 set_clock_uncertainty -setup 38 [get_clocks dma_clk]
 set_clock_uncertainty -hold 10 [get_clocks dma_clk]
+
+# the reset pins reach the registers directly only in test_mode, at the test clock's period, so
+# the reset bypass is held off here as in functional mode
+set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interface.sdc]
 

@@ -13,9 +13,10 @@ export PRE_CTS_TCL = $(PROJECT_HOME)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/common/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_HOME)/flow/common/pre_final_report.tcl
 
-# repair margins (ps): hold inside a block reads a few ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+# repair margins (ps): the lane's first whole sign-off run read 3 ps worse in setup and left 4 ps
+# of hold, and hold inside a block reads a few ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # the fake memories have no layout of their own

@@ -52,12 +52,18 @@ source $::env(PROJECT_HOME)/flow/$level/pins.tcl
 # the scan chains are stitched again in the order the cells landed, before the timing-driven pass
 source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
 stitch_by_location $level
-global_placement -timing_driven -routability_driven -density $density
+# buffers that the timing-driven pass keeps join no region, and were pushed out of the strip
+# into the channels (13,083 long wires after legalization), so with regions none are kept
+set keep_resize [expr {[llength [[ord::get_db_block] getGroups]] ? 0 : 1}]
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow $keep_resize
 release_steering
 write_db $build/5_1_global_place.odb
 
 # electrical repair and legal placement
+# every port that switches gets its own buffer beside the pin, so that no port meets logic or a
+# long wire directly
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 optimize_mirroring
