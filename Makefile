@@ -192,3 +192,4 @@ include flow/ci.mk
 include flow/signoff.mk
 include flow/scan_sim.mk
 include flow/xprop.mk
+include flow/flat.mk

@@ -1,0 +1,107 @@
+# flat timing of the four lanes and the top linked into one design
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift capture
+FLAT_CORNERS := slow fast
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_TIME_LIMIT := 1200
+FLAT_STA := sta -threads 2 -no_init -no_splash -exit
+
+# core clock targets of the specification (ps)
+FLAT_INSERTION_LIMIT := 595
+FLAT_SKEW_LIMIT := 100
+
+# each level's netlist and parasitics as the sign-off run writes them
+LANE_SIGNOFF ?= $(BUILD)/signoff/kvs_lane
+TOP_SIGNOFF ?= $(BUILD)/signoff/kvs_top
+FLAT_LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_LANE_SPEF_slow ?= $(LANE_SIGNOFF)/parasitics/SS.spef
+FLAT_LANE_SPEF_fast ?= $(LANE_SIGNOFF)/parasitics/FF.spef
+FLAT_TOP_SPEF_slow ?= $(TOP_SIGNOFF)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_SIGNOFF)/parasitics/FF.spef
+
+# NO_SPEF=1 times the netlists without wires, for development only. Its results go to a folder of
+# their own, and the check never passes on them.
+ifeq ($(NO_SPEF),1)
+FLAT_RESULTS := $(FLAT)/no_spef
+FLAT_NO_SPEF := 1
+FLAT_CHECK_OPTIONS := --no-spef
+else
+FLAT_RESULTS := $(FLAT)
+FLAT_NO_SPEF :=
+FLAT_CHECK_OPTIONS :=
+endif
+
+FLAT_CHECK = $(PYTHON) scripts/flat_timing_check.py --lanes $(FLAT_LANES) \
+  --max-insertion $(FLAT_INSERTION_LIMIT) --max-skew $(FLAT_SKEW_LIMIT)
+
+.PHONY: flat-timing flat-selftest
+
+# one sta session for each mode and corner
+# A session that fails still records its exit status, so the check reports every session. Missing
+# inputs are left out of the prerequisites for the same reason, and the session reports them.
+define flat_session
+$(FLAT_RESULTS)/$(1)_$(2).txt: scripts/flat_timing.tcl constraints/kvs_top/$(1).sdc constraints/kvs_top/interface.sdc \
+  $(wildcard $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(if $(FLAT_NO_SPEF),,$(FLAT_LANE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2))))
+	mkdir -p $(FLAT_RESULTS)
+	rm -f $$@ $$@.partial $(FLAT_RESULTS)/$(1)_$(2).status
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/kvs_top/$(1).sdc FLAT_RESULTS=$$@ \
+	  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) NO_SPEF=$(FLAT_NO_SPEF) \
+	  timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_RESULTS)/$(1)_$(2).log 2>&1; \
+	  echo $$$$? > $(FLAT_RESULTS)/$(1)_$(2).status
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RESULTS)/$(mode)_$(corner).txt))
+	$(FLAT_CHECK) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --results $(FLAT_RESULTS) $(FLAT_CHECK_OPTIONS) \
+	  | tee $(FLAT_RESULTS)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# bad inputs, and clean results that must pass
+FLAT_CASES := tests/cases/flat
+FLAT_SELFTEST := $(FLAT)/selftest
+
+# the check must fail on folder $(1) with a line that matches $(2); $(3) more options
+define flat_expect_failure
+	@if $(FLAT_CHECK) --modes func --corners slow --results $(1) $(3) > $(1)/check.log 2>&1; then \
+	  echo "FAIL: the flat timing check passed $(1)"; cat $(1)/check.log; exit 1; \
+	elif grep -Eq -- "$(2)" $(1)/check.log; then \
+	  echo "ok: $(1) failed as expected: $$(grep -Eh -m1 -- "$(2)" $(1)/check.log)"; \
+	else \
+	  echo "FAIL: $(1) failed for another reason"; grep FAIL $(1)/check.log; exit 1; \
+	fi
+endef
+
+# a session on the small design: case, lane netlist, SDC, SPEF, NO_SPEF, expected line
+define flat_session_case
+	rm -rf $(FLAT_SELFTEST)/$(1)
+	mkdir -p $(FLAT_SELFTEST)/$(1)
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(3) FLAT_RESULTS=$(FLAT_SELFTEST)/$(1)/func_slow.txt \
+	  LANE_NETLIST=$(2) TOP_NETLIST=$(FLAT_CASES)/small_top.v LANE_SPEF=$(4) TOP_SPEF=$(4) NO_SPEF=$(5) \
+	  timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/$(1)/func_slow.log 2>&1; \
+	  echo $$? > $(FLAT_SELFTEST)/$(1)/func_slow.status
+	$(call flat_expect_failure,$(FLAT_SELFTEST)/$(1),$(6),$(if $(5),--no-spef))
+endef
+
+flat-selftest:
+	rm -rf $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)
+	@$(FLAT_CHECK) --modes func --corners slow --results $(FLAT_CASES)/clean > $(FLAT_SELFTEST)/clean.log 2>&1 \
+	  || { echo "FAIL: the flat timing check fails clean results"; cat $(FLAT_SELFTEST)/clean.log; exit 1; }
+	@echo "ok: clean results pass: $$(tail -1 $(FLAT_SELFTEST)/clean.log)"
+	@for case in $(FLAT_CASES)/*/expect.txt; do \
+	  folder=$$(dirname $$case); \
+	  name=$$(basename $$folder); \
+	  expected=$$(cat $$case); \
+	  mkdir -p $(FLAT_SELFTEST)/$$name; \
+	  if $(FLAT_CHECK) --modes func --corners slow --results $$folder > $(FLAT_SELFTEST)/$$name/check.log 2>&1; then \
+	    echo "FAIL: the flat timing check passed $$name"; exit 1; \
+	  elif ! grep -Eq -- "$$expected" $(FLAT_SELFTEST)/$$name/check.log; then \
+	    echo "FAIL: $$name failed without '$$expected'"; grep FAIL $(FLAT_SELFTEST)/$$name/check.log; exit 1; \
+	  fi; \
+	  echo "ok: $$name failed as expected: $$(grep -Eh -m1 -- "$$expected" $(FLAT_SELFTEST)/$$name/check.log)"; \
+	done
+	$(call flat_session_case,ideal_clocks,$(FLAT_CASES)/small_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,,1,registers of core_clk have no propagated clock)
+	$(call flat_session_case,unknown_master,$(FLAT_CASES)/unknown_master_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,,1,masters without a Liberty view)
+	$(call flat_session_case,missing_spef,$(FLAT_CASES)/small_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,$(FLAT_SELFTEST)/missing.spef,,missing input)

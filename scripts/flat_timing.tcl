@@ -1,0 +1,272 @@
+set platform $::env(PLATFORM_DIR)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set results $::env(FLAT_RESULTS)
+set no_spef [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
+
+# the kit's Liberty files draw a known, harmless warning, and missing masters are listed below instead
+suppress_msg 1212 198 199
+
+# inputs
+set inputs [list $::env(LANE_NETLIST) $::env(TOP_NETLIST) $::env(FLAT_SDC)]
+if {!$no_spef} {
+  lappend inputs $::env(LANE_SPEF) $::env(TOP_SPEF)
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    error "flat timing: missing input $path"
+  }
+}
+
+# libraries
+set corner_tag [dict get {slow SS fast FF} $corner]
+set group_date [dict create AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120]
+define_corners $corner
+foreach vt $::env(VT) {
+  dict for {group date} $group_date {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${date}.lib*]
+  }
+}
+
+# memories have one typical view, used at every corner
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# netlists
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design kvs_top
+
+set lanes [get_cells * -filter "ref_name == kvs_lane"]
+if {![llength $lanes]} {
+  error "flat timing: the top holds no kvs_lane instance"
+}
+foreach lane $lanes {
+  if {[$lane is_leaf]} {
+    error "flat timing: [get_full_name $lane] is not linked to the lane netlist"
+  }
+}
+
+# Only physical-only masters may lack a Liberty view. Any other unknown master would be linked as a
+# black box and would cut every path through it without a warning in the reports.
+set unknown {}
+foreach cell [get_cells -hierarchical *] {
+  if {[$cell is_leaf] && [$cell liberty_cell] eq "NULL"} {
+    set master [get_property $cell ref_name]
+    if {![string match {TAPCELL_*} $master] && ![string match {FILLER*} $master] && ![string match {DECAP*} $master]} {
+      dict incr unknown $master
+    }
+  }
+}
+if {[dict size $unknown]} {
+  error "flat timing: masters without a Liberty view: $unknown"
+}
+
+# OpenSTA's with_output_to_variable runs its script in its own scope and ignores an error in it,
+# so reports are captured here instead.
+proc capture {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  return $text
+}
+
+# parasitics
+# The top's SPEF goes first, because reading a top net drops the lane parts already stitched to it.
+# The SPEF is read before the SDC, as in sign-off, so that the port budgets take their reference
+# register from timing with wires. Nothing is timed in between, so the SDC's port loads still count.
+if {$no_spef} {
+  puts "**************************************************************"
+  puts "NO_SPEF=1: no parasitics are read, so every figure below is"
+  puts "without wires and is no sign-off result."
+  puts "**************************************************************"
+} else {
+  set spef_messages [capture {
+    read_spef $::env(TOP_SPEF)
+    foreach lane $lanes {
+      read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+    }
+  }]
+  puts -nonewline $spef_messages
+}
+
+# constraints
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# with scan_en held at 1 OpenSTA passes no edge through the clock gates (their SE pin), and the
+# registers behind them go untimed. In shift the constant is moved from the port to the scan
+# flops' own SE pins, and the gates see a switching test enable, so that every register keeps its
+# clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -hierarchical */SE -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 $scan_enables
+  puts "shift: scan_en held at 1 on [llength $scan_enables] scan flop SE pins, clock gates left switching"
+}
+
+set out [open $results.partial w]
+puts $out "flat mode $mode corner $corner parasitics [expr {$no_spef ? "none" : "spef"}]"
+
+# annotation
+# A driver with no load (an unused output) has no net in the SPEF and is not counted.
+proc load_count {pin} {
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+if {!$no_spef} {
+  set summary [capture { report_parasitic_annotation -report_unannotated }]
+  set section ""
+  set unannotated {}
+  set partial {}
+  foreach line [split $summary "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      if {$section eq "unannotated" && [load_count [sta::find_pin $name]]} {
+        lappend unannotated $name
+      } elseif {$section eq "partial"} {
+        lappend partial $name
+      }
+    } elseif {![regexp {^(  \S+)?$} $line]} {
+      error "flat timing: unexpected line in the annotation report: $line"
+    }
+  }
+  if {$section ne "partial"} {
+    error "flat timing: the annotation report has no summary"
+  }
+  # a net or pin of the SPEF that the netlist lacks means the two come from different runs
+  set spef_warnings [regexp -all -line {^Warning} $spef_messages]
+  puts $out "annotation unannotated [llength $unannotated] partial [llength $partial] spef_warnings $spef_warnings"
+  foreach name [lrange $unannotated 0 49] {
+    puts "unannotated driver $name"
+  }
+  foreach name [lrange $partial 0 49] {
+    puts "partially annotated driver $name"
+  }
+}
+
+# slack by path group
+proc ps {seconds} {
+  return [format %.2f [sta::time_sta_ui $seconds]]
+}
+
+# Path ends belong to the search and are freed by the next find_timing_paths, so each list is
+# turned into text before the next call.
+set endpoint_count [sta::endpoint_count]
+foreach {check side} {setup max hold min} {
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    set label [string map {" " _} $group]
+
+    set paths {}
+    set rank 0
+    foreach path_end [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+      incr rank
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end [get_full_name [get_property $path_end endpoint]]
+      lappend paths "path $check $label $rank [ps [$path_end slack]] $start $end"
+      if {$rank == 1} {
+        set worst [$path_end slack]
+      }
+    }
+    if {!$rank} {
+      puts $out "slack $check $label none"
+      continue
+    }
+
+    set tns 0.0
+    set violations 0
+    foreach path_end [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 -group_path_count $endpoint_count -endpoint_path_count 1] {
+      set slack [$path_end slack]
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr violations
+      }
+    }
+    puts $out "slack $check $label [ps $worst] tns [ps $tns] violations $violations"
+    puts $out [join $paths "\n"]
+  }
+  puts $out "total $check wns [ps [sta::worst_slack_cmd $side]] tns [ps [sta::total_negative_slack_cmd $side]] violations [sta::endpoint_violation_count $side]"
+}
+
+# worst path of every group in full, for the log
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
+
+# clock arrival at the registers
+# Each register's rising clock edge is taken early (min) and late (max) with the derates. The
+# core_clk skew is the spread of the early arrivals and that of the late ones, so the derates do
+# not count as skew. Macro clock pins are left out, as in sign-off's own clock figures. A register
+# that its clock does not reach in this mode is counted as unclocked, since none of its paths is
+# timed.
+set arrivals [dict create]
+foreach clock {core_clk dma_clk} {
+  set propagated "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)"
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    set name [get_full_name $pin]
+    set vertex [lindex [$pin vertices] 0]
+    set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early_path eq "NULL" || $late_path eq "NULL"
+        || ![regexp $propagated [$early_path tag]] || ![regexp $propagated [$late_path tag]]} {
+      lappend unclocked $name
+      continue
+    }
+    if {$clock ne "core_clk"} continue
+
+    set part top
+    foreach lane $lanes {
+      if {[string match "[get_full_name $lane]/*" $name]} {
+        set part [get_full_name $lane]
+      }
+    }
+    foreach key [list $part all] {
+      dict lappend arrivals $key,min [sta::time_sta_ui [$early_path arrival]]
+      dict lappend arrivals $key,max [sta::time_sta_ui [$late_path arrival]]
+    }
+  }
+  puts $out "unclocked $clock [llength $unclocked]"
+  foreach name [lrange $unclocked 0 49] {
+    puts "no propagated rising $clock edge at $name"
+  }
+}
+foreach part [concat [lmap lane $lanes {get_full_name $lane}] top all] {
+  if {![dict exists $arrivals $part,max]} {
+    puts $out "insertion core_clk $part none"
+    continue
+  }
+  set early [dict get $arrivals $part,min]
+  set late [dict get $arrivals $part,max]
+  puts $out [format "insertion core_clk %s min %.2f max %.2f sinks %d" $part \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $late]]
+}
+if {[dict exists $arrivals all,max]} {
+  set early [dict get $arrivals all,min]
+  set late [dict get $arrivals all,max]
+  puts $out [format "skew core_clk early %.2f late %.2f" \
+    [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}] \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+}
+
+puts $out "end"
+close $out
+file rename -force $results.partial $results
