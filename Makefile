@@ -140,7 +140,7 @@ checks-top: $(TOP)/5_place.odb $(KIT)/dont_use.txt
 
 # continuous integration: the lane through placement with every flow check, and each level's
 # constraints held to its limits
-ci: check-selftest checks-lane abstract-lane synth-top
+ci: check-selftest xprop-rtl xprop-selftest flat-selftest checks-lane abstract-lane synth-top
 	signoff run signoff/kvs_lane.toml --early $(LANE)/5_place.odb
 	signoff run signoff/kvs_top.toml --early $(TOP)/synth.v
 

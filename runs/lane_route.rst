@@ -76,3 +76,51 @@ Other figures of that run: hold +3.8 ps, clock slew 28.9 ps at TT, port-register
 (limit 46.9), static drop 0.36% on VDD and 0.42% on VSS (limit 0.5%), 27.5 mW on the workload at TT (21.6
 of it in the memories), 185,024 um of signal wire, 0 router violations. The ``record`` item waits for a
 run with ``--record``.
+
+Second pass and sign-off
+------------------------
+
+The lane was placed again with port buffers (527 of them) and repaired with the wider margins, and went
+through the same stages. Detailed routing again ended with no violations. The second whole run gave
+SIGNOFF FAIL only because the pending rows of the items it now passed were still listed. With those rows
+removed, the third run ("lane sign-off 3", recorded with ``--record`` in ``runs/signoff.csv``) gave::
+
+   SIGNOFF PASS kvs_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 1
+     - Sign-off 3
+   * - Worst setup slack, func SS (ps)
+     - -3.3
+     - +11.9 (``drain_done`` to ``progress_key[71]``)
+   * - Worst hold slack (ps)
+     - +3.8
+     - +6.4 (``rst_n`` to the unpacker's reset register)
+   * - Port-register skew, SS (ps, limit 46.9)
+     - 34.7
+     - 35.3
+   * - Clock latency, mean at SS (ps)
+     - not recorded
+     - 287
+   * - Static drop, VDD / VSS (limit 0.5%)
+     - 0.36% / 0.42%
+     - 0.36% / 0.41%
+   * - Power on the workload, TT (mW)
+     - 27.5
+     - 27.5
+   * - Cell area (um2), utilization
+     - 3,428, 57.9%
+     - 3,678, 59.9%
+   * - Signal wire (um)
+     - 185,024
+     - 188,860
+   * - Line and branch coverage
+     - 100%, 99.4%
+     - 100%, 99.4%
+
+The routed lane is drawn in ``doc/images/kvs_lane_route.png``, which ORFS's final report stage writes
+(``final_routing``). Hold inside the lane has 6.4 ps to spare, against the 4 to 6 ps by which flat timing
+can read worse, so the flat run is the judge of the lanes in the top.

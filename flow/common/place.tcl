@@ -15,9 +15,9 @@ set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
 set_dont_use [read $dont_use_file]
 close $dont_use_file
 
-# level-specific regions and blockages
-# they steer global placement only. Legalization and repair keep none, because the buffers that
-# repair adds join no group, and the row check takes a partial blockage for a full one.
+# level-specific blockages
+# they steer global placement only, and are removed before legalization, whose row check takes a
+# partial blockage for a full one.
 set ::placement_steering {}
 set regions $::env(PROJECT_HOME)/flow/$level/regions.tcl
 if {[file exists $regions]} {
@@ -25,20 +25,10 @@ if {[file exists $regions]} {
 }
 
 proc release_steering {} {
-  set block [ord::get_db_block]
-  foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-  }
-  foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-  }
   foreach blockage $::placement_steering {
     odb::dbBlockage_destroy $blockage
   }
-  puts "placement: regions and blockages released after global placement"
+  puts "placement: blockages released after global placement"
 }
 
 # global placement
@@ -52,10 +42,7 @@ source $::env(PROJECT_HOME)/flow/$level/pins.tcl
 # the scan chains are stitched again in the order the cells landed, before the timing-driven pass
 source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
 stitch_by_location $level
-# buffers that the timing-driven pass keeps join no region, and were pushed out of the strip
-# into the channels (13,083 long wires after legalization), so with regions none are kept
-set keep_resize [expr {[llength [[ord::get_db_block] getGroups]] ? 0 : 1}]
-global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow $keep_resize
+global_placement -timing_driven -routability_driven -density $density
 release_steering
 write_db $build/5_1_global_place.odb
 

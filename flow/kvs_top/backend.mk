@@ -10,3 +10,10 @@ export ADDITIONAL_GDS = $(LANE_DIR)/final.gds
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_top/flow.sdc
+
+# the top's global route kept 27,000 overflows after ten rounds of rip-up at 40% target density
+# (the head buses gather in the middle of the strip), and thirty rounds take about 40 minutes. The
+# route is taken to the end with its congestion, and detailed routing is cut off after ten rounds,
+# so that the level reaches GDS and sign-off with its routing misses counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
