@@ -1,5 +1,7 @@
 include = ["signoff/kvs_top.limits.toml", "signoff/kvs_top_bumps.toml"]
 design = "design.json"
+# the top holds four routed lanes flat in its decks, so every tool gets twice its time-out
+patience = 2
 
 [files]
 synth = "build/kvs_top/synth.v"

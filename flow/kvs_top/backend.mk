@@ -17,3 +17,4 @@ export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_top/flow.sdc
 # so that the level reaches GDS and sign-off with its routing misses counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
+export GRT_CLEAR_NDR = 1
