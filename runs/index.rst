@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 28 ps of setup uncertainty on
-``core_clk`` and 38 ps on ``dma_clk``, and ideal clocks, since no clock tree is built yet. Hold is not
-judged before the tree. Area is the standard-cell area of the level without its macros or lanes.
+Every run is at the slow corner (SS) with 5% derates, 28 ps of setup uncertainty on ``core_clk`` and
+38 ps on ``dma_clk``. Runs up to placement have ideal clocks and no hold figure. Runs after the clock
+tree give the flow's own figures with placement parasitics, and sign-off runs the sign-off command's,
+with extracted parasitics and hold at the worst corner. Area is the standard-cell area of the level
+without its macros or lanes. The RTL is frozen at commit 8fe0e84.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,55 @@ judged before the tree. Area is the standard-cell area of the level without its 
      - not run
      - 3,857
 
+   * - lane clock tree to sign-off 1
+     - 8fe0e84
+     - whole sign-off run
+     - -3.3 (sign-off, SS)
+     - -6.4
+     - +3.8
+     - 0
+     - clean
+     - 3,428
+   * - lane sign-off 3
+     - 8fe0e84
+     - SIGNOFF PASS
+     - +11.9 (sign-off, SS)
+     - 0
+     - +6.4
+     - 0
+     - clean
+     - 3,678
+   * - top placement (40% density)
+     - 8fe0e84
+     - placement
+     - -112.2 (``core_clk``), +189.8 (``dma_clk``)
+     - -347.7
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - top clock tree
+     - 8fe0e84
+     - clock tree and repair
+     - +5.9
+     - 0
+     - +14.8
+     - not run
+     - not run
+     - not measured
+   * - top global route 3
+     - 8fe0e84
+     - global route, congestion allowed, stopped in repair
+     - not reported
+     - not reported
+     - not run
+     - 98,137
+     - not run
+     - not measured
+
 .. toctree::
 
    lane_place
    top_place
+   lane_route
+   top_route

@@ -56,3 +56,40 @@ The top's insertion delay exceeds the 595 ps target and the spread across lanes 
 The trunk from the north-west clock pin to the lanes takes 250 to 300 ps of it. A trunk of the top's own
 (upper layers, balanced taps over each lane) and balancing the top's registers to the lanes' mean rather
 than their maximum insertion are the fixes not yet made.
+
+Global route
+------------
+
+The global route at 40% target density reached 47,110 overflows after five rounds and 26,963 after
+ten, and thirty rounds would have taken about 40 minutes. The route was then taken to its end with the
+congestion allowed (``flow/kvs_top/backend.mk``). It restarted its rounds three times while it dropped
+the clock nets' non-default rules a few at a time, so the rules are now dropped from all 47 such nets
+before routing. Ten rounds then ended at::
+
+   Layer   Resource   Demand    Usage (%)   Overflow
+   M2        622112   301705       48.50%     20,617
+   M3        771441   310481       40.25%         95
+   M4        594891   300544       50.52%     26,293
+   M5        572115   165311       28.89%         99
+   M6        847223   381756       45.06%     50,758
+   M7       1295286   149435       11.54%        275
+   Total    4703068  1609232       34.22%     98,137
+
+The overflow is on the horizontal layers only. The congestion map (``doc/images/kvs_top_congestion.png``,
+``make pictures-backend``) puts it in the strip from x = 80 to 240 um and over the north halves of lanes
+1 and 2, where the head buses cross on M6, the only horizontal layer the top has over a lane. Binned by
+40 um squares, 25,050 of the report's overflow lies in x = 80 to 240 um and none east of x = 280 um.
+
+The repair after global routing then sat in its first incremental route for over ten minutes and was
+stopped. The top has no detailed route, GDS or sign-off run in this session.
+
+What limits the top
+-------------------
+
+The plan sized the strip for the crossing at 65% of the tracks across the die's middle. The placed
+design needs more: the merges' buses and their own compare logic share M2 and M4 in the strip, and M6
+over the lanes carries the rest. Two changes would attack the cause rather than the router: a taller
+strip, which the 2:1 outline turns into a larger die, or lanes that present one offer per partition
+(the head or the progress key, already selected), which removes the 134-bit select behind each
+``head_valid`` and a third of the bus wires. The second changes the interface and needs the testbench
+again.

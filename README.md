@@ -8,41 +8,79 @@ partition in key order and sends the entries through a two-clock FIFO onto a 192
 host DMA engine. It is built for ASAP7 at 1,067 MHz (`core_clk`) and 800 MHz (`dma_clk`), with 19 SRAM
 macros and four partitions.
 
-![Placed top: four lanes along the south edge, the top's strip and the FIFO register files at the
-north-east](doc/images/kvs_top_place.png)
-
-The picture shows the placed top (run "top placement", commit 8fe0e84 RTL), drawn by
-`scripts/layout_picture.py` from the database. `doc/images/kvs_lane_place.png` shows one lane.
-
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are complete at
-full size at both levels. The clock trees, routing, GDS and the full `signoff run` have not been run yet,
-so every layout, timing-after-tree, power, IR-drop and deck target is open.
+The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
+SIGNOFF PASS (run "lane sign-off 3", recorded in `runs/signoff.csv`, layout built by the flow of commit
+0caedca). The top (`kvs_top`) is placed, has its clock tree and has been routed globally, but its
+global route ends with 98,137 overflows, so it has not reached detailed routing, GDS or a whole sign-off
+run. The RTL is frozen at commit 8fe0e84 (see below).
+
+![Routed lane: the queue and table memories at the edges, the logic between them, the merge and progress
+pins along the north edge and the page pins on the south edge](doc/images/kvs_lane_route.png)
+
+The picture is the routed lane, written by ORFS's final report stage from the signed-off database.
+`doc/images/kvs_top_place.png` shows the placed top of the previous session's floorplan.
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| `core_clk` period | 937 ps | lane +22.5 ps, top -36.0 ps worst setup slack, ideal clocks, SS | runs: lane placement 2, top placement | open (no clock tree or routing) |
-| `dma_clk` period | 1,250 ps | top +232.4 ps | runs: top placement | open |
-| Setup uncertainty | 28 ps core, 38 ps DMA, hold 10 ps | in the SDC of every mode | signoff --early, sdc | met in the constraints |
-| Page stream delays | 375 ps in, 375 ps out | in the SDC | signoff --early, sdc | constrained, not timed after the tree |
-| Output stream delays | 560 ps on `dma_clk` | in the SDC | signoff --early, sdc | constrained, not timed after the tree |
-| Core insertion delay | at most 595 ps | not built | | open |
-| Core skew | at most 100 ps | not built | | open |
-| SLVT share | at most 35% per level | lane 19.9%, top 25.9% (placed) | make checks | met at placement |
-| Approved cell list | no barred master | lane and top placed netlists pass | make checks | met at placement (no tree or hold buffers yet) |
-| Lane starting utilization | 53% | 52.1% (52.5% with taps) | make floorplan-check-lane | met |
-| Outline | 2:1 | 380.160 x 190.080 um | floorplan check, top | met |
-| Channels between lanes | at most 12 um | 8.208 um | floorplan check, top | met |
-| Routing layers | lanes M1 to M5, top M7, M8 and M9 power | pins held; top global route on M2 to M7 with 82,644 overflows | floorplan check, runs: top global route 2 | open |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | not run | | open |
-| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721, top 4 chains of 449 to 550 | floorplan check | met (chains in name order, not yet by location) |
+| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
+| `core_clk` period, top | 937 ps | +5.9 ps setup, +14.8 ps hold after the tree (placement parasitics); not routed | top clock tree | open |
+| `dma_clk` period | 1,250 ps | +189.8 ps at placement | top placement | open |
+| Page stream, output stream delays | 375 ps, 560 ps | in the SDC of every mode | signoff --early, sdc | constrained; top not timed after routing |
+| Core insertion delay | at most 595 ps | lane 227 to 336 ps inside the lane; top registers 650 to 776 ps, lanes' registers 522 to 631 ps from the top's pin (slow corner, placement parasitics) | top clock tree | missed |
+| Core skew across lanes and top | at most 100 ps | about 250 ps (522 to 776 ps) | top clock tree | missed |
+| Port-register skew, lane | 5% of the period | 35.3 ps (limit 46.9) | lane sign-off 3 | met |
+| SLVT share | at most 35% per level | lane 15.5% (final), top 25.9% (placed) | checks on the final lane | met |
+| Approved cell list | no barred master | lane final netlist passes, tree and hold buffers included | cell-list check | met (lane) |
+| Lane starting utilization | 53% | 52.1% | floorplan check | met |
+| Outline, channels | 2:1, at most 12 um | 380.160 x 190.080 um, 8.208 um | floorplan check | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top global route M2 to M7 with 98,137 overflows | lane sign-off 3, top global route | met (lane), open (top) |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS | lane sign-off 3 | met (lane), open (top) |
+| DRC, LVS | no class beyond a stock block's | lane clean | lane sign-off 3 | met (lane), open (top) |
+| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721, stitched by location; shift simulation passes on the routed lane | floorplan check, scan-sim-lane | met (lane) |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Cells | about 112,000 | 109,154 (4 x 20,662 + 26,506) | synthesis | see the specification |
+| Coverage | 90% of lines and branches | lane 100% and 99.4% | lane sign-off 3 | met (lane) |
+| Power | none set | 27.5 mW a lane on the workload at TT (21.6 mW in its memories) | lane sign-off 3 | measured |
+| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 3 | see the specification |
 
-The figures come from commit 8fe0e84 of the RTL, with the flow of the commits that follow it. `runs/`
-holds the table of runs and a record of each.
+### RTL freeze
+
+The RTL is frozen at commit 8fe0e84, the last commit that changed `rtl/`. The clock trees, routing
+and sign-off of this session called for no RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test. The top's congestion (below) may be such a reason.
+
+### Open items
+
+* The top's global route overflows (98,137, on M2, M4 and M6 in the middle of the strip and over the
+  north ends of lanes 1 and 2; M7 is at 11.5%). Every merge takes a head bus from every lane, and the
+  strip's horizontal tracks do not carry them. Spreading the merges over their lanes was tried twice and
+  gave 300 um buses and a virtual slack of -2.2 ns (`runs/top_route.rst`). What is left to try: a taller
+  strip (the plan sized it for 65% of the crossing tracks, which the placed design exceeds), or lanes
+  that present one selected offer per partition instead of the head and progress buses.
+* The top's insertion delay and the skew across lanes and top miss their targets (above), because of
+  the 250 to 300 ps trunk from the north-west pin and the builder's balancing to the lanes' maximum
+  insertion.
+* Not run, because the top has no routed database: the top's whole sign-off, the flat timing across
+  lanes and top, the scan shift through the top's 28 chains, the four-state simulation on the final
+  netlists, and the cell-list and floorplan checks on the top's final database. Each of these runs on
+  the routed lane or on the RTL, as the table says.
+* Design review R17 (the `page_tready` insertion budget at the top) waits for the top's routed tree.
+* Mutant survivors still without a test are listed below.
+
+### The project's own checks
+
+| Check | Target | Result |
+|---|---|---|
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | routed lane: 6 of 6 chains pass; top: see below |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; netlists: see below |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | not run: it needs the top's sign-off netlist and SPEF |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | routed lane passes (15.5% SLVT, 4,324 SDFH flops, 17 clock gates) |
+| Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | routed lane passes |
+
+Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
+flat-selftest`).
 
 Mutants: the first draw catches 30 of 30 and 18 of 20 in control logic, and a second draw (`--seed 2`)
 26 of 30 and 19 of 20, both above the bars. The survivors still without a test are listed here as open
@@ -52,24 +90,16 @@ output is seen to change), and from the second draw lane 2's progress key bit 44
 resend distance stuck at non-zero, `dma_released` ignoring `dma_reset`, the unpacker's skipping state in
 lane 1, and lane 3's `next_valid[0]` stuck at 1 in the head load.
 
-Open items in short: the clock trees (including the `page_tready` insertion budget), routing, GDS, the
-hand-off views, the full `signoff run` at both levels and the project's own flat-timing, scan-shift and
-four-state scripts are not built yet. The top's global route finished with 82,644 overflows, gathered in the middle of the strip where the
-placer put the merges (congestion map `doc/images/kvs_top_congestion.png`, record in `runs/`), so the
-top's floorplan must spread the merges before the tree and routing. The
-top misses `core_clk` by 36 ps at placement on the merge loop's first cycle. `signoff/pending` lists the
-items that the sign-off command would find open.
-
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `kvs_top` and the hardened `kvs_lane` |
-| `tb/` | the self-checking testbench, its reference scoreboard, and the memory and clock-gate models |
+| `tb/` | the self-checking testbench, its reference scoreboard, the memory and clock-gate models, the scan shift and four-state benches |
 | `model/` | the Python reference model with its tests and the generator of `tests/cases/directed` |
-| `constraints/` | SDC for each level and mode (`func`, `shift`, `capture`) |
-| `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the cell list, its check, the Vt-mix check, the flop count, the floorplan check and the picture |
+| `constraints/` | SDC for each level and mode (`func`, `shift`, `capture`), and the flow's own (`flow.sdc`) |
+| `flow/` | ORFS synthesis and back-end settings, the project's OpenROAD stages and hooks, and make fragments |
+| `scripts/` | the cell list and its checks, the Vt-mix check, the flop count, the floorplan check, the scan-chain tracer, flat timing and the pictures |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review and integration notes |
 | `runs/` | table and records of the runs |
@@ -89,7 +119,21 @@ The test command, which `.ci/run` calls after installing pytest:
 
 `make function` runs `signoff run --only lock,design,bench,coverage,mutants` at the top,
 `--only lock,design,bench` at the lane, and the reference model's tests. `make ci` runs the self-tests of
-the project's checks, the lane through placement with its flow checks, the lane's views, the top's
-synthesis and `signoff run --early` at both levels. `make place-lane place-top checks` rebuilds both
-placed levels from the committed files under `build/`, which should be a link to a folder outside the
-checkout.
+the project's checks, the four-state simulation at RTL, the lane through placement with its flow checks,
+the lane's views, the top's synthesis and `signoff run --early` at both levels.
+
+`build/` should be a link to a folder outside the checkout. The flow's stages, each saving its
+database under `build/LEVEL/`:
+
+| Stage | Lane | Top |
+|---|---|---|
+| synthesis (ORFS) | `make synth-lane` | `make synth-top` |
+| floorplan, grid, scan swap, placement (own OpenROAD scripts) | `make place-lane` | `make place-top` |
+| views of the lane (one session a corner) | `make abstract-lane LANE_VIEW_SOURCE=final` | |
+| clock tree and repair, global route, detailed route (ORFS stages) | `make cts-lane grt-lane route-lane` | `make cts-top grt-top route-top` |
+| fill, final report, SPEF, netlist, GDS | `make final-lane` | `make final-top` |
+
+`make signoff` builds both levels to GDS from a clean checkout, runs `signoff run` at the lane and then
+at the top, and then the project's own checks (`make own-checks`). It takes hours and runs outside CI.
+`make bumps-top` writes `signoff/kvs_top_bumps.toml`, the top's bump feeds for the drop analysis, from
+its power grid.
