@@ -63,9 +63,8 @@ report, a review or a failing test. The top's congestion (below) may be such a r
   the 250 to 300 ps trunk from the north-west pin and the builder's balancing to the lanes' maximum
   insertion.
 * Not run, because the top has no routed database: the top's whole sign-off, the flat timing across
-  lanes and top, the scan shift through the top's 28 chains, the four-state simulation on the final
-  netlists, and the cell-list and floorplan checks on the top's final database. Each of these runs on
-  the routed lane or on the RTL, as the table says.
+  lanes and top, and the cell-list and floorplan checks on the top's final database. The scan shift and
+  the four-state simulation ran on the top's netlist after its clock tree, with the routed lanes.
 * Design review R17 (the `page_tready` insertion budget at the top) waits for the top's routed tree.
 * Mutant survivors still without a test are listed below.
 
@@ -73,8 +72,8 @@ report, a review or a failing test. The top's congestion (below) may be such a r
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | routed lane: 6 of 6 chains pass; top: see below |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; netlists: see below |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | routed lane: 6 of 6 chains pass; the top's netlist after its clock tree with four routed lanes: 28 of 28 pass (no final top netlist yet) |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; the top's netlist after its tree with the routed lanes: 73 signals pass (no final top netlist yet) |
 | Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | not run: it needs the top's sign-off netlist and SPEF |
 | Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | routed lane passes (15.5% SLVT, 4,324 SDFH flops, 17 clock gates) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | routed lane passes |
