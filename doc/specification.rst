@@ -398,7 +398,12 @@ their pins, so each planned size is also checked with M2 counted at half.
      - 45 / 62
 
 At four partitions the strip also holds the 28 um FIFO macros with their halo, so it is not reduced below
-the planned 37 um. The first global route of the top gives the measured use and confirms the shape.
+the planned 37 um. The routed top disproved the estimate: at 37 um its global route ended with 94,115
+overflows on M2, M4 and M6, because the merges gather near the middle of the strip and the head buses
+and the compare logic there need the horizontal tracks of a small part of the die, not the average
+across the middle. With the strip at 58.32 um the same route left 2,223. The strip is therefore 58.32 um
+(the 60 um asked for, rounded down to the 2.16 um grid), and the crossing estimate above is kept only as
+the record of the plan.
 
 Lane and die size
 ~~~~~~~~~~~~~~~~~
@@ -414,8 +419,9 @@ The lane's width w and height h then follow from the outline. The die is 4w + 32
 three 8 um channels and the border) and h + s + 9 um high, and its width is twice its height. With
 w h equal to the core area A this gives h\ :sup:`2` + (s - 7) h - 2A = 0.
 
-The table gives the plan's estimates. At four partitions the built die is 380.160 x 190.080 um with
-8.208 um channels, a 6.48 um south margin and a 36.72 um strip.
+The table gives the plan's estimates. At four partitions the built die is 423.360 x 211.680 um with
+8.208 um channels, a 6.48 um south margin, a 58.32 um strip and 28.08 um west and east margins (the
+first build had a 36.72 um strip in a 380.160 x 190.080 um die).
 
 .. list-table:: Lane and die (estimates)
    :header-rows: 1

@@ -83,7 +83,7 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0
      - clean
      - 3,678
-   * - top placement (40% density)
+   * - top placement (40% density, 36.72 um strip)
      - 8fe0e84
      - placement
      - -112.2 (``core_clk``), +189.8 (``dma_clk``)
@@ -92,7 +92,7 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - not run
      - not run
      - not measured
-   * - top clock tree
+   * - top clock tree (36.72 um strip)
      - 8fe0e84
      - clock tree and repair
      - +5.9
@@ -101,13 +101,41 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - not run
      - not run
      - not measured
-   * - top global route 3
+   * - top global route 3 (36.72 um strip)
      - 8fe0e84
      - global route, congestion allowed, stopped in repair
      - not reported
      - not reported
      - not run
      - 98,137
+     - not run
+     - not measured
+
+   * - top global route 4 (36.72 um strip)
+     - 8fe0e84
+     - global route before the tree, ten rounds
+     - -112.2 (placement)
+     - -347.7 (placement)
+     - not run
+     - 94,115
+     - not run
+     - not measured
+   * - top global route 5 (58.32 um strip)
+     - 8fe0e84
+     - global route before the tree, ten rounds
+     - +31.5 (placement)
+     - 0 (placement)
+     - not run
+     - 2,223
+     - not run
+     - not measured
+   * - top clock tree (58.32 um strip)
+     - 8fe0e84
+     - clock tree and repair
+     - -83.4
+     - -141.0
+     - +14.2
+     - not run
      - not run
      - not measured
 

@@ -93,3 +93,41 @@ strip, which the 2:1 outline turns into a larger die, or lanes that present one 
 (the head or the progress key, already selected), which removes the 134-bit select behind each
 ``head_valid`` and a third of the bus wires. The second changes the interface and needs the testbench
 again.
+
+Strip height
+------------
+
+The same global route (``flow/common/groute.tcl`` with ``GRT_ADJUSTMENT=0.25 GRT_ITERATIONS=10``, the
+flow SDC, before the clock tree) was run on the placed top as built ("top global route 4", 36.72 um
+strip) and on a top floorplanned with a taller strip (``STRIP_UM=60``, "top global route 5"), placed by
+the same scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Strip 36.72 um
+     - Strip 58.32 um
+   * - Die (um)
+     - 380.160 x 190.080
+     - 423.360 x 211.680
+   * - Worst setup slack at placement, ``core_clk`` (ps, ideal clocks)
+     - -112.2
+     - +31.5
+   * - Worst setup slack at placement, ``dma_clk`` (ps)
+     - +189.8
+     - +279.3
+   * - Global route overflow, M2 / M4 / M6
+     - 19,516 / 24,868 / 49,285
+     - 662 / 898 / 609
+   * - Global route overflow, all layers
+     - 94,115
+     - 2,223
+   * - Usage, all layers
+     - 33.8%
+     - 18.1%
+
+The taller strip gives the merges room in both directions, so their cells no longer pile up over the
+middle lanes, and the offer select and compares stay short (the worst placed path, lane 1 into merge 1's
+compare register, now meets 937 ps with 31.5 ps to spare). The floorplan now uses the 60 um strip by
+default. The lanes, their pins and the channels are unchanged. The die is 2:1 and 11% larger each way.

@@ -2,16 +2,18 @@ source $::env(PROJECT_HOME)/flow/common/checks.tcl
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $build/5_place.odb
 source $platform/setRC.tcl
-read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/func.sdc
+read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/flow.sdc
 
 # layers
 # Lanes route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power.
 set top_layer [dict get [dict create kvs_lane M5 kvs_top M7] $level]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.15
+set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.15}]
+set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 3}]
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # global route
-global_route -congestion_iterations 3 \
+global_route -congestion_iterations $iterations \
   -congestion_report_file $build/6_groute_congestion.rpt \
   -allow_congestion -verbose
 write_db $build/6_groute.odb

@@ -46,7 +46,9 @@ set grid_y 2.16
 set margin 1.08
 set south_margin 6.48
 set channel [snap_up 8.0 $grid_x]
-set strip 37.0
+# the strip was 37 um in the plan; at that height the head buses overflowed the horizontal tracks
+# (94,115 after ten rounds) and 60 um left 2,223 (top global route 4 and 5). STRIP_UM overrides it.
+set strip [expr {[info exists ::env(STRIP_UM)] ? $::env(STRIP_UM) : 60.0}]
 set height [snap_down [expr {$south_margin + $lane_height + $strip}] $grid_y]
 set width [expr {2 * $height}]
 set row_width [expr {4 * $lane_width + 3 * $channel}]

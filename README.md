@@ -12,9 +12,11 @@ macros and four partitions.
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 3", recorded in `runs/signoff.csv`, layout built by the flow of commit
-0caedca). The top (`kvs_top`) is placed, has its clock tree and has been routed globally, but its
-global route ends with 98,137 overflows, so it has not reached detailed routing, GDS or a whole sign-off
-run. The RTL is frozen at commit 8fe0e84 (see below).
+0caedca). The top (`kvs_top`) is placed and has its clock tree, and its global route was judged, but it
+has not been routed in detail, so it has no GDS and no whole sign-off run yet. At the planned 37 um strip
+its global route overflowed (94,115), and the strip is now 58.32 um, which left 2,223 overflows before
+the clock tree (runs "top global route 4" and "top global route 5"). The RTL is frozen at commit 8fe0e84
+(see below). Figures for the top below are from the 58.32 um floorplan unless a run says otherwise.
 
 ![Routed lane: the queue and table memories at the edges, the logic between them, the merge and progress
 pins along the north edge and the page pins on the south edge](doc/images/kvs_lane_route.png)
@@ -25,17 +27,17 @@ The picture is the routed lane, written by ORFS's final report stage from the si
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
-| `core_clk` period, top | 937 ps | +5.9 ps setup, +14.8 ps hold after the tree (placement parasitics); not routed | top clock tree | open |
-| `dma_clk` period | 1,250 ps | +189.8 ps at placement | top placement | open |
+| `core_clk` period, top | 937 ps | +31.5 ps at placement (ideal clocks); after the tree -83.4 ps setup on 2 endpoints (the core reset synchronizer's input, bounded by one period) and +14.2 ps hold, placement parasitics; not routed | top placement and clock tree (58.32 um strip) | open |
+| `dma_clk` period | 1,250 ps | +279.3 ps at placement | top placement (58.32 um strip) | open |
 | Page stream, output stream delays | 375 ps, 560 ps | in the SDC of every mode | signoff --early, sdc | constrained; top not timed after routing |
-| Core insertion delay | at most 595 ps | lane 227 to 336 ps inside the lane; top registers 650 to 776 ps, lanes' registers 522 to 631 ps from the top's pin (slow corner, placement parasitics) | top clock tree | missed |
-| Core skew across lanes and top | at most 100 ps | about 250 ps (522 to 776 ps) | top clock tree | missed |
+| Core insertion delay | at most 595 ps | lane 227 to 336 ps inside the lane; lanes' clock pins at 350 to 400 ps and top registers at 700 to 850 ps from the top's pin (slow corner, placement parasitics) | top clock tree (58.32 um strip) | missed |
+| Core skew across lanes and top | at most 100 ps | about 270 ps (lanes' registers from about 577 ps, top registers to about 850 ps) | top clock tree (58.32 um strip) | missed |
 | Port-register skew, lane | 5% of the period | 35.3 ps (limit 46.9) | lane sign-off 3 | met |
-| SLVT share | at most 35% per level | lane 15.5% (final), top 25.9% (placed) | checks on the final lane | met |
+| SLVT share | at most 35% per level | lane 15.5% (final) | checks on the final lane | met (lane), not measured on the new top |
 | Approved cell list | no barred master | lane final netlist passes, tree and hold buffers included | cell-list check | met (lane) |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
-| Outline, channels | 2:1, at most 12 um | 380.160 x 190.080 um, 8.208 um | floorplan check | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top global route M2 to M7 with 98,137 overflows | lane sign-off 3, top global route | met (lane), open (top) |
+| Outline, channels | 2:1, at most 12 um | 423.360 x 211.680 um, 8.208 um | floorplan check on the placed top | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: global route on M2 to M7, see the run records | lane sign-off 3, top global routes | met (lane), open (top) |
 | Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS | lane sign-off 3 | met (lane), open (top) |
 | DRC, LVS | no class beyond a stock block's | lane clean | lane sign-off 3 | met (lane), open (top) |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721, stitched by location; shift simulation passes on the routed lane | floorplan check, scan-sim-lane | met (lane) |
@@ -53,18 +55,19 @@ report, a review or a failing test. The top's congestion (below) may be such a r
 
 ### Open items
 
-* The top's global route overflows (98,137, on M2, M4 and M6 in the middle of the strip and over the
-  north ends of lanes 1 and 2; M7 is at 11.5%). Every merge takes a head bus from every lane, and the
-  strip's horizontal tracks do not carry them. Spreading the merges over their lanes was tried twice and
-  gave 300 um buses and a virtual slack of -2.2 ns (`runs/top_route.rst`). What is left to try: a taller
-  strip (the plan sized it for 65% of the crossing tracks, which the placed design exceeds), or lanes
-  that present one selected offer per partition instead of the head and progress buses.
-* The top's insertion delay and the skew across lanes and top miss their targets (above), because of
-  the 250 to 300 ps trunk from the north-west pin and the builder's balancing to the lanes' maximum
-  insertion.
+* The top has no detailed route, GDS or whole sign-off run. With the strip at 58.32 um its global
+  route is close (see the run records); the detailed route, fill, GDS and `signoff run` at the top are
+  the next runs.
+* The top's insertion delay and the skew across lanes and top miss their targets (above). The trunk
+  from the north-west clock pin to the lanes takes 350 to 400 ps, and the tree builder balances the top's
+  registers to the lanes' maximum insertion as the lane's view gives it. A trunk of the project's own on
+  the upper layers and balancing to the lanes' mean insertion are the fixes not yet made.
+* After the top's tree, two paths from `core_rst_n` into its synchronizer miss their one-period bound by
+  83 ps, a long wire from the north-west pin that repair after global routing has to buffer.
 * Not run, because the top has no routed database: the top's whole sign-off, the flat timing across
   lanes and top, and the cell-list and floorplan checks on the top's final database. The scan shift and
-  the four-state simulation ran on the top's netlist after its clock tree, with the routed lanes.
+  the four-state simulation ran on the top's netlist after its clock tree (37 um floorplan) with the
+  routed lanes.
 * Design review R17 (the `page_tready` insertion budget at the top) waits for the top's routed tree.
 * Mutant survivors still without a test are listed below.
 
