@@ -131,3 +131,29 @@ The taller strip gives the merges room in both directions, so their cells no lon
 middle lanes, and the offer select and compares stay short (the worst placed path, lane 1 into merge 1's
 compare register, now meets 937 ps with 31.5 ps to spare). The floorplan now uses the 60 um strip by
 default. The lanes, their pins and the channels are unchanged. The die is 2:1 and 11% larger each way.
+
+Clock tree and global route at 58.32 um
+---------------------------------------
+
+The placed top with the taller strip went through the same tree and repair. The lanes' clock pins are
+reached at 350 to 400 ps and the top's registers at 700 to 850 ps (slow corner, placement parasitics),
+so the trunk is 50 to 100 ps longer than in the smaller die and the insertion and skew targets are missed
+by more. Repair left -83.4 ps on two endpoints, the input of the core reset synchronizer, whose path from
+``core_rst_n`` is bounded by one period, and +14.2 ps of hold (2,077 hold buffers).
+
+The flow's global route (``make grt-top``, ten rounds, congestion allowed) then ended at::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2       1101888   327186      29.69%        767
+   M3       1375450   304871      22.17%         25
+   M4       1059808   303157      28.60%      1,123
+   M5       1017257   152395      14.98%          8
+   M6       1150561   218337      18.98%        753
+   M7       1602892    33639       2.10%         25
+   Total    7307856  1339585      18.33%      2,701
+
+The congestion map (``doc/images/kvs_top_congestion.png``) shows what is left: upright streaks in the
+strip above lanes 1 and 2, where the merges now stand, and the mouth of the channel between those two
+lanes, which the placer filled with cells. A soft blockage over the channels and a little more spreading
+of the merges are the next changes. The repair after global routing was still running when this record
+was written, so the top's detailed route is the next run.

@@ -22,7 +22,8 @@ the clock tree (runs "top global route 4" and "top global route 5"). The RTL is 
 pins along the north edge and the page pins on the south edge](doc/images/kvs_lane_route.png)
 
 The picture is the routed lane, written by ORFS's final report stage from the signed-off database.
-`doc/images/kvs_top_place.png` shows the placed top of the previous session's floorplan.
+`doc/images/kvs_top_place.png` shows the placed top with the 58.32 um strip (`make pictures`), and
+`doc/images/kvs_top_congestion.png` its global route congestion (`make pictures-backend`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
