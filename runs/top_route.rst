@@ -155,5 +155,5 @@ The flow's global route (``make grt-top``, ten rounds, congestion allowed) then 
 The congestion map (``doc/images/kvs_top_congestion.png``) shows what is left: upright streaks in the
 strip above lanes 1 and 2, where the merges now stand, and the mouth of the channel between those two
 lanes, which the placer filled with cells. A soft blockage over the channels and a little more spreading
-of the merges are the next changes. The repair after global routing was still running when this record
-was written, so the top's detailed route is the next run.
+of the merges are the next changes. The repair after global routing inserted 319 buffers and then spent over 20 minutes in its
+incremental route, and was stopped there, so the top's detailed route is the next run.
