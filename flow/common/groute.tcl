@@ -11,6 +11,10 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.15}]
 set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 3}]
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
+# GRT_UPPER_ADJUSTMENT, where given, sets M4 and up apart from M2 and M3, which carry the pin access
+if {[info exists ::env(GRT_UPPER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M4-$top_layer $::env(GRT_UPPER_ADJUSTMENT)
+}
 
 # global route
 global_route -congestion_iterations $iterations \

@@ -18,3 +18,10 @@ export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_top/flow.sdc
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
 export GRT_CLEAR_NDR = 1
+
+# the top's own core_clk trunk: the tree builder gets the register branch alone, and the trunk
+# from the pin to the lanes and the branch goes in after it (flow/kvs_top/clock_trunk.tcl)
+export PRE_CTS_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/kvs_top/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_grt.tcl
+export GRT_UPPER_ADJUSTMENT = 0.15

@@ -21,3 +21,23 @@ foreach inst [$block getInsts] {
   $blockage setMaxDensity 30
   lappend ::placement_steering $blockage
 }
+
+# channels between the lanes
+# the channels carry routing only: the page streams enter the lanes from the south, and the head
+# buses leave them to the north. Left open, the placer ran a thread of merge cells down the middle
+# channel, right under the strip's most crowded cut. A soft blockage keeps global placement out of
+# each channel; repair and legalization may still use it. Alone it did not lower the global
+# route's overflow (2,419 against 2,223 before it, top global route 6): the cut's capacity did
+# (flow/kvs_top/floorplan.tcl, flow/kvs_top/pre_grt.tcl).
+set lane_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "kvs_lane" ? [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] \
+    [[$inst getBBox] xMax] [[$inst getBBox] yMax]] : [continue]}
+}]]
+for {set i 0} {$i < [llength $lane_boxes] - 1} {incr i} {
+  lassign [lindex $lane_boxes $i] x0 y0 x1 y1
+  lassign [lindex $lane_boxes [expr {$i + 1}]] nx0
+  set blockage [odb::dbBlockage_create $block $x1 $y0 $nx0 [expr {$y1 + $halo}]]
+  $blockage setSoft
+  lappend ::placement_steering $blockage
+}
+puts "regions: [llength $::placement_steering] placement blockages"
