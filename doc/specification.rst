@@ -401,9 +401,11 @@ At four partitions the strip also holds the 28 um FIFO macros with their halo, s
 the planned 37 um. The routed top disproved the estimate: at 37 um its global route ended with 94,115
 overflows on M2, M4 and M6, because the merges gather near the middle of the strip and the head buses
 and the compare logic there need the horizontal tracks of a small part of the die, not the average
-across the middle. With the strip at 58.32 um the same route left 2,223. The strip is therefore 58.32 um
-(the 60 um asked for, rounded down to the 2.16 um grid), and the crossing estimate above is kept only as
-the record of the plan.
+across the middle. With the strip at 58.32 um the same route left 2,223, all of it on the one cut
+through the strip's middle that every head bus and the merges' outputs cross. With 0.15 of global-route
+adjustment on M4 to M7 (which carry no cell pins), 58.32 um left 627 and 64.8 um left 20. The strip is
+therefore 64.8 um (the 66 um asked for, rounded down to the 2.16 um grid), and the crossing estimate
+above is kept only as the record of the plan.
 
 Lane and die size
 ~~~~~~~~~~~~~~~~~
@@ -419,9 +421,10 @@ The lane's width w and height h then follow from the outline. The die is 4w + 32
 three 8 um channels and the border) and h + s + 9 um high, and its width is twice its height. With
 w h equal to the core area A this gives h\ :sup:`2` + (s - 7) h - 2A = 0.
 
-The table gives the plan's estimates. At four partitions the built die is 423.360 x 211.680 um with
-8.208 um channels, a 6.48 um south margin, a 58.32 um strip and 28.08 um west and east margins (the
-first build had a 36.72 um strip in a 380.160 x 190.080 um die).
+The table gives the plan's estimates. At four partitions the built die is 436.320 x 218.160 um with
+8.208 um channels, a 6.48 um south margin, a 64.8 um strip and 34.56 um west and east margins (earlier
+builds had a 36.72 um strip in a 380.160 x 190.080 um die and a 58.32 um strip in a 423.360 x 211.680 um
+die).
 
 .. list-table:: Lane and die (estimates)
    :header-rows: 1
@@ -479,6 +482,17 @@ registers at about 380 ps, so with the skew limit no core register may be later 
      - at most 100
 
 The measured insertion and skew come from the clock tree run of the top.
+
+As built (``flow/kvs_top/clock_trunk.tcl``), the trunk has a buffer at the pin, two SLVT stages down
+and east along the strip 12 um above the lanes (at most 90 um a stage), a driver at the H's middle,
+one for each half, and a tap 6 um above each lane's clock pin: six stages and about 400 um from the pin
+to each lane. The layers are the router's (M4 to M7 for clocks), not M6 and M7 alone. The top's
+registers and the FIFO's write clocks hang on a branch whose tree is the stock tree builder's; a delay
+chain from the H's middle to that branch is set, one stage at a time, so that the top's registers sit on
+average at the middle of the lanes' inner insertion as the lane's view gives it (239 to 320 ps at the slow
+corner). The lane's tree is longer than the 230 ps budgeted, so the margin is smaller than planned: after
+the top's tree, with placement parasitics at the slow corner, the lanes' pins are at 239 to 240 ps, the
+lanes' registers at 478 to 560 ps and the top's at 487 to 547 ps (top route 1).
 
 Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~

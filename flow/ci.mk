@@ -38,13 +38,13 @@ pictures: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/pictures/kvs_lane.boxes doc/images/kvs_lane_place.png --width 170
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/pictures/kvs_top.boxes doc/images/kvs_top_place.png --width 500
 
-# pictures of the back end: the routed lane as ORFS's final report draws it, and the top's global
-# route congestion over its placed cells
+# pictures of the back end: the routed lane and the routed top as ORFS's final report draws them,
+# and the top's clock tree and global-route congestion from the same report
 TOP_ORFS_REPORTS := $(TOP)/orfs/reports/asap7/kvs_top/base
 LANE_ORFS_REPORTS := $(LANE)/orfs/reports/asap7/kvs_lane/base
 
-pictures-backend: $(LANE)/final.gds $(TOP)/6_cts.odb
-	mkdir -p $(BUILD)/pictures
+pictures-backend: $(LANE)/final.gds $(TOP)/final.gds
 	cp $(LANE_ORFS_REPORTS)/final_routing.webp.png doc/images/kvs_lane_route.png
-	BOX_SOURCE=$(TOP)/6_cts.odb BOX_OUT=$(BUILD)/pictures/kvs_top_cts.boxes $(OPENROAD) flow/common/dump_boxes.tcl
-	$(PYTHON) scripts/congestion_picture.py $(TOP_ORFS_REPORTS)/congestion.rpt $(BUILD)/pictures/kvs_top_cts.boxes doc/images/kvs_top_congestion.png --width 500
+	cp $(TOP_ORFS_REPORTS)/final_routing.webp.png doc/images/kvs_top_route.png
+	cp $(TOP_ORFS_REPORTS)/final_clocks.webp.png doc/images/kvs_top_clocks.png
+	cp $(TOP_ORFS_REPORTS)/final_congestion.webp.png doc/images/kvs_top_congestion.png

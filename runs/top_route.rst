@@ -157,3 +157,117 @@ strip above lanes 1 and 2, where the merges now stand, and the mouth of the chan
 lanes, which the placer filled with cells. A soft blockage over the channels and a little more spreading
 of the merges are the next changes. The repair after global routing inserted 319 buffers and then spent over 20 minutes in its
 incremental route, and was stopped there, so the top's detailed route is the next run.
+
+The cut in the strip's middle
+-----------------------------
+
+Binned by 20 um, the overflow left after the tree lay between x = 180 and 260 um (2,050 of the
+2,701 in the strip, and most of the 595 over the lanes), through the strip's whole height. Counting
+the nets whose pins lie on both sides of a line gives 1,276 nets across x = 150 um and 2,590 across
+x = 215 um: every head bus reaches every merge, and the merges' outputs run east to the FIFO, so
+the middle of the strip is a cut that all of them cross. The rest of the die is at 18% usage.
+Four global routes before the tree (``flow/common/groute.tcl``, ten rounds) tested the causes, each
+from the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow M2 / M4 / M6
+     - Overflow, all layers
+   * - top global route 5 (earlier)
+     - 58.32 um strip, 40% density, 0.25 adjustment
+     - 662 / 898 / 609
+     - 2,223
+   * - top global route 6
+     - soft blockages over the three lane channels
+     - 711 / 984 / 680
+     - 2,419
+   * - top global route 6b
+     - as 6, 30% target density
+     - 715 / 1,047 / 632
+     - 2,432
+   * - top global route 7
+     - placement of 6, adjustment 0.15 on M4 to M7
+     - 131 / 284 / 195
+     - 627
+   * - top global route 7b
+     - placement of 6, adjustment 0.15 on every layer
+     - 14 / 49 / 15
+     - 81
+   * - top global route 8
+     - 64.8 um strip, channel blockages, 0.15 on M4 to M7
+     - 6 / 9 / 5
+     - 20
+
+Neither the channel blockages nor more spreading changed the overflow, since neither changes what
+crosses the cut. Capacity did: M4 to M7 carry no cell pins, so the margin that the platform's 0.25
+keeps for pin access is not needed there, and 6.5 um more strip adds about 300 horizontal tracks
+across the cut. The top now uses the 64.8 um strip (die 436.32 x 218.16 um, still 2:1), keeps 0.25
+on M2 and M3 for pin access, and 0.15 above (``flow/kvs_top/pre_grt.tcl``). The channel blockages
+stay, so that the cut's mouth over the middle channel keeps its tracks for routing.
+
+The lane's views
+----------------
+
+The lane's timing views in the build folder were found to be from the lane after its clock tree, not
+from the routed lane: their clock-tree path was 265 to 340 ps at the slow corner. Written again from
+the routed lane with its SPEF (``make abstract-lane LANE_VIEW_SOURCE=final``, one session a corner),
+it is 239 to 320 ps (slow) and 137 to 182 ps (fast). The LEF is unchanged. Every top run below
+reads the views of the routed lane.
+
+The top's own clock trunk
+-------------------------
+
+``flow/kvs_top/clock_trunk.tcl`` builds the plan's trunk. Before the tree, the lanes' clock pins are
+taken off ``core_clk`` and the top's 887 registers and FIFO write clocks are put behind one root
+buffer in the strip's middle, so that the stock tree builder builds and balances only that branch,
+clock gates included. After the tree, whatever the builder put between the pin and that root is
+removed, and the trunk goes in: a buffer at the pin, two SLVT stages down and east along y = 165.4 um
+to the middle (at most 90 um a stage), an H to one driver for each half, and a tap 6 um above each
+lane's clock pin. A delay chain runs from the H's middle to the register branch's root, and is
+lengthened or shortened one stage at a time until the top's registers sit, on average, at the middle
+of the lanes' inner insertion as their views give it.
+
+A first attempt gave the tree builder only the register branch's nets (``-clk_nets``): the clock
+gates' own nets then got no tree, and one gate drove 192 registers with 776 ps of slew. Without
+taps, the H's drivers reached the lanes' pins with 100 ps of slew, which the lane's view (written for
+a sharp edge) does not model; the taps cost about 7 ps.
+
+Top route 1 (``make grt-top`` on the 64.8 um strip, views of the routed lane), slow corner,
+placement parasitics, after the tree and balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock tree (58.32 um strip)
+     - Own trunk (64.8 um strip)
+   * - Lanes' clock pins from the top's pin (ps)
+     - 350 to 400
+     - 239.1 to 240.0
+   * - Lanes' registers (pin plus the view's 239 to 320 ps)
+     - about 577 to 736
+     - 478.3 to 559.7
+   * - Top registers (ps)
+     - 700 to 850
+     - 486.7 to 547.1 (mean 509.6, target 519.1)
+   * - Skew across lanes and top (ps)
+     - about 270
+     - 81.4
+   * - Delay chain
+     - 16 delay buffers of the tree builder
+     - 1 stage
+   * - Setup after repair (ps)
+     - -83.4 (reset synchronizer input)
+     - -22.5 on 23 endpoints (lane 3's head into merge 1's compare)
+   * - Hold after repair (ps), hold buffers
+     - +14.2, 2,077
+     - +15.0, 1,935
+   * - Global route after the tree, overflow
+     - 2,701
+     - 76 (M2 21, M4 38, M6 16)
+
+The reset path that failed before now meets with 101 ps to spare: its input budget counts from the
+mean clock arrival, which fell by about 250 ps.

@@ -11,12 +11,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_top/flow.sdc
 
-# the top's global route kept 27,000 overflows after ten rounds of rip-up at 40% target density
-# (the head buses gather in the middle of the strip), and thirty rounds take about 40 minutes. The
-# route is taken to the end with its congestion, and detailed routing is cut off after ten rounds,
-# so that the level reaches GDS and sign-off with its routing misses counted.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+# global route: thirty rounds of rip-up. After the tree on the 64.8 um strip, ten rounds left 76
+# overflows, and the repair's incremental routes (fifty rounds each, no congestion allowed, as the
+# stock stage calls them) then ran for over ten minutes each; thirty rounds reached none after 22
+# (top global route 9). Congestion stays allowed, so that a level with routing misses still
+# reaches GDS and sign-off with them counted. Detailed routing is bounded at 30 rounds: a clean
+# global route converges well before that, and one that doesn't is stopped.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 30
 export GRT_CLEAR_NDR = 1
 
 # the top's own core_clk trunk: the tree builder gets the register branch alone, and the trunk
@@ -25,3 +27,6 @@ export PRE_CTS_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/kvs_top/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_grt.tcl
 export GRT_UPPER_ADJUSTMENT = 0.15
+# the repair after global routing is the top's own (flow/kvs_top/post_grt.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/post_grt.tcl
