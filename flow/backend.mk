@@ -4,11 +4,9 @@
 #   6_cts.odb    tree, constraints sourced again, setup and hold repaired (flow/common/post_cts.tcl)
 #   7_grt.odb    global route, repair on its parasitics, antenna repair
 #   8_route.odb  detailed route, antenna repair, filler cells
-#   8_eco.odb    the top only: timing ECO on extracted parasitics (flow/common/eco.tcl)
 #   final.*      metal fill, final report, extraction (SPEF), netlist, DEF and merged GDS
 
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
-ORFS_REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 define orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_HOME)/flow/$(1)/backend.mk \
 	  WORK_HOME=$(BUILD)/$(1)/orfs PROJECT_HOME=$(PROJECT_HOME) LANE_DIR=$(LANE) \
@@ -43,29 +41,14 @@ $(2)/7_grt.odb: $(2)/6_cts.odb $(wildcard flow/$(1)/pre_grt.tcl flow/$(1)/post_g
 	$(call orfs,$(1),do-5_1_grt,7_grt)
 	cp $(call ORFS_RESULTS,$(1))/5_1_grt.odb $$@
 
-$(2)/8_route.odb: $(2)/7_grt.odb
+$(2)/8_route.odb: $(2)/7_grt.odb $(wildcard flow/$(1)/pre_drt.tcl)
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,8_route)
 	cp $(call ORFS_RESULTS,$(1))/5_route.odb $$@
 
-$(2)/final.gds: $(2)/$(FINAL_SOURCE_$(1)).odb flow/common/pre_final_report.tcl
-	cp $(2)/$(FINAL_SOURCE_$(1)).odb $(call ORFS_RESULTS,$(1))/5_route.odb
+$(2)/final.gds: $(2)/8_route.odb flow/common/pre_final_report.tcl
 	$(call orfs,$(1),do-finish do-gds,final)
 	for ext in odb def v sdc spef gds; do cp $(call ORFS_RESULTS,$(1))/6_final.$$$$ext $(2)/final.$$$$ext; done
 endef
-
-# the database that the final stage starts from: the lane's detailed route, and the top's after
-# its timing ECO (flow/common/eco.tcl)
-FINAL_SOURCE_kvs_lane := 8_route
-FINAL_SOURCE_kvs_top := 8_eco
-
-.PHONY: eco-top
-eco-top: $(TOP)/8_eco.odb
-
-$(TOP)/8_eco.odb: $(TOP)/8_route.odb flow/common/eco.tcl flow/kvs_top/eco_grid.tcl constraints/kvs_top/flow.sdc constraints/kvs_top/interface.sdc
-	$(TOP_ENV) CORNERS="slow fast" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  GRT_UPPER_ADJUSTMENT=0.15 OR_SEED=7 ECO_DRC_REPORT=$(call ORFS_REPORTS,kvs_top)/5_route_drc.rpt \
-	  $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP)/8_eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
 
 $(eval $(call backend_rules,kvs_lane,$(LANE)))
 $(eval $(call backend_rules,kvs_top,$(TOP)))

@@ -271,3 +271,29 @@ placement parasitics, after the tree and balancing:
 
 The reset path that failed before now meets with 101 ps to spare: its input budget counts from the
 mean clock arrival, which fell by about 250 ps.
+
+Detailed route
+--------------
+
+Top route 1 took the global route (0 overflows after 30 rounds, then the top's own repair with
+incremental routes of at most ten rounds) into detailed routing, bounded at 30 rounds. The router went
+from 23,823 violations after its first round to 7,558, 7,011, and 61 after the seventh, and then stayed
+between 53 and 61 for the remaining rounds. Every one of them lay on the lanes' north edges
+(y = 153.36 to 153.52 um), 47 on M5 and 6 on M4, between a head-bus or progress pin's escape and the end
+of one of the core grid's M5 stripes, which started 0.16 um above the lanes (below an M6 stripe that runs
+along the lanes' edge). The lanes' pins sit on M5 at the edge, on the lane's own tracks, and the top's
+stripes, on the top's pitch, fall beside some of them.
+
+The rows start 1.08 um above the lanes, so those stripe ends connect to nothing but that M6 stripe. The
+top's pre-route hook (``flow/kvs_top/pre_drt.tcl``) cuts the 123 stripe ends back to 1.02 um above the
+lanes, with the 62 vias to that M6 stripe; the M6 stripe keeps its vias to M7. Top route 2 is the same
+detailed route from the same global route with the cut grid.
+
+A timing ECO on the routed database was tried on the routed lane as a test before the top's: it
+extracted the lane (setup +0.4 ps and hold +7.4 ps, against sign-off's +11.9 and +6.4 from its own
+extraction), and sizing and hold repair ran (10 cells resized, 6 hold buffers). The detailed route of the
+changed nets then found 969 nets whose guides no longer reached their pins (the routed database keeps no
+usable guides) and went on to reroute the whole lane. The resizer also asked the router for global
+routes that the session did not have (RSZ-0074) and crashed in ``GlobalRouter::addDirtyNet`` until the
+incremental router was started first. The stage was dropped; the top's timing is judged by sign-off on
+the route as built.

@@ -30,3 +30,5 @@ export GRT_UPPER_ADJUSTMENT = 0.15
 # the repair after global routing is the top's own (flow/kvs_top/post_grt.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/post_grt.tcl
+# the grid's M5 stripe ends at the lanes' pins are cut back before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_drt.tcl

@@ -1,11 +1,13 @@
-# The top's grid at the lanes' north edges (sourced by flow/common/eco.tcl before its routing)
+# Before the top's detailed route (ORFS hook): the grid at the lanes' north edges
 #
 # The core grid's M5 stripes over the strip start 0.16 um above each lane's north edge, where the
-# lane's head-bus and progress pins sit on M5. The detailed route left 53 spacing and short
-# violations there, every one between a pin's escape and a stripe's end (top route 1), and its
-# stubborn rounds did not clear them. The rows start 1.08 um above the lanes, so nothing connects
-# to a stripe below them but an M6 stripe along the lanes' edge: each such M5 stripe is cut back,
-# with its via to that M6 stripe, to 0.06 um below the first row, clear of the pins. (The floorplan's next revision would give the lanes' macro grid a north halo instead.)
+# lane's head-bus and progress pins sit on M5. The first detailed route of the top left 53 spacing
+# and short violations there after 30 rounds, every one between a pin's escape and a stripe's end
+# (top route 1), and its stubborn rounds did not clear them. The rows start 1.08 um above the
+# lanes, so nothing connects to a stripe below them but an M6 stripe along the lanes' edge: each
+# such M5 stripe is cut back, with its via to that M6 stripe, to 0.06 um below the first row, clear
+# of the pins. That M6 stripe keeps its vias to M7, and each M5 stripe its vias to the M6 stripes
+# above. (A later floorplan would give the lanes' macro grid a north halo instead.)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_tops {}
@@ -60,9 +62,9 @@ foreach name {VDD VSS} {
   }
 }
 if {$cut == 0} {
-  error "eco_grid: no M5 stripe end found above the lanes"
+  error "pre_drt: no M5 stripe end found above the lanes"
 }
-puts [format "eco_grid: %d M5 stripe ends (and %d vias to M6) above the lanes cut back to %.2f um above the lanes" \
+puts [format "pre_drt: %d M5 stripe ends (and %d vias to M6) above the lanes cut back to %.2f um above the lanes" \
   $cut $vias [expr {($row_gap - $below_row) / double($dbu)}]]
 foreach name {VDD VSS} {
   check_power_grid -net $name
