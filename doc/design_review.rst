@@ -72,7 +72,7 @@ is not yet part of the testbench or the flow.
      - High
      - The strip's height and the lanes' shape follow from the crossing count for the chosen
        ``PARTITIONS``, at most 65% of the tracks. The strip is 80 um at six partitions.
-     - Runs top global route 2 (82,644 overflows where the merges stand) and top global route 3 (98,137 after ten rounds at 40% target density, all on M2, M4 and M6): the finding holds at four partitions and the floorplan fix is still open (run records of the top)
+     - Runs top global route 2 (82,644 overflows where the merges stand) and top global route 3 (98,137 after ten rounds at 40% target density, all on M2, M4 and M6): the finding holds at four partitions. Top global routes 6 to 8 and top route 1: with the strip at 64.8 um and 0.15 of adjustment on M4 to M7 the global route after the tree ends with 0 overflows after 30 rounds, and the detailed route's only violations lie at the lanes' pins, not on the crossing (run records of the top)
    * - R8
      - A matching record at offset 15,000 with a 2,000-byte value runs past ``tlast``, and its entry
        reaches the host 170 cycles before the overrun is seen.
@@ -144,7 +144,7 @@ is not yet part of the testbench or the flow.
      - High
      - ``page_tready`` is driven straight from a flop beside the lane's south pins, and the page port
        registers are budgeted about 380 ps of insertion.
-     - The lane's side is met in lane sign-off 3 (port-register skew 35.3 ps against 46.9, every page port path with positive slack). The top's side waits for the routed top (planned)
+     - The lane's side is met in lane sign-off 3 (port-register skew 35.3 ps against 46.9, every page port path with positive slack). The top's side is not yet closed: top sign-off 1 reached a routed top but misses setup elsewhere, and the pin-referenced budget of ``page_tready`` has not been checked on its own (planned)
    * - R18
      - With refill reads always first, a merge that keeps popping one lane can hold its queue port for
        hundreds of cycles. The match buffer fills and the lane stalls although its regions have room.

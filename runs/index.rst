@@ -138,6 +138,33 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - not run
      - not run
      - not measured
+   * - top global route 6 to 8 (channel blockages, adjustments, 64.8 um strip)
+     - 8fe0e84
+     - global route before the tree, ten rounds (run record of the top)
+     - -0.8 to +19.8 (placement)
+     - 0 (placement)
+     - not run
+     - 2,419 / 627 / 20
+     - not run
+     - not measured
+   * - top route 1 (64.8 um strip, own trunk)
+     - 8fe0e84
+     - clock tree, global route (0 overflows after 30 rounds), detailed route
+     - -22.5 after the tree; -122.4 after global routing (its parasitics)
+     - -62.9; -1,096.6
+     - +15.0; -47.5
+     - 0
+     - 53 to 61 after 30 rounds, at the lanes' north edges
+     - not measured
+   * - top sign-off 1 (layout of top route 1, flow of commit 20cdc05)
+     - 8fe0e84
+     - GDS, whole sign-off run (fails)
+     - -131.5 (SS); flat timing -98.2
+     - -1,633; flat timing -6,598
+     - -22.7 (FF)
+     - 0
+     - 37 routing violations, 1 short
+     - not measured
 
 .. toctree::
 

@@ -297,3 +297,41 @@ usable guides) and went on to reroute the whole lane. The resizer also asked the
 routes that the session did not have (RSZ-0074) and crashed in ``GlobalRouter::addDirtyNet`` until the
 incremental router was started first. The stage was dropped; the top's timing is judged by sign-off on
 the route as built.
+
+Top sign-off 1
+--------------
+
+Top route 1 went through ORFS's final stage (fill, final report, SPEF, GDS) and ``signoff run
+signoff/kvs_top.toml`` ran whole on it (layout built by the flow of commit 20cdc05, without the pre-route
+cut of the grid; excerpt in ``runs/top_signoff_1.txt``). It fails. What it found, and the cause of each:
+
+* Routing, DRC and LVS: 37 routing violations and one short (VDD to two head-bus nets of merge 0), all at
+  the lanes' north edges, as in the detailed route's own report. The pre-route cut of the grid's stripe
+  ends is the fix; it was committed after this run.
+* Setup -131.5 ps at SS on 34 endpoints, TNS -1.633 ns: lane 3's head and progress outputs into the
+  merges' compare registers, the far corner of the strip from lane 3. Hold -22.7 ps at FF on one scan
+  shift path into ``g_merge[0].u_merge.offer_is_head[1]``, whose clock pin also has the only slow clock
+  edge (120.3 ps at TT, limit 60): its leaf net holds registers of three merges.
+* Slew: 544 pins over 320 ps at SS, worst 765 ps on a head-bus net behind one of the repair's BUFx24 wire
+  buffers. The repair after global routing fixed 199 slew misses on global-route parasitics; the routed
+  wires were longer.
+* Static drop 15.25% on VDD and 9.71% on VSS at the FIFO's three register files, each 8.36 x 28 um and
+  drawing 5.16 mW by their Liberty view (15.5 of the top's 20.9 mW without the lanes). They connect
+  through their M4 pins and an M4 to M5 macro grid, with the core grid held back around them.
+* Configuration: the top had no ``[[crossing]]`` entries (the command drafted six: the Gray pointers and
+  reset handshake phases as synchronizers, the two reset pins and the in-reset flags as resets, the FIFO's
+  per-entry destination and last flag, and the reset pins in capture mode), and ``out_tdest[2]`` is a
+  constant output at four partitions. Both are now in ``signoff/kvs_top.toml`` with their reasons.
+* Pending rows for antenna (ASAP7 has no antenna rules), parasitics, corners and power found nothing to
+  fail and were removed.
+
+It passes lock, placement, size, design, grid, equivalence, macros, bench, constrained, exceptions, sdc,
+coverage, gatesim, mutants and rtl.
+
+Flat timing (``make flat-timing`` on this run's netlists and SPEF, lanes and top together) at the slow
+corner: setup -98.2 ps on 325 endpoints (TNS -6.598 ns), worst from merge 3's ``compare_valid`` into the
+enable of lane 3's head clock gate, a path that the lane's view does not show; hold +6.6 ps; core
+insertion 471.5 to 616.0 ps at the lanes' registers and 477.7 to 720.8 ps at the top's; skew 164.7 ps
+early and 180.4 ps late. At the fast corner setup meets (+211.7 ps) and hold misses by 22.7 ps on the same
+shift path. The lane's inner insertion reads up to about 375 ps at the top, against the 320 ps of its
+view, and the trunk is slower on routed wires than on the M5 estimate that balanced it.

@@ -54,3 +54,43 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["out_tdest[2]"]
+reason = "out_tdest carries the partition in three bits, as the interface specification sets for up to six partitions; with four partitions its top bit is always 0"
+
+# clock-domain crossings (interface specification, clocks and resets; specification, FIFO)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.taken_gray", "u_async_fifo.write_gray", "u_reset_ctrl.core_phase", "u_reset_ctrl.dma_phase"]
+reason = "the FIFO's Gray-coded write and taken pointers, and the reset handshake's phase toggles, each enter a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["dma_rst_n"]
+to = ["u_reset_ctrl.u_dma_reset_sync.stage"]
+reason = "dma_rst_n is asynchronous and enters the two-flop reset synchronizer of dma_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_ctrl.u_core_reset_sync.stage"]
+reason = "core_rst_n is asynchronous and enters the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.core_in_reset", "u_reset_ctrl.dma_in_reset"]
+reason = "each side's in-reset flag reaches the other clock only through a two-flop synchronizer, for the reset handshake that clears the FIFO's pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_async_fifo.meta"]
+to = ["u_async_fifo.read_dest", "u_async_fifo.read_last"]
+reason = "FIFO words: each entry's destination and last flag are written in core_clk and read in dma_clk only under read_enable, which follows from the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "dma_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset pins bypass their synchronizers and drive the registers directly, as scan test needs; the tester holds them static through capture"

@@ -12,40 +12,44 @@ macros and four partitions.
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 3", recorded in `runs/signoff.csv`, layout built by the flow of commit
-0caedca). The top (`kvs_top`) is placed and has its clock tree, and its global route was judged, but it
-has not been routed in detail, so it has no GDS and no whole sign-off run yet. At the planned 37 um strip
-its global route overflowed (94,115), and the strip is now 58.32 um, which left 2,223 overflows before
-the clock tree (runs "top global route 4" and "top global route 5"). The RTL is frozen at commit 8fe0e84
-(see below). Figures for the top below are from the 58.32 um floorplan unless a run says otherwise.
+0caedca). The top (`kvs_top`) now reaches GDS: it was routed in detail, and `signoff run` ran whole on it
+once (run "top sign-off 1", layout built by the flow of commit 20cdc05 from the RTL frozen at 8fe0e84).
+That run fails: routing, DRC and LVS at the lanes' north edges, setup and hold, slew, one clock pin's
+slew, static drop at the FIFO's register files, and two configuration items fixed after it (see the
+table and the open items). The top's figures below are from that run and its flat timing unless a row
+says otherwise.
 
-![Routed lane: the queue and table memories at the edges, the logic between them, the merge and progress
-pins along the north edge and the page pins on the south edge](doc/images/kvs_lane_route.png)
+![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
+files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
 
-The picture is the routed lane, written by ORFS's final report stage from the signed-off database.
-`doc/images/kvs_top_place.png` shows the placed top with the 58.32 um strip (`make pictures`), and
-`doc/images/kvs_top_congestion.png` its global route congestion (`make pictures-backend`).
+The picture is the routed top of top sign-off 1, written by ORFS's final report stage
+(`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
+northwest pin, the H along the strip and the register branch), `doc/images/kvs_top_congestion.png` its
+routing congestion, `doc/images/kvs_lane_route.png` the routed lane and `doc/images/kvs_top_place.png`
+the placed top (`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
-| `core_clk` period, top | 937 ps | +31.5 ps at placement (ideal clocks); after the tree -83.4 ps setup on 2 endpoints (the core reset synchronizer's input, bounded by one period) and +14.2 ps hold, placement parasitics; not routed | top placement and clock tree (58.32 um strip) | open |
-| `dma_clk` period | 1,250 ps | +279.3 ps at placement | top placement (58.32 um strip) | open |
-| Page stream, output stream delays | 375 ps, 560 ps | in the SDC of every mode | signoff --early, sdc | constrained; top not timed after routing |
-| Core insertion delay | at most 595 ps | lane 227 to 336 ps inside the lane; lanes' clock pins at 350 to 400 ps and top registers at 700 to 850 ps from the top's pin (slow corner, placement parasitics) | top clock tree (58.32 um strip) | missed |
-| Core skew across lanes and top | at most 100 ps | about 270 ps (lanes' registers from about 577 ps, top registers to about 850 ps) | top clock tree (58.32 um strip) | missed |
-| Port-register skew, lane | 5% of the period | 35.3 ps (limit 46.9) | lane sign-off 3 | met |
-| SLVT share | at most 35% per level | lane 15.5% (final) | checks on the final lane | met (lane), not measured on the new top |
-| Approved cell list | no barred master | lane final netlist passes, tree and hold buffers included | cell-list check | met (lane) |
+| `core_clk` period, top | 937 ps | setup -131.5 ps at SS on 34 of 4,752 endpoints (lane 3's heads into the merges' compares); hold -22.7 ps at FF on one shift path | top sign-off 1 | missed |
+| `dma_clk` period | 1,250 ps | setup met; +161.9 ps in flat timing at the slow corner | top sign-off 1, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 1 (sdc, constrained) | met |
+| Core insertion delay | at most 595 ps | lanes' registers 471.5 to 616.0 ps, top registers 477.7 to 720.8 ps from the top's pin (slow corner, extracted) | flat timing of top sign-off 1 | missed |
+| Core skew across lanes and top | at most 100 ps | 164.7 ps early, 180.4 ps late (slow corner) | flat timing of top sign-off 1 | missed |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top passes | lane sign-off 3, top sign-off 1 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | top: 120.3 ps on 1 of 2,097 clock pins | top sign-off 1 | missed |
+| SLVT share | at most 35% per level | lane 15.5%, top 28.0% (final) | checks on the final databases | met |
+| Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
-| Outline, channels | 2:1, at most 12 um | 423.360 x 211.680 um, 8.208 um | floorplan check on the placed top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: global route on M2 to M7, see the run records | lane sign-off 3, top global routes | met (lane), open (top) |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS | lane sign-off 3 | met (lane), open (top) |
-| DRC, LVS | no class beyond a stock block's | lane clean | lane sign-off 3 | met (lane), open (top) |
-| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721, stitched by location; shift simulation passes on the routed lane | floorplan check, scan-sim-lane | met (lane) |
+| Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 1 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top 15.25% VDD, 9.71% VSS at the FIFO's register files | lane sign-off 3, top sign-off 1 | met (lane), missed (top) |
+| DRC, LVS | no class beyond a stock block's | lane clean; top: 37 routing violations and 1 short at the lanes' north edges | lane sign-off 3, top sign-off 1 | met (lane), missed (top) |
+| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4% | lane sign-off 3 | met (lane) |
-| Power | none set | 27.5 mW a lane on the workload at TT (21.6 mW in its memories) | lane sign-off 3 | measured |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 1 | met |
+| Power | none set | 27.5 mW a lane at TT; the top's own cells and FIFO 20.9 mW, of which 15.5 mW in the three register files | lane sign-off 3, top sign-off 1 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 3 | see the specification |
 
 ### RTL freeze
@@ -56,31 +60,42 @@ report, a review or a failing test. The top's congestion (below) may be such a r
 
 ### Open items
 
-* The top has no detailed route, GDS or whole sign-off run. With the strip at 58.32 um its global
-  route is close (see the run records); the detailed route, fill, GDS and `signoff run` at the top are
-  the next runs.
-* The top's insertion delay and the skew across lanes and top miss their targets (above). The trunk
-  from the north-west clock pin to the lanes takes 350 to 400 ps, and the tree builder balances the top's
-  registers to the lanes' maximum insertion as the lane's view gives it. A trunk of the project's own on
-  the upper layers and balancing to the lanes' mean insertion are the fixes not yet made.
-* After the top's tree, two paths from `core_rst_n` into its synchronizer miss their one-period bound by
-  83 ps, a long wire from the north-west pin that repair after global routing has to buffer.
-* Not run, because the top has no routed database: the top's whole sign-off, the flat timing across
-  lanes and top, and the cell-list and floorplan checks on the top's final database. The scan shift and
-  the four-state simulation ran on the top's netlist after its clock tree (37 um floorplan) with the
-  routed lanes.
-* Design review R17 (the `page_tready` insertion budget at the top) waits for the top's routed tree.
+Each is listed in `signoff/pending` with its figure.
+
+* The detailed route left 37 violations and one short where the lanes' M5 pins sit 0.16 um below the
+  ends of the core grid's M5 stripes. The top's pre-route hook now cuts those stripe ends back to
+  1.02 um above the lanes (`flow/kvs_top/pre_drt.tcl`, committed after top sign-off 1); a route with
+  it has not yet been signed off. A north halo on the lanes' macro grid is the cleaner fix for the
+  next floorplan.
+* Static drop at the top is 15.25% (VDD) at the FIFO's three register files, which draw 15.5 mW
+  together through their M4 pins and an M4 to M5 macro grid only. Their grid needs straps up to the
+  core grid's M6 and M7.
+* Setup misses by 131.5 ps at SS on the heads of the far lanes into the merges' compares, and 544 pins
+  break the 320 ps slew limit at SS on long head-bus nets: the repair after global routing judged
+  those nets shorter than the detailed router made them. A slew margin on that repair and more setup
+  margin are the next changes. A timing ECO on the routed database was tried on the lane and dropped
+  (run record of the top).
+* The insertion delay (720.8 ps) and the skew across lanes and top (180.4 ps) still miss, though both
+  fell from the stock tree's 850 and 270 ps: the project's trunk was balanced on M5 estimates and on
+  the lane view's 239 to 320 ps inner insertion, and the extracted lanes read up to about 375 ps
+  inside, with the trunk itself slower than estimated. One register's leaf net spans three merges
+  (120 ps clock slew) and carries the hold miss.
+* Top sign-off 1 also failed two configuration items, fixed after it in `signoff/kvs_top.toml`: the
+  top's clock-domain crossings had no `[[crossing]]` entries, and `out_tdest[2]` (constant at four
+  partitions) was not listed as a constant output. Neither has been through a run since.
+* Design review R17 (the `page_tready` insertion budget at the top): the pin-referenced budget has not
+  been checked on its own at the routed top.
 * Mutant survivors still without a test are listed below.
 
 ### The project's own checks
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | routed lane: 6 of 6 chains pass; the top's netlist after its clock tree with four routed lanes: 28 of 28 pass (no final top netlist yet) |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; the top's netlist after its tree with the routed lanes: 73 signals pass (no final top netlist yet) |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | not run: it needs the top's sign-off netlist and SPEF |
-| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | routed lane passes (15.5% SLVT, 4,324 SDFH flops, 17 clock gates) |
-| Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | routed lane passes |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top with four final lanes: 28 of 28 pass |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top with the final lanes: 68 signals pass; the scan outputs, checked only while scan_en is 1, are not exercised there |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top sign-off 1's netlists and SPEF: setup -98.2 ps at the slow corner (325 endpoints), hold -22.7 ps at the fast corner (1 endpoint), insertion up to 720.8 ps, skew 180.4 ps: fails |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top passes (28.0% SLVT, 2,097 SDFH flops, 6 clock gates, no latch) |
+| Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
 flat-selftest`).
@@ -91,7 +106,8 @@ weaknesses of the testbench: lane 3's `page_tready` register without its reset (
 `page_tready` to fall as late as the fifth edge, which hides it), `token_config` without its reset (no
 output is seen to change), and from the second draw lane 2's progress key bit 44 stuck at 0, the writer's
 resend distance stuck at non-zero, `dma_released` ignoring `dma_reset`, the unpacker's skipping state in
-lane 1, and lane 3's `next_valid[0]` stuck at 1 in the head load.
+lane 1, and lane 3's `next_valid[0]` stuck at 1 in the head load. Top sign-off 1's draw left one more:
+lane 3's reset register stuck at 1 where the unpacker clears `page_ready`.
 
 ## Layout of the repository
 
@@ -135,6 +151,12 @@ database under `build/LEVEL/`:
 | views of the lane (one session a corner) | `make abstract-lane LANE_VIEW_SOURCE=final` | |
 | clock tree and repair, global route, detailed route (ORFS stages) | `make cts-lane grt-lane route-lane` | `make cts-top grt-top route-top` |
 | fill, final report, SPEF, netlist, GDS | `make final-lane` | `make final-top` |
+
+At the top, the clock-tree stage builds the project's own `core_clk` trunk around the tree builder's
+register branch (`flow/kvs_top/clock_trunk.tcl`), the global-route stage repairs in its own hook with
+bounded incremental routes (`flow/kvs_top/post_grt.tcl`), and the detailed route first cuts the grid's
+M5 stripe ends back from the lanes' pins (`flow/kvs_top/pre_drt.tcl`). `make pictures-backend` copies
+the final report's pictures of both levels into `doc/images/`.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs `signoff run` at the lane and then
 at the top, and then the project's own checks (`make own-checks`). It takes hours and runs outside CI.
