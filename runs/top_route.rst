@@ -315,6 +315,11 @@ cut of the grid; excerpt in ``runs/top_signoff_1.txt``). It fails. What it found
 * Slew: 544 pins over 320 ps at SS, worst 765 ps on a head-bus net behind one of the repair's BUFx24 wire
   buffers. The repair after global routing fixed 199 slew misses on global-route parasitics; the routed
   wires were longer.
+* DRC beyond the lane edges: 54 markers of M6.W.2 (M6 at most 0.64 um across) and 2,992 of V6.S.1-2-3 (V6
+  spacing), all in the grid's via stacks from the lanes' M5 stripes to the top's 1.6 um M8 stripes: their
+  M6 pads are 0.714 um tall, and the lane connection (``add_pdn_connect -grid lanes -layers {M5 M8}``) has
+  no cut pitch, unlike the core grid's M6 to M7 connection. The run took 26.5 minutes, 1,580 s of it in
+  DRC.
 * Static drop 15.25% on VDD and 9.71% on VSS at the FIFO's three register files, each 8.36 x 28 um and
   drawing 5.16 mW by their Liberty view (15.5 of the top's 20.9 mW without the lanes). They connect
   through their M4 pins and an M4 to M5 macro grid, with the core grid held back around them.

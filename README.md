@@ -44,12 +44,12 @@ the placed top (`make pictures`).
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
 | Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 1 | met |
 | Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top 15.25% VDD, 9.71% VSS at the FIFO's register files | lane sign-off 3, top sign-off 1 | met (lane), missed (top) |
-| DRC, LVS | no class beyond a stock block's | lane clean; top: 37 routing violations and 1 short at the lanes' north edges | lane sign-off 3, top sign-off 1 | met (lane), missed (top) |
+| DRC, LVS | no class beyond a stock block's | lane clean; top: M5 spacing (18) and 1 short at the lanes' north edges, M6 width (54) and V6 spacing (2,992) in the grid's via stacks from the lanes to M8 | lane sign-off 3, top sign-off 1 | met (lane), missed (top) |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
 | Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 1 | met |
-| Power | none set | 27.5 mW a lane at TT; the top's own cells and FIFO 20.9 mW, of which 15.5 mW in the three register files | lane sign-off 3, top sign-off 1 | measured |
+| Power | none set | 134.0 mW in all at TT on the workload: 27.5 mW a lane, and the top's own cells and FIFO 20.9 mW, of which 15.5 mW in the three register files | lane sign-off 3, top sign-off 1 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 3 | see the specification |
 
 ### RTL freeze
@@ -67,6 +67,10 @@ Each is listed in `signoff/pending` with its figure.
   1.02 um above the lanes (`flow/kvs_top/pre_drt.tcl`, committed after top sign-off 1); a route with
   it has not yet been signed off. A north halo on the lanes' macro grid is the cleaner fix for the
   next floorplan.
+* DRC in the top's grid: the via stacks that join the lanes' M5 stripes to the top's M8 stripes leave
+  M6 pads 0.714 um tall (M6.W.2 allows 0.64, 54 markers) and V6 arrays without a cut pitch (V6 spacing,
+  2,992 markers). The lane connection in `flow/kvs_top/pdn.tcl` needs `-cut_pitch` and smaller arrays;
+  this changes the grid, so the top's whole back end runs again after it.
 * Static drop at the top is 15.25% (VDD) at the FIFO's three register files, which draw 15.5 mW
   together through their M4 pins and an M4 to M5 macro grid only. Their grid needs straps up to the
   core grid's M6 and M7.
