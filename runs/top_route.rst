@@ -340,3 +340,18 @@ insertion 471.5 to 616.0 ps at the lanes' registers and 477.7 to 720.8 ps at the
 early and 180.4 ps late. At the fast corner setup meets (+211.7 ps) and hold misses by 22.7 ps on the same
 shift path. The lane's inner insertion reads up to about 375 ps at the top, against the 320 ps of its
 view, and the trunk is slower on routed wires than on the M5 estimate that balanced it.
+
+The grid after top sign-off 1
+-----------------------------
+
+The top's grid was rebuilt in a scratch folder from the same floorplan to test fixes for the DRC
+classes above, judged by the via arrays that pdngen writes (no DRC run):
+
+* ``-cut_pitch {0.08 0.08}`` on the lane connection: the stacks become 20 cuts in one column at 80 nm
+  (from 24 x 2 at 66 nm on V5 and V6), 48 nm between V6 cuts. Adopted in ``flow/kvs_top/pdn.tcl``.
+* With ``-max_rows 6`` as well, pdngen removed all 64 stacks on the lowest M8 stripe (PDN-0195), the
+  ones whose M6 pads were 0.714 um tall, and left 6 cuts in every other stack. Not adopted: it cuts the
+  cuts of every stack to less than a third.
+* A north halo of 0.6 or 0.9 um on the lanes' macro grid stopped the M5 stripes at 154.687 um, above the
+  first row's lower rail at 154.44 um, which would then have no stripe over the lanes. Not adopted; the
+  pre-route cut, which keeps the stripes down to 154.38 um, stays.

@@ -29,8 +29,12 @@ define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_6
 add_pdn_connect -grid regfiles -layers {M4 M5}
 
 # lanes
+# the stacks from the lanes' M5 stripes to the M8 stripes had V6 cuts at 66 nm, 34 nm apart against
+# the 45 nm that V6.S.1-2-3 asks (2,992 markers in top sign-off 1); an 80 nm cut pitch gives 48 nm.
+# The stacks on the lowest M8 stripe, cut short at the lanes' south ends (0.714 um M6 pads, M6.W.2),
+# are still open.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells kvs_lane
-add_pdn_connect -grid lanes -layers {M5 M8}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 

@@ -69,8 +69,10 @@ Each is listed in `signoff/pending` with its figure.
   next floorplan.
 * DRC in the top's grid: the via stacks that join the lanes' M5 stripes to the top's M8 stripes leave
   M6 pads 0.714 um tall (M6.W.2 allows 0.64, 54 markers) and V6 arrays without a cut pitch (V6 spacing,
-  2,992 markers). The lane connection in `flow/kvs_top/pdn.tcl` needs `-cut_pitch` and smaller arrays;
-  this changes the grid, so the top's whole back end runs again after it.
+  2,992 markers). The lane connection in `flow/kvs_top/pdn.tcl` now has an 80 nm cut pitch (48 nm
+  between V6 cuts); the stacks cut short at the lanes' south ends, where the M6 pads are too tall, are
+  still open. This changes the grid, so the top's whole back end runs again after it; that run has not
+  been made.
 * Static drop at the top is 15.25% (VDD) at the FIFO's three register files, which draw 15.5 mW
   together through their M4 pins and an M4 to M5 macro grid only. Their grid needs straps up to the
   core grid's M6 and M7.
