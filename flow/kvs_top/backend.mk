@@ -32,3 +32,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/post_grt.tcl
 # the grid's M5 stripe ends at the lanes' pins are cut back before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_drt.tcl
+# top sign-off 1 found 544 pins over the 320 ps slew limit at SS on head-bus nets that the repair
+# after global routing had judged shorter; the top's repairs keep a margin on slew and capacitance
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
