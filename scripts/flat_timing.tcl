@@ -104,7 +104,14 @@ read_sdc $::env(FLAT_SDC)
 # clock.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -hierarchical */SE -filter "ref_name =~ SDFH*"]
+  # pins have no ref_name in this OpenSTA: the SE pins are taken from the scan flops themselves
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+  }
+  if {![llength $scan_enables]} {
+    error "shift: no scan flop SE pin found"
+  }
   set_case_analysis 1 $scan_enables
   puts "shift: scan_en held at 1 on [llength $scan_enables] scan flop SE pins, clock gates left switching"
 }
