@@ -55,8 +55,9 @@ the placed top (`make pictures`).
 ### RTL freeze
 
 The RTL is frozen at commit 8fe0e84, the last commit that changed `rtl/`. The clock trees, routing
-and sign-off of this session called for no RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test. The top's congestion (below) may be such a reason.
+and sign-off runs since called for no RTL change: the top's congestion was closed by the floorplan and
+the router's layer settings (0 overflows after the tree), not by the lanes' interface. From here on an
+RTL change needs a reason from a report, a review or a failing test.
 
 ### Open items
 
@@ -78,8 +79,9 @@ Each is listed in `signoff/pending` with its figure.
   core grid's M6 and M7.
 * Setup misses by 131.5 ps at SS on the heads of the far lanes into the merges' compares, and 544 pins
   break the 320 ps slew limit at SS on long head-bus nets: the repair after global routing judged
-  those nets shorter than the detailed router made them. A slew margin on that repair and more setup
-  margin are the next changes. A timing ECO on the routed database was tried on the lane and dropped
+  those nets shorter than the detailed router made them. The top's repairs now keep a 30% slew and a
+  20% capacitance margin (`flow/kvs_top/backend.mk`, not yet through a signed-off run); the setup
+  misses need more than margin, since the far lanes' heads cross most of the strip. A timing ECO on the routed database was tried on the lane and dropped
   (run record of the top).
 * The insertion delay (720.8 ps) and the skew across lanes and top (180.4 ps) still miss, though both
   fell from the stock tree's 850 and 270 ps: the project's trunk was balanced on M5 estimates and on
