@@ -101,7 +101,7 @@ Each is listed in `signoff/pending` with its figure.
 |---|---|---|
 | Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top with four final lanes: 28 of 28 pass |
 | Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top with the final lanes: 68 signals pass; the scan outputs, checked only while scan_en is 1, are not exercised there |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top sign-off 1's netlists and SPEF: setup -98.2 ps at the slow corner (325 endpoints), hold -22.7 ps at the fast corner (1 endpoint), insertion up to 720.8 ps, skew 180.4 ps: fails |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top sign-off 1's netlists and SPEF, every mode at both corners (the shift sessions ran after a fix to the script): setup -98.2 ps at the slow corner (325 endpoints), hold -22.7 ps at the fast corner (1 endpoint), insertion up to 720.8 ps, skew 180.4 ps: fails |
 | Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top passes (28.0% SLVT, 2,097 SDFH flops, 6 clock gates, no latch) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
 
