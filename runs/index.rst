@@ -165,6 +165,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0
      - 37 routing violations, 1 short
      - not measured
+   * - top route 2 (grid, margins; flow of commit e8d9dc6)
+     - 8fe0e84
+     - clock tree; global route stopped by the stock stage's incremental route (GRT-0116)
+     - +18.8 after the tree
+     - 0 after the tree
+     - +15.0
+     - 8 after 30 rounds
+     - not reached
+     - not measured
 
 .. toctree::
 

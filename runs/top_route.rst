@@ -355,3 +355,18 @@ classes above, judged by the via arrays that pdngen writes (no DRC run):
 * A north halo of 0.6 or 0.9 um on the lanes' macro grid stopped the M5 stripes at 154.687 um, above the
   first row's lower rail at 154.44 um, which would then have no stripe over the lanes. Not adopted; the
   pre-route cut, which keeps the stripes down to 154.38 um, stays.
+
+Top route 2 (stopped in global routing)
+---------------------------------------
+
+The top was built again from its grid with the changes made after top sign-off 1 (the 80 nm cut pitch
+on the lanes' stacks, the 30% slew and 20% capacitance margins in the repairs, flow of commit e8d9dc6;
+the pre-route cut of the stripe ends was waiting for its detailed route). After the tree and repair
+(slow corner, placement parasitics) setup was +18.8 ps and hold +15.0 ps, with 1,935 hold buffers,
+against -22.5 ps of setup in top route 1. The global route ended its 30 rounds with 8 overflows (M4 6,
+M5 1, M6 1), after 34 minutes. The stock stage then runs an incremental route around its power
+recovery, which does nothing here, and that route, which allows no congestion, stopped the stage with
+GRT-0116 before the top's own repair. So a global route that leaves any overflow stops the stage.
+The next change: have the pre-route hook make every incremental route of the stage allow congestion
+and stop after ten rounds, as the top's own repair already does, so that the few overflows left go to
+the detailed router. This run has no database after its tree and was not continued.

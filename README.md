@@ -88,6 +88,11 @@ Each is listed in `signoff/pending` with its figure.
   the lane view's 239 to 320 ps inner insertion, and the extracted lanes read up to about 375 ps
   inside, with the trunk itself slower than estimated. One register's leaf net spans three merges
   (120 ps clock slew) and carries the hold miss.
+* Top route 2, built from the grid with the changes above, stopped in global routing: the main route
+  left 8 overflows after 30 rounds, and the stock stage's incremental route around its power recovery,
+  which allows no congestion, ended the stage (GRT-0116). Every incremental route of that stage has to
+  allow congestion, as the top's own repair's already do; that change is not made yet (run record of
+  the top).
 * Top sign-off 1 also failed two configuration items, fixed after it in `signoff/kvs_top.toml`: the
   top's clock-domain crossings had no `[[crossing]]` entries, and `out_tdest[2]` (constant at four
   partitions) was not listed as a constant output. Neither has been through a run since.
