@@ -183,7 +183,7 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - 0 routing violations; DRC M6.W.2 63
      - not measured
-   * - top routes 4 to 6, ECO, top sign-offs 3 to 5 (flow of the commit that adds this row)
+   * - top routes 4 to 6, ECO, top sign-offs 3 to 5 (flow of commit 982df5e)
      - 8fe0e84
      - GDS, whole sign-off runs (fail); top route 4 stopped in detailed routing
      - -3.4 (SS, top sign-off 5, after the ECO); -35.3 before it; +40.1 after global route; flat timing -40.7
@@ -192,6 +192,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,980
+   * - top route 7, top sign-offs 6 and 7 (flow of the commit that adds this row)
+     - 8fe0e84
+     - GDS, whole sign-off runs (fail)
+     - -25.8 (SS, top sign-off 7, after the ECO); -39.0 before it; +40.1 after global route; flat timing -56.0
+     - -68.1; flat timing -192.4
+     - met (+8.3)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,972
 
 .. toctree::
 

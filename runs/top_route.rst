@@ -664,3 +664,116 @@ The lanes' registers are now reached by 541.2 ps and the top's by 613.4 ps (limi
 139.9 ps of skew at the slow corner and 80.1 ps at the fast one (limit 100). Scan shift (28 of 28
 chains), the four-state simulation at gate level, the cell-list and Vt checks (26.1% SLVT) and the
 floorplan check pass on this layout.
+
+Top sign-off 6 and top route 7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top route 6 (M8 every 12.5 um) was carried through the threshold-swap ECO (-33.6 ps to -20.1 ps on
+its own extraction, 99 swaps) and a whole sign-off run, top sign-off 6 (``--out`` of its own, layout
+given by ``-D layout=...``). It failed as top sign-off 5 did, with setup at -20.1 ps on 2 endpoints
+(lane 0's ``head_valid[0]`` into merge 0), 20 to 33 pins over the slew limit, the same four clock pins
+over 60 ps at TT, the port-register skew (69.0 ps) and the drop (4.98% VDD lumped at a lane's centre,
+2.99% VSS at the east register file). Its layout and the sign-off folder were not kept.
+
+Reading top sign-off 5 and 6 gave the changes of top route 7, all in one run from the grid on:
+
+* M8 every 12.5 um (``flow/kvs_top/pdn.tcl``), from the drop figures above.
+* ``test_mode`` is buffered (``flow/kvs_top/test_mode.tcl``, after the tree): a buffer beside the port
+  and a repeater above each lane's pin, east to west. The flow's constraints hold ``test_mode`` by
+  case analysis, so neither ``buffer_ports`` nor any repair had touched the net.
+* The register branch's leaves hold at most 8 registers within 20 um (``CTS_CLUSTER_SIZE``,
+  ``CTS_CLUSTER_DIAMETER``). Each setting was judged on top route 6's placement after the tree step
+  alone (``make do-4_1_cts`` in work folders of their own, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - top registers after balancing (ps, slow corner, placement parasitics)
+     - worst clock-pin slew of a flop (ps, same)
+     - setup after the tree's repair
+   * - 10 registers, 30 um (top route 6)
+     - 507.9 to 587.0
+     - 66.4 (merge 3)
+     - +4.9 ps
+   * - 10 registers, 30 um, ``-balance_levels``
+     - 507.9 to 587.0
+     - 66.4
+     - +4.9 ps
+   * - 10 registers, 20 um
+     - 507.9 to 570.1
+     - under 44
+     - +1.7 ps
+   * - 10 registers, 15 um
+     - 507.9 to 570.1
+     - under 44
+     - +1.7 ps
+   * - 8 registers, 20 um (kept)
+     - 507.9 to 568.7
+     - under 44
+     - +6.7 ps
+
+* The bump rows fill the die's height: five rows 50 um apart, centred, with every 16 um footprint
+  inside the die, in place of four rows that left 34 um above the last one, where the register files
+  and the ``dma_clk`` logic sit (``flow/kvs_top/bumps.tcl``). Each rail still has a bump every 50 um.
+  On top route 6's layout the own drop check read 1.51% in place of 1.87% at the worst top cell on
+  VDD, and 2.76% in place of 2.84% at the east register file on VSS.
+* The ECO also takes the driver of each pin over its slew or capacitance limit to SLVT. On top
+  route 6 and 7 it found 35 such pins and no driver left to swap, since the setup swaps had already
+  taken the one buffer that drives them all.
+
+A trial of M8 every 6.25 um, made on top route 6's routed database by rebuilding the grid in memory
+under the own drop check (not routed, no DRC), read 0.34% at the lanes' pins and 1.09% at the worst
+top cell on VDD; on VSS the check stopped, since 256 of the lanes' load points carried no current,
+so that grid was not taken further.
+
+Top route 7 ran with ``make final-top eco-top`` in the project's build folder at 8 threads. Its
+placement is top route 6's (identical database), its tree step matched the kept trial, global routing
+ended with no overflow and +40.1 ps and +15.1 ps after the repair, and the detailed route was clean
+after 6 rounds (46 minutes). The ECO took -39.0 ps to -25.8 ps with 95 swaps (TNS -182.9 ps to
+-68.1 ps); the four paths left start at lane 0's ``head_valid`` pins and have no cell left to swap.
+
+Top sign-off 7
+~~~~~~~~~~~~~~
+
+``signoff run signoff/kvs_top.toml`` on top route 7 after the ECO (excerpt in
+``runs/top_signoff_7.txt``) fails with 25 checks passed. DRC, LVS, routing, clocks, hold and
+capacitance pass; the clocks check failed only on its pending row, which had nothing left to hold and
+is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top sign-off 5
+     - Top sign-off 7
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - setup at SS
+     - -3.4 ps, 1 endpoint
+     - -25.8 ps, 4 endpoints (TNS -68.1 ps)
+   * - hold
+     - met
+     - met (+8.3 ps)
+   * - slew over 320 ps, capacitance
+     - 2 pins (``test_mode``), 1 pin
+     - 26 pins at SS, 35 at FF (lane 0's head-bus loads); capacitance passes
+   * - clock-pin slew at TT, port-register skew
+     - 64.7 ps on 4 pins, 74.1 ps
+     - pass
+   * - static drop, VDD and VSS
+     - 6.17%, 5.81%
+     - 5.39%, 3.39% (both lumped at a lane's centre); 2.98% VSS at the east register file
+
+The worst setup path and every slew miss share one net: lane 0's ``head_valid[1]`` reaches the four
+merges through a single BUFx24 that drives 92 loads (93 fF), whose far loads see up to 394 ps of slew,
+and the next gate on the path takes 166 ps. The repair after global routing had judged that net
+within its limits. The flow sets no fanout limit, so placement's repair built that buffer for slew
+alone. Flat timing of this run (``make flat-timing``): setup -56.0 ps at the slow corner on 9
+endpoints, from merge 3's ``compare_valid`` register into the lanes' queue clock-gate enables, which
+the lane's view does not carry; hold met in every mode at both corners (+7.4 ps at the fast corner);
+insertion 545.3 ps in the lanes and 609.9 ps at the top, skew 135.9 ps at the slow corner and 82.3 ps
+at the fast one. Scan shift (28 of 28 chains with the final lanes), the gate-level four-state
+simulation, the cell-list and Vt checks (25.8% SLVT), the floorplan check and the own drop check
+(0.66% VDD and 1.01% VSS at the lanes' pins) pass on this layout.

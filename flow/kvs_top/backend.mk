@@ -42,10 +42,14 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_drt.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
-# the register branch's leaves stay within 30 um: in top sign-off 1 one leaf spanned three merges
-# and its far register saw 120 ps of clock slew at TT (limit 60)
-export CTS_CLUSTER_SIZE = 10
-export CTS_CLUSTER_DIAMETER = 30
+# the register branch's leaves stay within 20 um and 8 registers: in top sign-off 1 one leaf spanned
+# three merges and its far register saw 120 ps of clock slew at TT (limit 60); at 30 um and 10
+# registers merge 3's leaves still reached 64.7 ps (top sign-off 5). On route 6's placement, 20 um
+# and 8 registers took the slowest top register from 587.0 to 568.7 ps after the tree (placement
+# parasitics, slow corner), the merges' leaf slew from 66.4 ps to under 44 ps, and setup from
+# +4.9 to +6.7 ps; a 15 um diameter and -balance_levels gave the same tree as 20 um and as 30 um
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 20
 
 # setup read 110 to 150 ps worse at sign-off than after the tree in top route 1, most of it on nets
 # that detailed routing took round the strip's middle, so the top repairs with a wider margin

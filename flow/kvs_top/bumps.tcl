@@ -12,6 +12,7 @@ set height [expr {[$die yMax] / $dbu}]
 set pitch 50.0
 set footprint 16.0
 set step 4.0
+set inset 0.5
 
 # M9 straps by net
 set straps [dict create VDD {} VSS {}]
@@ -32,8 +33,11 @@ foreach name {VDD VSS} {
 # feed points under each bump
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
-# the rows are centred on the die's height
-set rows [expr {int($height / $pitch)}]
+# as many rows as fit with each footprint inside the die, centred on its height. Four rows
+# (int(height / pitch)) left 34 um above the last one, where the register files and the dma_clk
+# logic sit: the own lane-feed check put 2.8% of VSS drop at the east register file and 2.1% at
+# the cells beside it (top route 6)
+set rows [expr {int(floor(($height - $footprint) / $pitch)) + 1}]
 set first_row [expr {($height - ($rows - 1) * $pitch) / 2}]
 for {set y $first_row} {$y < $height} {set y [expr {$y + $pitch}]} {
   set index 0
@@ -44,10 +48,11 @@ for {set y $first_row} {$y < $height} {set y [expr {$y + $pitch}]} {
     set found 0
     foreach strap [dict get $straps $name] {
       lassign $strap x0 y0 x1 y1
-      set left [expr {max($x0, $x - $half)}]
-      set right [expr {min($x1, $x + $half)}]
-      set bottom [expr {max($y0, $y - $half)}]
-      set top [expr {min($y1, $y + $half)}]
+      # points stay 0.5 um inside a strap's ends, where a footprint reaches past them
+      set left [expr {max($x0 + $inset, $x - $half)}]
+      set right [expr {min($x1 - $inset, $x + $half)}]
+      set bottom [expr {max($y0 + $inset, $y - $half)}]
+      set top [expr {min($y1 - $inset, $y + $half)}]
       if {$left >= $right || $bottom >= $top} continue
       # points along the strap's length, on its centre line
       if {$x1 - $x0 < $y1 - $y0} {

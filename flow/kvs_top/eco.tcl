@@ -1,4 +1,4 @@
-# Timing ECO on the routed top: threshold swaps only
+# Timing and electrical ECO on the routed top: threshold swaps only
 # The routed top is read with its final extraction (the same SPEF as sign-off's), and the cells on
 # each failing setup path are swapped to the SLVT flavor of the same cell. The flavors of an ASAP7
 # cell share their size and pins (their LEF differs only in the implant layers), so no wire or
@@ -51,6 +51,58 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+# electrical: the driver of each pin over its slew or capacitance limit takes the SLVT flavor too,
+# whose stronger output sharpens the edge; the flavors share their pin capacitance. Top route 6
+# reached sign-off with 23 to 33 pins over the slew limit and one driver over its capacitance
+# limit, all on nets that the repair after global routing had judged within the limits.
+proc eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc eco_swap_driver {pin_name swapped_var} {
+  upvar $swapped_var swapped
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    return 0
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $pin] != 1} {
+      return 0
+    }
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    return 0
+  }
+  set faster [get_lib_cells -quiet */${stem}SL]
+  if {![llength $faster]} {
+    return 0
+  }
+  replace_cell $cell [lindex $faster 0]
+  dict set swapped [get_name $cell] "$master ${stem}SL"
+  return 1
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set pins [eco_violators]
+  set count 0
+  foreach pin $pins {
+    incr count [eco_swap_driver $pin swapped]
+  }
+  puts "eco: electrical round $round: [llength $pins] pins over a slew or capacitance limit, $count drivers swapped"
+}
+set left [eco_violators]
+puts "eco: [llength $left] pins over a slew or capacitance limit after the swaps[expr {[llength $left] ? ": [join [lrange $left 0 9] {, }]" : ""}]"
+
 eco_report "after [dict size $swapped] swaps"
 dict for {name change} $swapped {
   puts "eco: swap $name $change"

@@ -2,7 +2,10 @@
 # the trunk from the pin to the lanes and the register branch goes in, is legalized, and the
 # register branch's delay chain is balanced against the lanes with the tree's own latencies. The
 # shared hook then sources the constraints again, so that the port budgets follow the balanced
-# tree, and repairs setup and hold.
+# tree, and repairs setup and hold. The static test_mode net gets its buffers first
+# (flow/kvs_top/test_mode.tcl), so that the same legalization places them.
+source $::env(PROJECT_HOME)/flow/kvs_top/test_mode.tcl
+test_mode_net::build
 trunk::build
 detailed_placement
 set ::clock_tree_built 1
@@ -33,3 +36,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "post_cts: $fixed clock drivers fixed in place, $held clock nets kept from repair"
+
+# the clock pins' slew at the slow corner on placement parasitics, worst five, as a guide to the
+# sign-off's limit at the typical corner
+set clock_slews {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock==1"] {
+  lappend clock_slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $clock_slews] 0 4] {
+  puts [format "post_cts: clock pin slew %.1f ps at %s" {*}$entry]
+}

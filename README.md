@@ -12,18 +12,18 @@ macros and four partitions.
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 3", recorded in `runs/signoff.csv`, layout built by the flow of commit
-0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole on it five times. The latest,
-"top sign-off 5" (layout of "top route 5" after the threshold-swap ECO, built by the flow of commit
-982df5e from the RTL frozen at 8fe0e84), fails with 24 checks passed: DRC, LVS,
-routing and hold are clean in every mode and corner, and setup misses by 3.4 ps on one endpoint. Two
-slew pins on `test_mode`, one capacitance pin, four clock pins' slew, one port register's skew and the
-static drop are still open (see the table and the open items). The top's figures below are from that
-run and its flat timing unless a row says otherwise.
+0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole on it seven times. The
+latest, "top sign-off 7" (layout of "top route 7" after the threshold-swap ECO, built by the flow of
+the commit that adds `runs/top_signoff_7.txt`, from the RTL frozen at 8fe0e84), fails with 25 checks
+passed: DRC, LVS, routing, the clock checks, hold and capacitance are clean in every mode and corner.
+Setup misses by 25.8 ps on four endpoints, 26 to 35 pins miss the slew limit, all on one head-bus net
+of lane 0, and the static drop is still open (see the table and the open items). The top's figures
+below are from that run and its flat timing unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
 
-The picture is the routed top of top sign-off 5, written by ORFS's final report stage
+The picture is the routed top of top sign-off 7, written by ORFS's final report stage
 (`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
 northwest pin, the H along the strip and the register branch), `doc/images/kvs_top_congestion.png` its
 routing congestion, `doc/images/kvs_lane_route.png` the routed lane and `doc/images/kvs_top_place.png`
@@ -32,25 +32,26 @@ the placed top (`make pictures`).
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
-| `core_clk` period, top | 937 ps | setup -3.4 ps at SS on 1 of 4,752 endpoints (lane 0's `head_valid[0]` into merge 0); hold met at every corner; flat timing -40.7 ps on 8 merge-to-lane paths | top sign-off 5, flat timing | missed |
-| `dma_clk` period | 1,250 ps | setup met; +156.9 ps in flat timing at the slow corner | top sign-off 5, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 5 (sdc, constrained) | met |
-| Core insertion delay | at most 595 ps | latest register 541.2 ps in the lanes, 613.4 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 5 | missed (top) |
-| Core skew across lanes and top | at most 100 ps | 139.9 ps (slow corner), 80.1 ps (fast) | flat timing of top sign-off 5 | missed |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 74.1 ps at SS at one FIFO stage register | lane sign-off 3, top sign-off 5 (clocks) | met (lane), missed (top) |
-| Clock-pin slew at TT | at most 60 ps | top: 64.7 ps on 4 of 2,097 clock pins | top sign-off 5 | missed |
-| SLVT share | at most 35% per level | lane 15.5%, top 26.1% (final, after the ECO) | checks on the final databases | met |
+| `core_clk` period, top | 937 ps | setup -25.8 ps at SS on 4 of 4,752 endpoints (lane 0's `head_valid` pins into the merges); hold met at every corner (+8.3 ps); flat timing -56.0 ps on 9 merge-to-lane paths | top sign-off 7, flat timing | missed |
+| `dma_clk` period | 1,250 ps | setup met; +156.9 ps in flat timing at the slow corner | top sign-off 7, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 7 (sdc, constrained) | met |
+| Core insertion delay | at most 595 ps | latest register 545.3 ps in the lanes, 609.9 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 7 | missed (top) |
+| Core skew across lanes and top | at most 100 ps | 135.9 ps (slow corner), 82.3 ps (fast) | flat timing of top sign-off 7 | missed |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 3, top sign-off 7 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 3, top sign-off 7 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | lane clean; top: capacitance clean, slew over 320 ps on 26 pins at SS and 35 at FF (worst 394 ps), the loads of one head-bus net | lane sign-off 3, top sign-off 7 (electrical) | met (lane), missed (top) |
+| SLVT share | at most 35% per level | lane 15.5%, top 25.8% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 5 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: sign-off 6.17% VDD (lumped at the lanes' centres), 5.81% VSS at the east register file; own check with the lanes' current spread 2.24% VDD, 3.36% VSS at the lanes' pins | lane sign-off 3, top sign-off 5, `make lane-feed-drop` | met (lane), missed (top) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 3, top sign-off 5 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 7 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: sign-off 5.39% VDD and 3.39% VSS, both lumped at a lane's centre, and 2.98% VSS at the east register file; own check with the lanes' current spread 0.66% VDD and 1.01% VSS at the lanes' pins, 1.504% VDD at a `dma_clk` buffer and 2.76% VSS at the east register file | lane sign-off 3, top sign-off 7, `make lane-feed-drop` | met (lane), missed (top) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 3, top sign-off 7 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 5 | met |
-| Power | none set | 133.6 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 3, top sign-off 3 | measured |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 7 | met |
+| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 3, top sign-off 7 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 3 | see the specification |
 
 ### RTL freeze
@@ -64,26 +65,27 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Each is listed in `signoff/pending` with its figure.
 
-* Setup misses by 3.4 ps at SS on one path (lane 0's `head_valid[0]` into merge 0's `lower_first[0]`).
-  The threshold-swap ECO has no cell left to swap on it. Flat timing, which sees inside the lanes,
-  misses by 40.7 ps on 8 paths from the merges' compare registers into the lanes' queue clock-gate
-  enables, which the lane's view does not carry.
-* `test_mode` drives the four lanes and one inverter across the die with no buffer, and its slew is
-  678 ps at SS (limit 320); one pin is 0.28 fF over its capacitance limit. Both need a buffer, and a
-  buffering ECO on the routed top that rerouted its touched nets lost far more setup (top sign-off 4,
-  -199.2 ps), so the fix belongs in the next routed run.
-* The top's registers reach 613.4 ps of insertion (limit 595), and the skew across lanes and top is
-  139.9 ps (limit 100); each lane's own tree spreads over about 110 ps. Four clock pins in merge 3's
-  leaves see 64.7 ps of slew at TT, and one FIFO stage register is clocked 74 ps after the other port
-  registers.
-* Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 6.17% on
-  VDD is a `tool:` row, and the project's own check `make lane-feed-drop`, with the lanes' current
-  spread along their stripes, stands in: it fails at 2.24% (VDD) and 3.36% (VSS) at the lanes' pins,
-  from the stripe ends beyond the last M8 stack. VSS at the east register file is 5.81%, with 5.16 mW
-  a register file in sign-off's power against the 1 mW that the specification's drop budget assumes.
-  A trial grid with M8 every 12.5 um (top route 6, routed clean, judged for power and drop alone)
-  passes the own check (0.71% VDD, 1.09% VSS at the lanes' pins) and takes the register file to
-  2.99%; it is the next change to the flow, which still has M8 every 25 um.
+* Setup misses by 25.8 ps at SS on four paths from lane 0's `head_valid` pins into the merges'
+  `lower_first` registers, and 26 pins at SS (35 at FF) miss the 320 ps slew limit. All sit on one
+  head-bus net: a single BUFx24 from placement's repair drives 92 loads of lane 0's `head_valid[1]`
+  across the four merges (93 fF), its far loads see up to 394 ps, and the next gate on the worst path
+  takes 166 ps. The flow set no fanout limit, so that repair sized the net for slew alone; a fanout
+  limit of 32 for the flow's repairs is the next change. The threshold-swap ECO has no cell left to
+  swap on those paths. Flat timing, which sees inside the lanes, misses by 56.0 ps on 9 paths from
+  merge 3's `compare_valid` register into the lanes' queue clock-gate enables, which the lane's view
+  does not carry.
+* The top's registers reach 609.9 ps of insertion (limit 595), and the skew across lanes and top is
+  135.9 ps (limit 100); each lane's own tree spreads over about 80 ps, and the top's register branch
+  over about 60 ps after the tree.
+* Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 5.39%
+  on VDD is a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check
+  `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes at
+  the lanes' pins (0.66% VDD, 1.01% VSS), but reads 1.504% VDD at a `dma_clk` buffer and 2.76% VSS at
+  the east register file; sign-off reads 2.98% there. Each register file draws 5.16 mW in sign-off's
+  power (its Liberty view's 4.16 mW plus the 1 mW that the limits' `macro_mw` adds), while the
+  specification's drop budget states 1 mW a 64x64 macro: the limit as the command reads it is five
+  times the specification's figure. A trial grid with M8 every 6.25 um, judged only by the own check,
+  halved the drop at the lanes' pins on VDD; on VSS the check stopped on load points without current.
 * Design review R17 (the `page_tready` insertion budget at the top): the pin-referenced budget has not
   been checked on its own at the routed top.
 * Mutant survivors still without a test are listed below.
@@ -92,12 +94,12 @@ Each is listed in `signoff/pending` with its figure.
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 5 (after the ECO) with four final lanes: 28 of 28 pass |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 5 with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top sign-off 5's netlists and SPEF, every mode at both corners: setup -40.7 ps at the slow corner (8 endpoints), hold met (+0.8 ps at the fast corner), insertion up to 613.4 ps, skew 139.9 ps: fails |
-| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 5 passes (26.1% SLVT, 6 clock gates, no latch) |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 7 (after the ECO) with four final lanes: 28 of 28 pass |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 7 with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top sign-off 7's netlists and SPEF, every mode at both corners: setup -56.0 ps at the slow corner (9 endpoints), hold met (+7.4 ps at the fast corner), insertion up to 609.9 ps, skew 135.9 ps: fails |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 7 passes (25.8% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
-| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | top sign-off 5's layout and power: 2.24% VDD at lane 3, 3.36% VSS at lane 0: fails |
+| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | top sign-off 7's layout and power: 0.66% VDD, 1.01% VSS at the lanes' pins: passes; it also reports the top's own cells (1.504% VDD at a `dma_clk` buffer, 2.76% VSS at the east register file), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
 flat-selftest lane-feed-selftest`).
@@ -153,10 +155,11 @@ database under `build/LEVEL/`:
 | views of the lane (one session a corner) | `make abstract-lane LANE_VIEW_SOURCE=final` | |
 | clock tree and repair, global route, detailed route (ORFS stages) | `make cts-lane grt-lane route-lane` | `make cts-top grt-top route-top` |
 | fill, final report, SPEF, netlist, GDS | `make final-lane` | `make final-top` |
-| timing ECO (threshold swaps on the routed top), its final report and GDS | | `make eco-top` |
+| timing and electrical ECO (threshold swaps on the routed top), its final report and GDS | | `make eco-top` |
 
-At the top, the clock-tree stage builds the project's own `core_clk` trunk around the tree builder's
-register branch (`flow/kvs_top/clock_trunk.tcl`) and then fixes the clock network in place, the
+At the top, the clock-tree stage buffers the static `test_mode` net (`flow/kvs_top/test_mode.tcl`),
+builds the project's own `core_clk` trunk around the tree builder's register branch
+(`flow/kvs_top/clock_trunk.tcl`) and then fixes the clock network in place, the
 global route is resistance-aware and repairs in its own hook with bounded incremental routes
 (`flow/kvs_top/post_grt.tcl`), and the detailed route first cuts the grid's M5 stripe ends back from
 the lanes' pins (`flow/kvs_top/pre_drt.tcl`). The ECO stage writes `build/kvs_top/eco/final.*`, which
