@@ -192,7 +192,7 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,980
-   * - top route 7, top sign-offs 6 and 7 (flow of the commit that adds this row)
+   * - top route 7, top sign-offs 6 and 7 (flow of commit 859bd4b)
      - 8fe0e84
      - GDS, whole sign-off runs (fail)
      - -25.8 (SS, top sign-off 7, after the ECO); -39.0 before it; +40.1 after global route; flat timing -56.0
@@ -201,6 +201,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,972
+   * - top route 8, top sign-offs 8 and 9 (flow of the commit that adds this row)
+     - 8fe0e84
+     - GDS, whole sign-off runs (open: static drop)
+     - +1.8 (SS, top sign-off 8, after the ECO); -28.0 before it; +40.2 after global route; flat timing -2.0
+     - 0; flat timing -2.0
+     - met (+6.9)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,958
 
 .. toctree::
 

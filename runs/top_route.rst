@@ -777,3 +777,56 @@ insertion 545.3 ps in the lanes and 609.9 ps at the top, skew 135.9 ps at the sl
 at the fast one. Scan shift (28 of 28 chains with the final lanes), the gate-level four-state
 simulation, the cell-list and Vt checks (25.8% SLVT), the floorplan check and the own drop check
 (0.66% VDD and 1.01% VSS at the lanes' pins) pass on this layout.
+
+Top route 8 and top sign-off 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top route 8 adds one change to top route 7: the flow's constraints set a fanout limit of 32 for the
+flow's repairs (``set_max_fanout 32`` in ``constraints/kvs_top/flow.sdc``; sign-off's constraints set
+none). In top route 7, 220 signal nets had more than 24 loads and 45 more than 48, and the head-bus
+net behind the setup and slew misses had 92. Placement's repair then inserted 925 buffers in 572
+nets, and the placed top went from -22.8 ps to +26.5 ps at the slow corner (placement parasitics).
+The run went from placement to the ECO with ``make final-top eco-top`` at 8 threads, in a build
+folder of its own while top sign-off 7 ran, and then took the project's build folder's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top route 7
+     - Top route 8
+   * - placement, setup
+     - -22.8 ps
+     - +26.5 ps
+   * - after the tree and its repair
+     - +6.7 ps, hold +14.6 ps
+     - +39.7 ps, hold +14.9 ps
+   * - after global routing and its repair
+     - +40.1 ps, +15.1 ps, no overflow
+     - +40.2 ps, +15.0 ps, no overflow
+   * - detailed route
+     - clean after 6 rounds (46 minutes)
+     - clean after 9 rounds (45 minutes)
+   * - routed, final extraction
+     - -39.0 ps (TNS -182.9 ps)
+     - -28.0 ps (TNS -72.2 ps)
+   * - after the ECO
+     - -25.8 ps, 35 pins over the slew limit
+     - +1.8 ps, hold +6.9 ps, none over a slew or capacitance limit (51 swaps, one for slew)
+
+Top sign-off 8 (``signoff run signoff/kvs_top.toml -D layout=...`` with an ``--out`` of its own)
+passed every check but the drop and the record: slack (+1.8 ps setup, +6.9 ps hold) and electrical
+failed only on their pending rows, which had nothing left to hold and are removed. The drop figures
+equal top sign-off 7's (5.39% VDD and 3.39% VSS, lumped at the lanes' centres; 2.98% VSS at the east
+register file). Top sign-off 9 is the same layout judged again from the project's build folder with
+``--record`` (excerpt in ``runs/top_signoff_9.txt``).
+
+Flat timing of top route 8 (``make flat-timing`` on top sign-off 8's netlists and extraction): setup
+misses by 2.0 ps at the slow corner on one endpoint, the core reset synchronizer's second stage into
+lane 0's queue clock-gate enable, which the lane's view does not carry; hold is met in every mode at
+both corners (+3.6 ps at the fast corner). The lanes' registers are reached by 536.2 ps and the top's
+by 610.6 ps (limit 595), with 147.0 ps of skew at the slow corner and 91.5 ps at the fast one (limit
+100). Scan shift (28 of 28 chains with the final lanes), the gate-level four-state simulation, the
+cell-list and Vt checks (25.1% SLVT), the floorplan check and the own drop check (0.66% VDD and 1.01%
+VSS at the lanes' pins; 1.49% VDD at a ``dma_clk`` buffer and 2.76% VSS at the east register file
+among the top's own instances) pass on this layout.

@@ -15,6 +15,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interface.sdc]
 
+# repair splits every net of more than 32 loads into a tree. The head buses fan out from each
+# lane's pins to all four merges: in top route 7 one such net (lane 0's head_valid[1]) kept a single
+# BUFx24 for 92 loads and 93 fF, whose far loads saw 394 ps of slew at SS (limit 320) and whose
+# next stage took 166 ps, on the path that missed setup by 25.8 ps after the ECO. Sign-off sets no
+# fanout limit of its own; this one is for the flow's repairs only.
+set_max_fanout 32 [current_design]
+
 # scan_en is left free only so that the scan multiplexers' shift paths are timed and repaired. It
 # changes only while the clock is stopped between shift and capture, and every sign-off mode holds
 # it constant by case analysis, so its own paths to the SE pins are not timed here: they would ask

@@ -12,18 +12,20 @@ macros and four partitions.
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 3", recorded in `runs/signoff.csv`, layout built by the flow of commit
-0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole on it seven times. The
-latest, "top sign-off 7" (layout of "top route 7" after the threshold-swap ECO, built by the flow of
-the commit that adds `runs/top_signoff_7.txt`, from the RTL frozen at 8fe0e84), fails with 25 checks
-passed: DRC, LVS, routing, the clock checks, hold and capacitance are clean in every mode and corner.
-Setup misses by 25.8 ps on four endpoints, 26 to 35 pins miss the slew limit, all on one head-bus net
-of lane 0, and the static drop is still open (see the table and the open items). The top's figures
+0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole on it nine times. The
+latest, "top sign-off 9" (layout of "top route 8" after the threshold-swap ECO, built by the flow of
+the commit that adds `runs/top_signoff_9.txt`, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN
+with 28 checks passed: all that fails is on the pending list, and its figures are recorded in
+`runs/signoff.csv`. Every check but the static drop passes: DRC, LVS, routing, the clock checks, setup (+1.8 ps) and hold
+(+6.9 ps) in every mode and corner, slew and capacitance. The static drop is open, in part on a
+`tool:` row (see the table and the open items), and flat timing across the hierarchy, an own check,
+misses setup by 2.0 ps on one path that the lane's view does not carry. The top's figures
 below are from that run and its flat timing unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
 
-The picture is the routed top of top sign-off 7, written by ORFS's final report stage
+The picture is the routed top of top route 8 (top sign-off 9), written by ORFS's final report stage
 (`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
 northwest pin, the H along the strip and the register branch), `doc/images/kvs_top_congestion.png` its
 routing congestion, `doc/images/kvs_lane_route.png` the routed lane and `doc/images/kvs_top_place.png`
@@ -32,26 +34,26 @@ the placed top (`make pictures`).
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
-| `core_clk` period, top | 937 ps | setup -25.8 ps at SS on 4 of 4,752 endpoints (lane 0's `head_valid` pins into the merges); hold met at every corner (+8.3 ps); flat timing -56.0 ps on 9 merge-to-lane paths | top sign-off 7, flat timing | missed |
-| `dma_clk` period | 1,250 ps | setup met; +156.9 ps in flat timing at the slow corner | top sign-off 7, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 7 (sdc, constrained) | met |
-| Core insertion delay | at most 595 ps | latest register 545.3 ps in the lanes, 609.9 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 7 | missed (top) |
-| Core skew across lanes and top | at most 100 ps | 135.9 ps (slow corner), 82.3 ps (fast) | flat timing of top sign-off 7 | missed |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 3, top sign-off 7 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 3, top sign-off 7 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | lane clean; top: capacitance clean, slew over 320 ps on 26 pins at SS and 35 at FF (worst 394 ps), the loads of one head-bus net | lane sign-off 3, top sign-off 7 (electrical) | met (lane), missed (top) |
-| SLVT share | at most 35% per level | lane 15.5%, top 25.8% (final, after the ECO) | checks on the final databases | met |
+| `core_clk` period, top | 937 ps | setup +1.8 ps at SS, hold +6.9 ps, every mode and corner; flat timing -2.0 ps at the slow corner on 1 path (reset synchronizer into lane 0's queue clock-gate enable) | top sign-off 9, flat timing | met at sign-off; flat timing missed |
+| `dma_clk` period | 1,250 ps | setup met; +156.9 ps in flat timing at the slow corner | top sign-off 9, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 9 (sdc, constrained) | met |
+| Core insertion delay | at most 595 ps | latest register 536.2 ps in the lanes, 610.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top route 8 | missed (top) |
+| Core skew across lanes and top | at most 100 ps | 147.0 ps (slow corner), 91.5 ps (fast) | flat timing of top route 8 | missed |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 3, top sign-off 9 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 3, top sign-off 9 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 3, top sign-off 9 (electrical) | met |
+| SLVT share | at most 35% per level | lane 15.5%, top 25.1% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 7 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: sign-off 5.39% VDD and 3.39% VSS, both lumped at a lane's centre, and 2.98% VSS at the east register file; own check with the lanes' current spread 0.66% VDD and 1.01% VSS at the lanes' pins, 1.504% VDD at a `dma_clk` buffer and 2.76% VSS at the east register file | lane sign-off 3, top sign-off 7, `make lane-feed-drop` | met (lane), missed (top) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 3, top sign-off 7 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 9 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: sign-off 5.39% VDD and 3.39% VSS, both lumped at a lane's centre, and 2.98% VSS at the east register file; own check with the lanes' current spread 0.66% VDD and 1.01% VSS at the lanes' pins, 1.49% VDD at a `dma_clk` buffer and 2.76% VSS at the east register file | lane sign-off 3, top sign-off 9, `make lane-feed-drop` | met (lane), missed (top) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 3, top sign-off 9 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 7 | met |
-| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 3, top sign-off 7 | measured |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 9 | met |
+| Power | none set | 133.8 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 3, top sign-off 9 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 3 | see the specification |
 
 ### RTL freeze
@@ -65,23 +67,17 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Each is listed in `signoff/pending` with its figure.
 
-* Setup misses by 25.8 ps at SS on four paths from lane 0's `head_valid` pins into the merges'
-  `lower_first` registers, and 26 pins at SS (35 at FF) miss the 320 ps slew limit. All sit on one
-  head-bus net: a single BUFx24 from placement's repair drives 92 loads of lane 0's `head_valid[1]`
-  across the four merges (93 fF), its far loads see up to 394 ps, and the next gate on the worst path
-  takes 166 ps. The flow set no fanout limit, so that repair sized the net for slew alone; a fanout
-  limit of 32 for the flow's repairs is the next change. The threshold-swap ECO has no cell left to
-  swap on those paths. Flat timing, which sees inside the lanes, misses by 56.0 ps on 9 paths from
-  merge 3's `compare_valid` register into the lanes' queue clock-gate enables, which the lane's view
-  does not carry.
-* The top's registers reach 609.9 ps of insertion (limit 595), and the skew across lanes and top is
-  135.9 ps (limit 100); each lane's own tree spreads over about 80 ps, and the top's register branch
-  over about 60 ps after the tree.
+* Flat timing, which sees inside the lanes, misses setup by 2.0 ps at the slow corner on one path
+  from the core reset synchronizer's second stage into lane 0's queue clock-gate enable, which the
+  lane's view does not carry; top sign-off, which reads the lanes through their views, passes.
+* The top's registers reach 610.6 ps of insertion (limit 595), and the skew across lanes and top is
+  147.0 ps at the slow corner (limit 100); each lane's own tree spreads over about 80 ps, and the
+  top's register branch over about 75 ps after the tree.
 * Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 5.39%
   on VDD is a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check
   `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes at
-  the lanes' pins (0.66% VDD, 1.01% VSS), but reads 1.504% VDD at a `dma_clk` buffer and 2.76% VSS at
-  the east register file; sign-off reads 2.98% there. Each register file draws 5.16 mW in sign-off's
+  the lanes' pins (0.66% VDD, 1.01% VSS) and at the top's own cells on VDD (1.49% at a `dma_clk`
+  buffer), but reads 2.76% VSS at the east register file; sign-off reads 2.98% there. Each register file draws 5.16 mW in sign-off's
   power (its Liberty view's 4.16 mW plus the 1 mW that the limits' `macro_mw` adds), while the
   specification's drop budget states 1 mW a 64x64 macro: the limit as the command reads it is five
   times the specification's figure. A trial grid with M8 every 6.25 um, judged only by the own check,
@@ -94,12 +90,12 @@ Each is listed in `signoff/pending` with its figure.
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 7 (after the ECO) with four final lanes: 28 of 28 pass |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 7 with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top sign-off 7's netlists and SPEF, every mode at both corners: setup -56.0 ps at the slow corner (9 endpoints), hold met (+7.4 ps at the fast corner), insertion up to 609.9 ps, skew 135.9 ps: fails |
-| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 7 passes (25.8% SLVT) |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top route 8 (after the ECO) with four final lanes: 28 of 28 pass |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top route 8 with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top route 8's netlists and SPEF (written by top sign-off 8), every mode at both corners: setup -2.0 ps at the slow corner (1 endpoint), hold met (+3.6 ps at the fast corner), insertion up to 610.6 ps, skew 147.0 ps: fails |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top route 8 passes (25.1% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
-| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | top sign-off 7's layout and power: 0.66% VDD, 1.01% VSS at the lanes' pins: passes; it also reports the top's own cells (1.504% VDD at a `dma_clk` buffer, 2.76% VSS at the east register file), which it does not judge |
+| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | top route 8's layout with top sign-off 8's power: 0.66% VDD, 1.01% VSS at the lanes' pins: passes; it also reports the top's own cells (1.49% VDD at a `dma_clk` buffer, 2.76% VSS at the east register file), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
 flat-selftest lane-feed-selftest`).
