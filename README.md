@@ -35,7 +35,7 @@ the placed top (`make pictures`).
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
 | `core_clk` period, top | 937 ps | setup +1.8 ps at SS, hold +6.9 ps, every mode and corner; flat timing -2.0 ps at the slow corner on 1 path (reset synchronizer into lane 0's queue clock-gate enable) | top sign-off 9, flat timing | met at sign-off; flat timing missed |
-| `dma_clk` period | 1,250 ps | setup met; +156.9 ps in flat timing at the slow corner | top sign-off 9, flat timing | met |
+| `dma_clk` period | 1,250 ps | setup met; +168.5 ps in flat timing at the slow corner | top sign-off 9, flat timing | met |
 | Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 9 (sdc, constrained) | met |
 | Core insertion delay | at most 595 ps | latest register 536.2 ps in the lanes, 610.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top route 8 | missed (top) |
 | Core skew across lanes and top | at most 100 ps | 147.0 ps (slow corner), 91.5 ps (fast) | flat timing of top route 8 | missed |
@@ -77,10 +77,10 @@ Each is listed in `signoff/pending` with its figure.
   on VDD is a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check
   `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes at
   the lanes' pins (0.66% VDD, 1.01% VSS) and at the top's own cells on VDD (1.49% at a `dma_clk`
-  buffer), but reads 2.76% VSS at the east register file; sign-off reads 2.98% there. Each register file draws 5.16 mW in sign-off's
-  power (its Liberty view's 4.16 mW plus the 1 mW that the limits' `macro_mw` adds), while the
-  specification's drop budget states 1 mW a 64x64 macro: the limit as the command reads it is five
-  times the specification's figure. A trial grid with M8 every 6.25 um, judged only by the own check,
+  buffer), but reads 2.76% VSS at the east register file; sign-off reads 2.98% there. Each register
+  file draws 5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked
+  limits' `macro_mw` adds), while the specification's drop budget states 1 mW a 64x64 macro: as the
+  command reads the locked limits, a register file carries five times the specification's power. A trial grid with M8 every 6.25 um, judged only by the own check,
   halved the drop at the lanes' pins on VDD; on VSS the check stopped on load points without current.
 * Design review R17 (the `page_tready` insertion budget at the top): the pin-referenced budget has not
   been checked on its own at the routed top.
