@@ -1085,6 +1085,51 @@ module kvs_tb;
       end
       $display("case a: dma reset after drain_done lost %0d of 20 entries, end beats resent with status 2", total);
     end
+
+    // R16 the host has taken every entry and the end beats below partition p, and end beat p waits on the port
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int entries;
+      int end_beats_before;
+      for (int n = 0; n < LANES; n++) begin
+        partition_records(n, 0, 5, 64, -1, 0, 30);
+        stage_lane_scan(n, 16'(16'h3400 + p), '0, all_keys_high(), 1024, 1);
+      end
+      entries = 0;
+      for (int d = 0; d < PARTITIONS; d++) begin
+        foreach (reference.expected[d][i]) begin
+          entries += reference.expected[d][i].last ? 0 : 1;
+        end
+      end
+      out_ready_budget = entries + p;
+      for (int n = 0; n < LANES; n++) begin
+        record_t none[$];
+        for (int i = 0; i < 12; i++) begin
+          none.push_back(make_record(make_key(32'(i + 1), 8, -1), 40, 32'($urandom)));
+        end
+        stage_scan_begin(n, 16'(16'h3500 + p), all_keys_high(), all_keys_high());
+        stage_records(n, none, 16384);
+      end
+      for (int n = 0; n < LANES; n++) begin
+        wait_accepted(n, reference.staged_beats[n], 20000);
+      end
+      wait_cycles(100);
+      if (out_ready_budget != 0 || !out_tvalid || !out_tlast || int'(out_tdest) != p) begin
+        reference.fail($sformatf("R16 end beat of partition %0d is not waiting on the port before the dma reset", p));
+      end
+      end_beats_before = reference.end_beats_checked;
+      pulse_resets(0, 1, RESET_MIN_NS);
+      out_ready_budget = -1;
+      out_ready_percent = 100;
+      for (int n = 0; n < LANES; n++) begin
+        stage_scan_end(n);
+      end
+      wait_drained($sformatf("dma reset with the end beat of partition %0d on the port", p), 60000);
+      if (reference.end_beats_checked - end_beats_before != 2 * PARTITIONS - p) begin
+        reference.fail($sformatf("R16 %0d end beats after the dma reset, %0d expected",
+                                 reference.end_beats_checked - end_beats_before, 2 * PARTITIONS - p));
+      end
+    end
+    $display("R16 an end beat waiting on the port at a dma reset was sent again, for every partition");
   endtask
 
   task automatic test_reset_min();
@@ -1215,6 +1260,38 @@ module kvs_tb;
       wait_drained($sformatf("progress key of lane %0d", slow), 20000);
     end
     $display("progress keys: a key one byte below another lane's head left first, in every lane");
+
+    // the progress key after SCAN_BEGIN is at least the low bound, so a head below it leaves at once
+    for (int slow = 0; slow < LANES; slow++) begin
+      int fast;
+      int entries_before;
+      int cycles;
+      key_t below_bound;
+      fast = (slow + 1) % LANES;
+      below_bound = all_keys_high();
+      below_bound.text[7:0] = 8'hfe;
+      lane_records[fast].push_back(make_record(below_bound, $urandom_range(0, 8), 32'($urandom)));
+      for (int n = 0; n < LANES; n++) begin
+        if (n == slow) begin
+          stage_lane_scan(n, 16'(16'h1c00 + slow), all_keys_high(), all_keys_high(), 512, 1);
+        end else begin
+          stage_lane_scan(n, 16'(16'h1c00 + slow), '0, all_keys_high(), 512, 1);
+        end
+      end
+      release_limit[slow] = reference.begin_beat[slow][reference.begin_beat[slow].size() - 1] + 1;
+      entries_before = reference.entries_checked;
+      wait_accepted(slow, release_limit[slow], 20000);
+      for (cycles = 0; cycles < 2000 && reference.entries_checked == entries_before; cycles++) begin
+        @(posedge core_clk);
+      end
+      if (reference.entries_checked == entries_before) begin
+        reference.fail($sformatf("lane %0d holds a head of lane %0d below its low bound: no entry after %0d cycles",
+                                 slow, fast, cycles));
+      end
+      release_limit[slow] = -1;
+      wait_drained($sformatf("low bound of lane %0d", slow), 20000);
+    end
+    $display("progress keys: a head below a waiting lane's low bound left without it, in every lane");
 
     // R14 a queue region that wraps several times
     out_ready_percent = 60;
@@ -1564,6 +1641,27 @@ module kvs_tb;
           prefix += 2;
         end
       end
+      stage_scan_end(n);
+    end
+
+    // a page skipped after a bad key length that then runs past 16 KiB is still one error, in every lane
+    for (int n = 0; n < LANES; n++) begin
+      byte_queue_t data;
+      record_t page[$];
+      int page_bytes;
+      page_bytes = PAGE_LIMIT + 8 * $urandom_range(1, 8);
+      stage_scan_begin(n, 16'h1414, '0, all_keys_high());
+      page_header(data, n);
+      for (int i = 0; i < 3; i++) begin
+        append_record(data, make_record(make_key(32'((i + 1) << 12 | n), 10, -1), $urandom_range(0, 30), 32'(i)));
+      end
+      data.push_back(8'($urandom_range(17, 255)));
+      while (data.size() < page_bytes) begin
+        data.push_back(8'($urandom));
+      end
+      reference.stage(n, data, 0);
+      page.push_back(make_record(make_key(32'(4000 << 12 | n), 9, -1), 3, 5));
+      stage_page(n, page, 0);
       stage_scan_end(n);
     end
     wait_drained("R4 R8 format errors", 200000);
