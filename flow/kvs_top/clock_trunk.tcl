@@ -2,8 +2,9 @@
 #
 # The plan's clock: core_clk enters at the northwest corner, and a balanced trunk runs from the pin
 # into the strip and along it to the middle, where an H splits it to four taps, one above each
-# lane's clock pin. The top's own registers and the FIFO's write clocks hang on the same trunk
-# behind a chain of buffers that delays them to the lanes' inner insertion.
+# lane's clock pin. The top's own registers hang on the same trunk in two branches, each behind a
+# chain of buffers that delays it to the lanes' inner insertion, and the FIFO's write clocks on the
+# registers' tree.
 #
 # The stock tree clocked the lanes' pins at 350 to 400 ps and the top's registers at 700 to 850 ps
 # (top clock tree at 58.32 um), against at most 595 ps from the pin to every core register and
@@ -12,15 +13,17 @@
 # slew), so the builder gets the whole clock with the lanes taken off instead:
 #
 # trunk::prepare before the tree: takes any buffers off both clocks, leaves the lanes' clock pins
-#                open, and puts the top's registers and macros behind one root buffer in the middle
-#                of the strip; the stock tree builder then builds and balances that branch, gated
-#                registers included, and whatever it puts between the pin and the root
-# trunk::build   after the tree: removes what the builder put between the pin and the root, places
-#                the trunk, the H and the lanes' taps, and a delay chain from the H's middle to the
-#                register branch's root
-# trunk::balance lengthens or shortens the chain until the top's registers sit, on average, at the
-#                middle of the lanes' inner insertion (the lane view's clock-tree path arcs, slow
-#                corner, placement parasitics)
+#                and the register files' write clocks open, and puts the top's registers behind a
+#                root buffer in the middle of the strip, those west of the dense block behind a
+#                second root; the stock tree builder then builds each branch, gated registers
+#                included, and whatever it puts between the pin and the roots
+# trunk::build   after the tree: removes what the builder put between the pin and the roots, places
+#                the trunk, the H and the lanes' taps, a delay chain from the H's middle to each
+#                branch's root, and the write clocks behind a buffer beside the nearest leaf
+# trunk::balance lengthens or shortens each chain until its registers sit, on average, at the
+#                middle of the lanes' inner insertion less a measured offset, the west branch a
+#                little later (the lane view's clock-tree path arcs, slow corner, placement
+#                parasitics)
 
 namespace eval trunk {
   variable prefix ctrunk
@@ -31,10 +34,35 @@ namespace eval trunk {
   variable tap_master BUFx12f_ASAP7_75t_SL
   variable delay_master BUFx4_ASAP7_75t_L
   variable root_master BUFx12_ASAP7_75t_L
-  variable chain {}
+  variable chains [dict create]
   variable lane_pins {}
   variable regs_net core_clk_regs
   variable last {}
+  # Registers west of this line get a branch of their own. In top route 8 the tree builder fed 4
+  # merge registers there (which the lanes' head pins draw west) from a buffer 150 um east, and they
+  # came 75 ps after the top's median in flat timing. About 40 of the 2,100 top registers lie west
+  # of it, against the dense block from x = 255 um east.
+  variable west_limit 250.0
+  # The register files' write clocks stay off the tree builder's net. With them on it, the builder
+  # balanced a tree of its own for the three macros against the registers, and put two delay
+  # buffers (about 60 ps) ahead of the registers' tree in top route 8. They join the registers'
+  # tree once it stands.
+  variable macro_pins {}
+  variable macro_master BUFx8_ASAP7_75t_L
+  # The balance's aim, against the lanes' registers as the lane view and placement parasitics give
+  # them. In top route 8 the view and placement put the lanes' registers at 478.3 to 559.7 ps (slow
+  # corner), and flat timing of the routed design at 463.6 to 536.2 ps, while the top's registers
+  # kept their estimate (mean 532.6 ps at the tree, median 533.0 ps in flat timing). The top's
+  # registers may thus sit up to about 563 ps in flat timing within the 100 ps of skew. The main
+  # branch is aimed 5 ps below the view's middle, and the west branch, whose registers capture the
+  # lanes' head outputs on the slowest paths (every lower_first register of the merges), 20 ps
+  # later for setup. A first trial that aimed both 19 ps below the middle left +6.7 ps of setup
+  # after the tree's repair, on those paths alone.
+  variable target_offset -5.0
+  variable west_delay 20.0
+  # masters tried for the delay chain's last stage, to set the register branch within a few ps
+  variable trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 }
 
 proc trunk::block {} {
@@ -155,9 +183,13 @@ proc trunk::prepare {} {
   }
   set regs {}
   set lanes 0
+  variable macro_pins {}
   foreach iterm $sinks {
-    if {[[[$iterm getInst] getMaster] getName] eq "kvs_lane"} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "kvs_lane"} {
       incr lanes
+    } elseif {[$master isBlock]} {
+      lappend macro_pins $iterm
     } else {
       lappend regs $iterm
     }
@@ -167,13 +199,82 @@ proc trunk::prepare {} {
   }
   lassign [trunk::geometry] pin_x pin_y lane_x edge
   set center [expr {([lindex $lane_x 0] + [lindex $lane_x 3]) / 2.0}]
+
+  # the west registers apart, behind a root at their centre
+  variable west_limit
+  set dbu [$block getDbUnitsPerMicron]
+  set west {}
+  set main {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $regs {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {$x < $west_limit} {
+      lappend west $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    } else {
+      lappend main $iterm
+    }
+  }
   set net [trunk::buffer regs $root_master $center [expr {$edge + 16.0}] $root]
   $net rename $regs_net
-  foreach iterm $regs {
+  foreach iterm $main {
     $iterm connect $net
   }
+  puts "trunk: [llength $main] registers on $regs_net behind [trunk::prefixed regs]"
+  if {[llength $west]} {
+    set count [llength $west]
+    set net [trunk::buffer regs_west $root_master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root]
+    $net rename ${regs_net}_west
+    foreach iterm $west {
+      $iterm connect $net
+    }
+    puts "trunk: $count registers west of x = $west_limit um on ${regs_net}_west behind [trunk::prefixed regs_west]"
+  }
   global_connect
-  puts "trunk: [llength $regs] registers and macros on $regs_net behind [trunk::prefixed regs], lanes left open for the trunk"
+}
+
+proc trunk::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  error "trunk: no driver on [$net getName]"
+}
+
+proc trunk::location {inst} {
+  set box [$inst getBBox]
+  set dbu [[trunk::block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# the pin on the clock network that drives a cell: A of a buffer, CLK of a clock gate
+proc trunk::clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  } elseif {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  error "trunk: [$inst getName] ($master) on the clock network is no buffer or clock gate"
+}
+
+# the register branches' roots that trunk::prepare made
+proc trunk::branch_roots {} {
+  set roots {}
+  foreach name {regs regs_west} {
+    set inst [[trunk::block] findInst [trunk::prefixed $name]]
+    if {$inst ne "NULL"} {
+      lappend roots $inst
+    }
+  }
+  if {![llength $roots]} {
+    error "trunk: no [trunk::prefixed regs]: trunk::prepare did not run before the tree"
+  }
+  return $roots
 }
 
 proc trunk::prefixed {name} {
@@ -213,17 +314,14 @@ proc trunk::build {} {
   variable trunk_master
   variable tap_master
   variable delay_master
-  variable chain
+  variable chains
   variable lane_pins
   variable last
   set block [trunk::block]
-  set regs_root [$block findInst [trunk::prefixed regs]]
-  if {$regs_root eq "NULL"} {
-    error "trunk: no [trunk::prefixed regs]: trunk::prepare did not run before the tree"
-  }
-  lassign [trunk::strip_buffers core_clk [list $regs_root]] root sinks
-  if {[llength $sinks] != 1} {
-    error "trunk: [llength $sinks] sinks between core_clk and [trunk::prefixed regs], expected the branch's root alone"
+  set roots [trunk::branch_roots]
+  lassign [trunk::strip_buffers core_clk $roots] root sinks
+  if {[llength $sinks] != [llength $roots]} {
+    error "trunk: [llength $sinks] sinks between core_clk and the register branches, expected their [llength $roots] roots alone"
   }
   lassign [trunk::geometry] pin_x pin_y lane_x edge lanes
   foreach iterm $lanes {
@@ -266,14 +364,70 @@ proc trunk::build {} {
   }
   set lane_pins [lmap iterm $lanes {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 
-  # the register branch: a delay chain from the middle to the branch's root
-  set chain {}
-  set net $middle
-  for {set i 0} {$i < 2} {incr i} {
-    set net [trunk::buffer delay$i $delay_master [expr {$center + 2.0 + $i}] [expr {$h_y + 2.0}] $net]
-    lappend chain $last
+  # each register branch: a delay chain from the middle to the branch's root
+  set chains [dict create]
+  set side 1.0
+  foreach regs_root $roots {
+    set branch [string range [$regs_root getName] [string length [trunk::prefixed {}]] end]
+    set suffix [string range $branch [string length regs] end]
+    set chain {}
+    set net $middle
+    for {set i 0} {$i < 2} {incr i} {
+      set net [trunk::buffer delay$i$suffix $delay_master [expr {$center + $side * (2.0 + $i)}] [expr {$h_y + 2.0}] $net]
+      lappend chain $last
+    }
+    [$regs_root findITerm A] connect $net
+    dict set chains $branch $chain
+    set side [expr {-$side}]
   }
-  [$regs_root findITerm A] connect $net
+  global_connect
+
+  # the register files' write clocks behind a buffer of their own beside the nearest leaf of the
+  # registers' tree, fed from one level above that leaf's own feed. On the leaf itself they had
+  # 197 ps of slew, and fed level with the leaves their 50 ps hold time put 1,728 hold misses on the
+  # write data (trials at placement parasitics). A level earlier, the write clocks lead the
+  # registers by about one buffer stage, as the tree builder's own macro tree did in top route 8.
+  variable macro_pins
+  variable macro_master
+  if {[llength $macro_pins]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $macro_pins {
+      if {[$iterm getNet] ne "NULL"} {
+        error "trunk: macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is already connected"
+      }
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set x [expr {$sum_x / [llength $macro_pins]}]
+    set y [expr {$sum_y / [llength $macro_pins]}]
+    set best {}
+    dict for {branch pins} [trunk::branch_pins] {
+      foreach pin $pins {
+        set leaf [trunk::driver [[sta::sta_to_db_pin $pin] getNet]]
+        lassign [trunk::location $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+    }
+    set leaf [lindex $best 1]
+    set feed [[trunk::clock_input $leaf] getNet]
+    set parent [trunk::driver $feed]
+    if {![string match [trunk::prefixed *] [$parent getName]]} {
+      set feed [[trunk::clock_input $parent] getNet]
+    }
+    lassign [trunk::location $leaf] leaf_x leaf_y
+    set net [trunk::buffer macros $macro_master [expr {$leaf_x + 1.0}] $leaf_y $feed]
+    foreach iterm $macro_pins {
+      $iterm connect $net
+    }
+    puts [format "trunk: %d register file write clocks behind %s beside leaf %s, %.1f um from their centre, fed from %s" \
+      [llength $macro_pins] [trunk::prefixed macros] [$leaf getName] [lindex $best 0] [$feed getName]]
+  }
   global_connect
   puts [format "trunk: pin (%.1f, %.1f), H at y %.1f from x %.1f to %.1f about %.1f, %d run stages, lanes at x %s" \
     $pin_x $pin_y $h_y $west $east $center $stages [join [lmap x $lane_x {format %.1f $x}] ", "]]
@@ -322,32 +476,75 @@ proc trunk::register_pins {} {
   return $pins
 }
 
-proc trunk::extend {} {
-  variable chain
+# the top's register clock pins by branch, each traced up through buffers and clock gates to its
+# branch's root
+proc trunk::branch_pins {} {
+  set roots [dict create]
+  foreach inst [trunk::branch_roots] {
+    dict set roots [$inst getName] [string range [$inst getName] [string length [trunk::prefixed {}]] end]
+  }
+  set pins [dict create]
+  foreach pin [trunk::register_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "trunk: the clock of [get_full_name $pin] has no driver on [$net getName]"
+      }
+      if {[dict exists $roots [$driver getName]]} {
+        dict lappend pins [dict get $roots [$driver getName]] $pin
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match BUF* $master]} {
+        set net [[$driver findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        error "trunk: the clock of [get_full_name $pin] passes $master [$driver getName]"
+      }
+    }
+    if {$depth == 30} {
+      error "trunk: the clock of [get_full_name $pin] reaches no register branch root"
+    }
+  }
+  return $pins
+}
+
+proc trunk::extend {branch} {
+  variable chains
   variable delay_master
   variable prefix
   set block [trunk::block]
+  set chain [dict get $chains $branch]
+  set suffix [string range $branch [string length regs] end]
   set end [lindex $chain end]
   set y_pin [$end findITerm Y]
   set regs [$y_pin getNet]
   set index [llength $chain]
-  while {[$block findInst ${prefix}_delay$index] ne "NULL"} {
+  while {[$block findInst ${prefix}_delay$index$suffix] ne "NULL"} {
     incr index
   }
   set box [$end getBBox]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [trunk::place ${prefix}_delay$index $delay_master \
+  set inst [trunk::place ${prefix}_delay$index$suffix $delay_master \
     [expr {[$box xMax] / double($dbu) + 0.2}] [expr {[$box yMin] / double($dbu) + 0.1}]]
-  set net [trunk::net ${prefix}_delay${index}_i]
+  set net [trunk::net ${prefix}_delay$index${suffix}_i]
   $y_pin disconnect
   $y_pin connect $net
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $regs
-  lappend chain $inst
+  dict lappend chains $branch $inst
 }
 
-proc trunk::shorten {} {
-  variable chain
+proc trunk::shorten {branch} {
+  variable chains
+  set chain [dict get $chains $branch]
   if {[llength $chain] < 2} {
     error "trunk: the delay chain cannot be shortened below one stage"
   }
@@ -364,37 +561,84 @@ proc trunk::shorten {} {
   [$before findITerm Y] disconnect
   odb::dbNet_destroy $between
   [$before findITerm Y] connect $regs
-  set chain [lrange $chain 0 end-1]
+  dict set chains $branch [lrange $chain 0 end-1]
 }
 
-# after the tree: the top's registers to the middle of the lanes' inner insertion, one chain
-# stage at a time (slow corner, placement parasitics)
+# after the tree: each register branch to the middle of the lanes' inner insertion, less the
+# offset above, one chain stage at a time, and then to a few ps by the last two stages' masters
+# (slow corner, placement parasitics)
 proc trunk::balance {} {
-  variable chain
+  variable chains
   variable lane_pins
-  if {![llength $chain] || [llength $lane_pins] != 4} {
+  variable target_offset
+  variable trim_masters
+  if {![dict size $chains] || [llength $lane_pins] != 4} {
     error "trunk: balance needs the trunk from trunk::build in this session"
   }
   lassign [trunk::lane_insertion] inner_min inner_max
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set lanes [trunk::arrivals [get_pins $lane_pins]]
-    set regs [trunk::arrivals [trunk::register_pins]]
-    set target [expr {[trunk::mean $lanes] + ($inner_min + $inner_max) / 2.0}]
-    set stage [expr {[get_property [get_pins [get_name [get_cells [[lindex $chain end] getName]]]/Y] arrival_max_rise] \
-      - [get_property [get_pins [get_name [get_cells [[lindex $chain end] getName]]]/A] arrival_max_rise]}]
-    set offset [expr {$target - [trunk::mean $regs]}]
-    puts [format "trunk: round %d: lane pins %.1f to %.1f ps, lanes' registers %.1f to %.1f, top registers %.1f to %.1f (mean %.1f, target %.1f), %d chain stages of %.1f ps" \
-      $round [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes] \
-      [expr {[tcl::mathfunc::min {*}$lanes] + $inner_min}] [expr {[tcl::mathfunc::max {*}$lanes] + $inner_max}] \
-      [tcl::mathfunc::min {*}$regs] [tcl::mathfunc::max {*}$regs] [trunk::mean $regs] $target [llength $chain] $stage]
-    if {$offset > $stage / 2.0} {
-      trunk::extend
-    } elseif {$offset < -$stage / 2.0 && [llength $chain] > 1} {
-      trunk::shorten
-    } else {
-      return
+  estimate_parasitics -placement
+  set lanes [trunk::arrivals [get_pins $lane_pins]]
+  set target [expr {[trunk::mean $lanes] + ($inner_min + $inner_max) / 2.0 + $target_offset}]
+  puts [format "trunk: lane pins %.1f to %.1f ps, lanes' registers %.1f to %.1f, target for the top's registers %.1f" \
+    [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes] \
+    [expr {[tcl::mathfunc::min {*}$lanes] + $inner_min}] [expr {[tcl::mathfunc::max {*}$lanes] + $inner_max}] $target]
+
+  variable west_delay
+  set targets [dict create]
+  foreach branch [dict keys $chains] {
+    dict set targets $branch [expr {$target + ($branch eq "regs_west" ? $west_delay : 0.0)}]
+  }
+  foreach branch [dict keys $chains] {
+    set target [dict get $targets $branch]
+    set settled 0
+    for {set round 0} {$round < 40} {incr round} {
+      estimate_parasitics -placement
+      set regs [trunk::arrivals [dict get [trunk::branch_pins] $branch]]
+      set end [get_name [get_cells [[lindex [dict get $chains $branch] end] getName]]]
+      set stage [expr {[get_property [get_pins $end/Y] arrival_max_rise] - [get_property [get_pins $end/A] arrival_max_rise]}]
+      set offset [expr {$target - [trunk::mean $regs]}]
+      puts [format "trunk: %s round %d: %d registers %.1f to %.1f ps (mean %.1f), %d chain stages of %.1f ps" \
+        $branch $round [llength $regs] [tcl::mathfunc::min {*}$regs] [tcl::mathfunc::max {*}$regs] \
+        [trunk::mean $regs] [llength [dict get $chains $branch]] $stage]
+      # the chain ends at or just past the target, since every other master of a stage is faster
+      if {$offset > 0.0} {
+        trunk::extend $branch
+      } elseif {$offset < -$stage && [llength [dict get $chains $branch]] > 1} {
+        trunk::shorten $branch
+      } else {
+        set settled 1
+        break
+      }
+    }
+    if {!$settled} {
+      error "trunk: register branch $branch did not settle in 40 rounds"
+    }
+
+    # the last two stages' masters, each in turn whichever puts the branch's mean nearest the target
+    foreach end [lreverse [lrange [dict get $chains $branch] end-1 end]] {
+      set best {}
+      foreach master $trim_masters {
+        $end swapMaster [trunk::master $master]
+        estimate_parasitics -placement
+        set mean [trunk::mean [trunk::arrivals [dict get [trunk::branch_pins] $branch]]]
+        if {![llength $best] || abs($mean - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($mean - $target)}] $master]
+        }
+      }
+      $end swapMaster [trunk::master [lindex $best 1]]
     }
   }
-  error "trunk: the register branch did not settle in 40 rounds"
+
+  estimate_parasitics -placement
+  set all {}
+  dict for {branch pins} [trunk::branch_pins] {
+    set regs [trunk::arrivals $pins]
+    lappend all {*}$regs
+    puts [format "trunk: %s balanced with %d chain stages, the last two %s: %d registers %.1f to %.1f ps (mean %.1f, target %.1f)" \
+      $branch [llength [dict get $chains $branch]] \
+      [join [lmap stage [lrange [dict get $chains $branch] end-1 end] {[$stage getMaster] getName}] " and "] [llength $regs] \
+      [tcl::mathfunc::min {*}$regs] [tcl::mathfunc::max {*}$regs] [trunk::mean $regs] [dict get $targets $branch]]
+  }
+  puts [format "trunk: top registers %.1f to %.1f ps (mean %.1f)" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [trunk::mean $all]]
 }
