@@ -10,6 +10,12 @@ FLAT_STA := sta -threads 2 -no_init -no_splash -exit
 FLAT_INSERTION_LIMIT := 595
 FLAT_SKEW_LIMIT := 100
 
+# page_tready must leave its port by 937 - 28 - 375 ps after the clock edge at the pin (design
+# review, R17), a budget that the port constraints, referenced to the registers' mean clock
+# arrival, do not state
+FLAT_PORTS := page0_tready page1_tready page2_tready page3_tready
+FLAT_PORT_LIMIT := 534
+
 # each level's netlist and parasitics as the sign-off run writes them
 LANE_SIGNOFF ?= $(BUILD)/signoff/kvs_lane
 TOP_SIGNOFF ?= $(BUILD)/signoff/kvs_top
@@ -33,7 +39,8 @@ FLAT_CHECK_OPTIONS :=
 endif
 
 FLAT_CHECK = $(PYTHON) scripts/flat_timing_check.py --lanes $(FLAT_LANES) \
-  --max-insertion $(FLAT_INSERTION_LIMIT) --max-skew $(FLAT_SKEW_LIMIT)
+  --max-insertion $(FLAT_INSERTION_LIMIT) --max-skew $(FLAT_SKEW_LIMIT) \
+  --ports $(FLAT_PORTS) --max-port-arrival $(FLAT_PORT_LIMIT)
 
 .PHONY: flat-timing flat-selftest
 

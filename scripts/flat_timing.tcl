@@ -212,6 +212,15 @@ foreach {check side} {setup max hold min} {
   puts $out "total $check wns [ps [sta::worst_slack_cmd $side]] tns [ps [sta::total_negative_slack_cmd $side]] violations [sta::endpoint_violation_count $side]"
 }
 
+# page_tready at its port, from the clock edge at the pin
+foreach port [get_ports -quiet page*_tready] {
+  set arrival none
+  foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set arrival [ps [$path_end data_arrival_time]]
+  }
+  puts $out "port_arrival [get_full_name $port] $arrival"
+}
+
 # worst path of every group in full, for the log
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1

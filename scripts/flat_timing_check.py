@@ -16,6 +16,7 @@ GRAMMAR = [
     ("insertion_none", re.compile(r"insertion core_clk (\S+) none$")),
     ("insertion", re.compile(rf"insertion core_clk (\S+) min {NUMBER} max {NUMBER} sinks (\d+)$")),
     ("skew", re.compile(rf"skew core_clk early {NUMBER} late {NUMBER}$")),
+    ("port_arrival", re.compile(rf"port_arrival (\S+) (?:{NUMBER}|none)$")),
     ("end", re.compile(r"end$")),
 ]
 REQUIRED_GROUPS = ["core_clk", "dma_clk"]
@@ -61,7 +62,7 @@ def parse(path):
 
 def judge(records, mode, corner, args):
     problems = []
-    result = {"slack": {}, "paths": {}, "insertion": {}, "skew": None, "unclocked": {}}
+    result = {"slack": {}, "paths": {}, "insertion": {}, "skew": None, "unclocked": {}, "ports": {}}
     kinds = [kind for kind, _ in records]
 
     if not records or records[0][0] != "header":
@@ -109,6 +110,8 @@ def judge(records, mode, corner, args):
             result["unclocked"][fields[0]] = int(fields[1])
         elif kind == "skew":
             result["skew"] = (float(fields[0]), float(fields[1]))
+        elif kind == "port_arrival":
+            result["ports"][fields[0]] = None if fields[1] is None else float(fields[1])
 
     # slack
     for check in ("setup", "hold"):
@@ -161,6 +164,17 @@ def judge(records, mode, corner, args):
         problems.append("missing section: core_clk skew")
     elif max(result["skew"]) > args.max_skew:
         problems.append(f"core_clk skew: {max(result['skew']):.2f} ps, above {args.max_skew:g} ps")
+
+    # output ports referenced to the clock edge at the pin, judged where setup is: func at slow
+    if (mode, corner) == ("func", "slow"):
+        for port in args.ports:
+            if port not in result["ports"]:
+                problems.append(f"missing section: arrival at port {port}")
+            elif result["ports"][port] is None:
+                problems.append(f"arrival at port {port}: no path was timed")
+            elif result["ports"][port] > args.max_port_arrival:
+                problems.append(f"arrival at port {port}: {result['ports'][port]:.2f} ps after the clock edge at the pin, "
+                                f"above {args.max_port_arrival:g} ps")
     return result, problems
 
 
@@ -185,6 +199,8 @@ def main():
     parser.add_argument("--lanes", nargs="+", required=True)
     parser.add_argument("--max-insertion", type=float, required=True, help="core_clk insertion limit in ps")
     parser.add_argument("--max-skew", type=float, required=True, help="core_clk skew limit in ps")
+    parser.add_argument("--ports", nargs="+", required=True, help="output ports judged from the clock edge at the pin")
+    parser.add_argument("--max-port-arrival", type=float, required=True, help="their latest arrival in ps (func, slow)")
     parser.add_argument("--no-spef", action="store_true", help="development run without parasitics")
     args = parser.parse_args()
 
@@ -198,6 +214,7 @@ def main():
     slack_rows = []
     clock_rows = []
     failing_paths = []
+    port_rows = []
     for mode in args.modes:
         for corner in args.corners:
             name = f"{mode}_{corner}"
@@ -227,6 +244,8 @@ def main():
             skew = cell(max(result["skew"])) if result["skew"] else "-"
             unclocked = str(sum(result["unclocked"].values())) if result["unclocked"] else "-"
             clock_rows.append((mode, corner, *maxima, earliest, skew, unclocked))
+            if (mode, corner) == ("func", "slow"):
+                port_rows += [(port, cell(result["ports"].get(port))) for port in args.ports]
 
     print_table("Flat setup and hold slack (ps)",
                 ("mode", "corner", "check", "group", "WNS", "TNS", "violations"), slack_rows, 4)
@@ -234,6 +253,11 @@ def main():
     print_table(f"core_clk insertion, latest register of each part, and skew (ps; limits "
                 f"{args.max_insertion:g} and {args.max_skew:g})",
                 ("mode", "corner", *args.lanes, "top", "earliest", "skew", "unclocked"), clock_rows, 2)
+
+    if port_rows:
+        print()
+        print_table(f"Latest arrival at the output ports from the clock edge at the pin, func, slow (ps; limit "
+                    f"{args.max_port_arrival:g})", ("port", "arrival"), port_rows, 1)
 
     if failing_paths:
         print()
