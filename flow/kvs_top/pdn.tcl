@@ -16,14 +16,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 2.0
 # M8 and M9 carry no signals, so they take the widest strap that the deck allows (2 um, 1 um
-# apart): M8 and M9 are as resistive as M7 in the sign-off extraction. Both run every 6.25 um. With
-# both every 12.5 um, sign-off read 2.98% on VSS at the east register file, about 30 um east of the
-# last VSS bump column (top sign-off 9). The same routed top with its grid rebuilt in memory read
-# 1.58% there with M8 every 6.25 um, and 1.43% with M9 every 6.25 um as well (sign-off's drop
-# analysis alone); every 12.5 um M8 had already taken the lanes' pins from 2.24% to 0.71% in the own
-# lane-feed check (top route 6).
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 4.0
+# apart): M8 and M9 are as resistive as M7 in the sign-off extraction. M9 every 12.5 um puts one
+# or two straps of each rail under every bump's 16 um footprint. M8 every 12.5 um as well: with
+# M8 every 25 um the lanes' M5 stripes ran up to 19 um beyond the last stack, and the own
+# lane-feed check read 2.24% at lane 3's pins (top sign-off 5); every 12.5 um it read 0.71%, and
+# sign-off's drop at the east register file fell from 5.81% to 2.99% (top route 6)
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
