@@ -1644,6 +1644,24 @@ module kvs_tb;
       stage_scan_end(n);
     end
 
+    // one to four good records ahead of a value cut by tlast, in every lane
+    for (int n = 0; n < LANES; n++) begin
+      int prefix;
+      prefix = 8'h40;
+      stage_scan_begin(n, 16'h1515, '0, all_keys_high());
+      for (int page_number = 0; page_number < 24; page_number++) begin
+        record_t page[$];
+        for (int i = 0; i <= page_number % 4; i++) begin
+          page.push_back(make_record(make_key(32'(prefix << 24 | i << 8), 8, -1), $urandom_range(0, 4),
+                                     32'($urandom)));
+        end
+        page.push_back(make_record(make_key(32'((prefix + 1) << 24), 8, -1), 64, 32'($urandom)));
+        stage_raw_page(n, page, 56, 0);
+        prefix += 2;
+      end
+      stage_scan_end(n);
+    end
+
     // a page skipped after a bad key length that then runs past 16 KiB is still one error, in every lane
     for (int n = 0; n < LANES; n++) begin
       byte_queue_t data;
