@@ -354,13 +354,22 @@ foreach rail $rails {
 # the stripes have no other connection once the lane is cut from its supplies.
 set failures {}
 foreach rail $rails {
+  # PSM joins a load that falls on a stack's via array to the array's own nodes, up to about 0.3 um
+  # away along the stripe, so a load counts as found at any M5 node on its stripe within 0.5 um
   set load_nodes [dict create]
+  set stripe_nodes [dict create]
   set lane_current [dict create]
   foreach lane $lanes {
     dict set lane_current [$lane getName] 0.0
     foreach load [dict get $loads $rail.[$lane getName]] {
       lassign $load name x y
-      dict set load_nodes [format "M5,%.4f,%.4f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] 0
+      set load_x [format "%.4f" [expr {double($x) / $dbu}]]
+      set load_y [expr {double($y) / $dbu}]
+      set key [format "%s,%.4f" $load_x $load_y]
+      dict set load_nodes $key 0
+      for {set bin [expr {int(floor(($load_y - 0.5) * 2))}]} {$bin <= int(floor(($load_y + 0.5) * 2))} {incr bin} {
+        dict lappend stripe_nodes $load_x,$bin [list $key $load_y]
+      }
     }
   }
   set channel [open [require $results/$rail.current.csv]]
@@ -373,9 +382,15 @@ foreach rail $rails {
       stop "unparsed line $number of $results/$rail.current.csv"
     }
     lassign $fields layer0 x0 y0 layer1 x1 y1 current
-    foreach node [list $layer0,$x0,$y0 $layer1,$x1,$y1] {
-      if {[dict exists $load_nodes $node]} {
-        dict set load_nodes $node 1
+    foreach {layer x y} [list $layer0 $x0 $y0 $layer1 $x1 $y1] {
+      if {$layer ne "M5"} continue
+      set bin [format "%.4f,%d" $x [expr {int(floor($y * 2))}]]
+      if {![dict exists $stripe_nodes $bin]} continue
+      foreach entry [dict get $stripe_nodes $bin] {
+        lassign $entry key load_y
+        if {abs($load_y - $y) <= 0.5} {
+          dict set load_nodes $key 1
+        }
       }
     }
     if {"$layer0 $layer1" eq "M6 M5"} {
