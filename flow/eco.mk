@@ -8,9 +8,10 @@ TOP_FINAL := $(TOP)/eco/final
 .PHONY: eco-top
 eco-top: $(TOP_FINAL).gds
 
-$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl
+$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl $(wildcard flow/kvs_top/eco_flat_cells.txt)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/eco
 	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb ECO_SPEF=$(TOP)/final.spef \
+	  ECO_FLAT_CELLS=$(wildcard $(PROJECT_HOME)/flow/kvs_top/eco_flat_cells.txt) \
 	  ECO_OUTPUT=$(TOP_ECO_RESULTS) $(OPENROAD) flow/kvs_top/eco.tcl 2>&1 | tee $(TOP)/eco/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call orfs,kvs_top,FLOW_VARIANT=eco do-finish do-gds,eco/final)

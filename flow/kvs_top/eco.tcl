@@ -51,6 +51,37 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+# paths that only flat timing sees: the top's cells on the failing setup paths into the lanes'
+# clock-gate enables, which the lane's view does not carry, listed by make flat-eco-cells. The list
+# holds the launch clock's buffers as well, so the register branch that launches these paths comes
+# earlier too. In top route 9 that took 15 buffers of the main branch to SLVT, and the top's
+# registers' skew against the lanes rose from 80.6 to 87.6 ps in flat timing.
+if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
+  set file [open $::env(ECO_FLAT_CELLS)]
+  set listed 0
+  set count 0
+  foreach name [split [read $file] "\n"] {
+    if {$name eq "" || [string index $name 0] eq "#"} continue
+    incr listed
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $cell] != 1} {
+      error "eco: $name of $::env(ECO_FLAT_CELLS) is not a cell of the routed top"
+    }
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]
+        || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    set faster [get_lib_cells -quiet */${stem}SL]
+    if {![llength $faster]} continue
+    replace_cell $cell [lindex $faster 0]
+    dict set swapped [get_name $cell] "$master ${stem}SL"
+    incr count
+  }
+  close $file
+  puts "eco: flat timing's list: $listed cells, $count swapped"
+}
+
 # electrical: the driver of each pin over its slew or capacitance limit takes the SLVT flavor too,
 # whose stronger output sharpens the edge; the flavors share their pin capacitance. Top route 6
 # reached sign-off with 23 to 33 pins over the slew limit and one driver over its capacitance
