@@ -487,12 +487,16 @@ As built (``flow/kvs_top/clock_trunk.tcl``), the trunk has a buffer at the pin, 
 and east along the strip 12 um above the lanes (at most 90 um a stage), a driver at the H's middle,
 one for each half, and a tap 6 um above each lane's clock pin: six stages and about 400 um from the pin
 to each lane. The layers are the router's (M4 to M7 for clocks), not M6 and M7 alone. The top's
-registers and the FIFO's write clocks hang on a branch whose tree is the stock tree builder's; a delay
-chain from the H's middle to that branch is set, one stage at a time, so that the top's registers sit on
-average at the middle of the lanes' inner insertion as the lane's view gives it (239 to 320 ps at the slow
-corner). The lane's tree is longer than the 230 ps budgeted, so the margin is smaller than planned: after
-the top's tree, with placement parasitics at the slow corner, the lanes' pins are at 239 to 240 ps, the
-lanes' registers at 478 to 560 ps and the top's at 487 to 547 ps (top route 1).
+registers hang on two branches built by the stock tree builder: the 37 registers west of x = 250 um
+(the merges' compare registers, which the lanes' head pins draw west) behind a root of their own, and
+the rest behind a root in the middle of the strip. A delay chain from the H's middle to each root is
+set, one stage at a time and then by its last two stages' masters, so that the main branch sits on
+average 5 ps below the middle of the lanes' inner insertion as the lane's view gives it (239 to 320 ps
+at the slow corner) and the west branch 20 ps later, since it captures the lanes' head outputs. The
+FIFO's write clocks stay off the builder's net and hang behind a buffer fed one level above the
+nearest leaf. The lane's tree is longer than the 230 ps budgeted, so the margin is smaller than
+planned. In flat timing of the routed design (top route 9, slow corner) the lanes' registers are
+reached by 534.5 ps and the top's by 546.2 ps, with 80.6 ps of skew.
 
 Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +511,9 @@ these, the flop's insertion may be at most about 380 ps.
 after it. The lane's page port registers (the unpacker's skid register and the ``page_tready`` flop) hang on
 one early branch of the lane tree, so their arrivals stay together. Sign-off counts port budgets from the
 mean clock arrival at the port registers. The pin-referenced budget of ``page_tready`` is held in addition,
-and is checked after the clock tree from the flops' clock latency and the lane's port timing.
+and flat timing checks it. As built, the lane's tree has no early branch for the page port registers:
+they are clocked with the rest at about 519 ps, and ``page_tready`` reaches its port 729 to 731 ps after
+the clock edge at the pin (top route 9), so this budget is missed.
 
 Power
 -----

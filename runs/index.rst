@@ -210,6 +210,24 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,958
+   * - top route 9, top sign-offs 10 and 11 (flow of the commit that adds this row)
+     - 8fe0e84
+     - GDS, whole sign-off runs (open: setup, static drop)
+     - -5.1 (SS, top sign-off 11, after the ECO); -31.5 before it; +40.1 after global route; flat timing +17.2
+     - -5.1; flat timing 0
+     - met (+3.2, FF)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,963
+   * - top route 10 (flow of commit 19ffe1d, M8 and M9 every 6.25 um)
+     - 8fe0e84
+     - global route; stopped in the repair after it
+     - +40.0 after the tree
+     - 0 after the tree
+     - met (+14.9, tree)
+     - 7 (M6) after 30 rounds
+     - not run
+     - not measured
 
 .. toctree::
 

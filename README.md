@@ -11,50 +11,49 @@ macros and four partitions.
 ## Status
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
-SIGNOFF PASS (run "lane sign-off 3", recorded in `runs/signoff.csv`, layout built by the flow of commit
-0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole on it nine times. The
-latest, "top sign-off 9" (layout of "top route 8" after the threshold-swap ECO, built by the flow of
-the commit that adds `runs/top_signoff_9.txt`, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN
-with 28 checks passed: all that fails is on the pending list, and its figures are recorded in
-`runs/signoff.csv`. Every check but the static drop passes: DRC, LVS, routing, the clock checks, setup (+1.8 ps) and hold
-(+6.9 ps) in every mode and corner, slew and capacitance. The static drop is open, in part on a
-`tool:` row (see the table and the open items), and flat timing across the hierarchy, an own check,
-misses setup by 2.0 ps on one path that the lane's view does not carry. The top's figures
-below are from that run and its flat timing unless a row says otherwise.
+SIGNOFF PASS (run "lane sign-off 6", with the testbench of commit 64f5520, on the layout of lane sign-off
+3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
+on it eleven times. The latest, "top sign-off 11" (layout of "top route 9" after its ECO, built by the flow
+of the commit that adds `runs/top_signoff_11.txt`, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN with 27 checks passed: all that fails is on the pending list, and its figures are recorded in `runs/signoff.csv`.
+Setup misses by 5.1 ps at the slow corner on one path, and the static drop is open, in part on a `tool:`
+row. DRC, LVS, routing, the clock checks, hold in every mode and corner, slew and capacitance pass. Flat
+timing across the hierarchy, an own check, meets setup (+17.2 ps), hold, the core clock's insertion
+(546.2 ps) and skew (87.6 ps), and misses only the pin-referenced budget of `page_tready`. The top's
+figures below are from that run and its flat timing unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
 
-The picture is the routed top of top route 8 (top sign-off 9), written by ORFS's final report stage
+The picture is the routed top of top route 9 (top sign-off 11), written by ORFS's final report stage
 (`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
-northwest pin, the H along the strip and the register branch), `doc/images/kvs_top_congestion.png` its
-routing congestion, `doc/images/kvs_lane_route.png` the routed lane and `doc/images/kvs_top_place.png`
-the placed top (`make pictures`).
+northwest pin, the H along the strip, the main register branch and the small west branch),
+`doc/images/kvs_top_congestion.png` its routing congestion, `doc/images/kvs_lane_route.png` the routed lane
+and `doc/images/kvs_top_place.png` the placed top (`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 3 | met |
-| `core_clk` period, top | 937 ps | setup +1.8 ps at SS, hold +6.9 ps, every mode and corner; flat timing -2.0 ps at the slow corner on 1 path (reset synchronizer into lane 0's queue clock-gate enable) | top sign-off 9, flat timing | met at sign-off; flat timing missed |
-| `dma_clk` period | 1,250 ps | setup met; +168.5 ps in flat timing at the slow corner | top sign-off 9, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass | top sign-off 9 (sdc, constrained) | met |
-| Core insertion delay | at most 595 ps | latest register 536.2 ps in the lanes, 610.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top route 8 | missed (top) |
-| Core skew across lanes and top | at most 100 ps | 147.0 ps (slow corner), 91.5 ps (fast) | flat timing of top route 8 | missed |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 3, top sign-off 9 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 3, top sign-off 9 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 3, top sign-off 9 (electrical) | met |
-| SLVT share | at most 35% per level | lane 15.5%, top 25.1% (final, after the ECO) | checks on the final databases | met |
+| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 6 | met |
+| `core_clk` period, top | 937 ps | setup -5.1 ps at SS on 1 path (lane 2 into merge 3's `lower_first[3]`), hold +3.2 ps, every mode and corner; flat timing +17.2 ps setup, +3.9 ps hold | top sign-off 11, flat timing | missed at sign-off by 5.1 ps; met in flat timing |
+| `dma_clk` period | 1,250 ps | setup met; +169.7 ps in flat timing at the slow corner | top sign-off 11, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 729 to 731 ps against 534 ps | top sign-off 11 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
+| Core insertion delay | at most 595 ps | latest register 534.5 ps in the lanes, 546.2 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top route 9 | met |
+| Core skew across lanes and top | at most 100 ps | 87.6 ps (slow corner), 43.6 ps (fast) | flat timing of top route 9 | met |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 6, top sign-off 11 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 6, top sign-off 11 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 6, top sign-off 11 (electrical) | met |
+| SLVT share | at most 35% per level | lane 15.5%, top 26.1% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 3, top sign-off 9 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: sign-off 5.39% VDD and 3.39% VSS, both lumped at a lane's centre, and 2.98% VSS at the east register file; own check with the lanes' current spread 0.66% VDD and 1.01% VSS at the lanes' pins, 1.49% VDD at a `dma_clk` buffer and 2.76% VSS at the east register file | lane sign-off 3, top sign-off 9, `make lane-feed-drop` | met (lane), missed (top) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 3, top sign-off 9 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 6, top sign-off 11 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: sign-off 5.39% VDD and 3.39% VSS, both lumped at a lane's centre, 2.98% VSS at the east register file and 1.60% VDD at a `dma_clk` buffer; own check with the lanes' current spread 0.66% VDD and 1.01% VSS at the lanes' pins, 2.76% VSS at the east register file | lane sign-off 6, top sign-off 11, `make lane-feed-drop` | met (lane), missed (top) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 6, top sign-off 11 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top passes its coverage check | lane sign-off 3, top sign-off 9 | met |
-| Power | none set | 133.8 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 3, top sign-off 9 | measured |
-| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 3 | see the specification |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 6, top sign-off 11 | met |
+| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 6, top sign-off 11 | measured |
+| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 6 | see the specification |
 
 ### RTL freeze
 
@@ -67,47 +66,63 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Each is listed in `signoff/pending` with its figure.
 
-* Flat timing, which sees inside the lanes, misses setup by 2.0 ps at the slow corner on one path
-  from the core reset synchronizer's second stage into lane 0's queue clock-gate enable, which the
-  lane's view does not carry; top sign-off, which reads the lanes through their views, passes.
-* The top's registers reach 610.6 ps of insertion (limit 595), and the skew across lanes and top is
-  147.0 ps at the slow corner (limit 100); each lane's own tree spreads over about 80 ps, and the
-  top's register branch over about 75 ps after the tree.
-* Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 5.39%
-  on VDD is a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check
-  `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes at
-  the lanes' pins (0.66% VDD, 1.01% VSS) and at the top's own cells on VDD (1.49% at a `dma_clk`
-  buffer), but reads 2.76% VSS at the east register file; sign-off reads 2.98% there. Each register
-  file draws 5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked
-  limits' `macro_mw` adds), while the specification's drop budget states 1 mW a 64x64 macro: as the
-  command reads the locked limits, a register file carries five times the specification's power. A trial grid with M8 every 6.25 um, judged only by the own check,
-  halved the drop at the lanes' pins on VDD; on VSS the check stopped on load points without current.
-* Design review R17 (the `page_tready` insertion budget at the top): the pin-referenced budget has not
-  been checked on its own at the routed top.
+* Setup at the top misses by 5.1 ps at the slow corner on one path, from lane 2's `progress_key[24]` into
+  merge 3's `lower_first[3]`, a register of the top's west clock branch; the ECO's threshold swaps left no cell
+  to swap on it.
+* Flat timing, which sees inside the lanes, found 72 setup misses (-28.4 ps) into clock-gate enables inside
+  the lanes' queues after the first ECO. The lane's timing view carries no clock-gating check, so the top's
+  repair, ECO and sign-off never see these paths. The ECO now takes the cells that flat timing lists on them
+  to SLVT (`make flat-eco-cells`), launch-clock buffers included, and flat setup is met (+17.2 ps); the lasting
+  fix is a lane view that carries the gates' setup on the lane's inputs.
+* The pin-referenced budget of `page_tready` (design review R17): it reaches its port 729 to 731 ps after the
+  clock edge at the pin against 534 ps, since the lane clocks its `page_tready` flop with the rest of its tree
+  at about 519 ps instead of on an early branch. Sign-off's port budgets, counted from the mean clock
+  arrival, pass.
+* Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 5.39% on VDD is
+  a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check `make lane-feed-drop`,
+  with the lanes' current spread along their stripes, stands in and passes at the lanes' pins (0.66% VDD,
+  1.01% VSS), but it reads 2.76% and sign-off 2.98% on VSS at the east register file, and on VDD sign-off reads
+  1.60% at a `dma_clk` buffer and 1.61% at a register file at the east end. Each register
+  file draws 5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked limits'
+  `macro_mw` adds), while the specification's drop budget states 1 mW a 64x64 macro: as the command reads the
+  locked limits, a register file carries five times the specification's power. The same routed top with
+  M8 and M9 every 6.25 um, judged by sign-off's drop analysis alone, read 1.43% there; a run with that grid
+  (top route 10) left 7 overflows on M6 at global routing and was stopped.
+* The locked planned sizes (48,000 cells a lane, 32,000 at the top) are twice the specification's.
 * Mutant survivors still without a test are listed below.
 
 ### The project's own checks
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top route 8 (after the ECO) with four final lanes: 28 of 28 pass |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top route 8 with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps | top route 8's netlists and SPEF (written by top sign-off 8), every mode at both corners: setup -2.0 ps at the slow corner (1 endpoint), hold met (+3.6 ps at the fast corner), insertion up to 610.6 ps, skew 147.0 ps: fails |
-| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top route 8 passes (25.1% SLVT) |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top route 9 (after the ECO) with four final lanes: 28 of 28 pass |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top route 9 with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 9's netlists and SPEF (written by top sign-off 11), every mode at both corners: setup +17.2 ps and hold +3.9 ps, insertion up to 546.2 ps, skew 87.6 ps; `page_tready` at 729 to 731 ps: fails on that alone |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top route 9 passes (26.1% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
-| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | top route 8's layout with top sign-off 8's power: 0.66% VDD, 1.01% VSS at the lanes' pins: passes; it also reports the top's own cells (1.49% VDD at a `dma_clk` buffer, 2.76% VSS at the east register file), which it does not judge |
+| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | top route 9's layout with top sign-off 11's power: 0.66% VDD, 1.01% VSS at the lanes' pins: passes; it also reports the top's own cells (1.59% VDD at a cell beside the register files, 2.76% VSS at the east register file), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
 flat-selftest lane-feed-selftest`).
 
-Mutants: the first draw catches 30 of 30 and 18 of 20 in control logic, and a second draw (`--seed 2`)
-26 of 30 and 19 of 20, both above the bars. The survivors still without a test are listed here as open
-weaknesses of the testbench: lane 3's `page_tready` register without its reset (the interface allows
-`page_tready` to fall as late as the fifth edge, which hides it), `token_config` without its reset (no
-output is seen to change), and from the second draw lane 2's progress key bit 44 stuck at 0, the writer's
-resend distance stuck at non-zero, `dma_released` ignoring `dma_reset`, the unpacker's skipping state in
-lane 1, and lane 3's `next_valid[0]` stuck at 1 in the head load. Top sign-off 1's draw left one more:
-lane 3's reset register stuck at 1 where the unpacker clears `page_ready`.
+Mutants: the top's first draw (top sign-off 11) catches 30 of 30 and 19 of 20 in control logic, and the
+lane's first draw (lane sign-off 6) 27 of 30 and 18 of 20, all above the bars. Tests added for earlier survivors check that a
+head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
+sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
+one to four good records ahead of a cut value send exactly the good ones. These survivors remain, with the
+reason that no test was written:
+
+| Survivor | Why no test |
+|---|---|
+| lane 3's `page_tready` register without its reset, and lane 3's reset register stuck at 1 where the unpacker clears `page_ready` | `page_tready` then falls at the fifth edge of reset, which the interface specification allows |
+| `token_config` without its reset | every reader qualifies it with `token_valid`, which keeps its reset; the ports were identical in all 20 bench runs |
+| `dma_released` ignoring `dma_reset` | every consumer in the one `dma_clk` cycle of difference is held by `dma_reset` itself; the ports were identical |
+| lane 3's `next_valid[0]` stuck at 1 in the head load | it changes `head_entry` only while `head_valid` is 0, which the interface leaves undefined |
+| the locator memory's write enable stuck at 1 (lane draw) | it writes the match bus into the word being read, which is freed and rewritten before any read |
+| `s1_bucket[3]` inverted at its register (lane draw) | every user of the bucket passes that register, so the table is consistently renamed |
+| bit 1 of the queue's grant index inverted (lane draw) | it breaks the round robin only with three partitions each needing two reads, which the ports cannot show |
+| `last_read` updated without a read (lane draw) | a check of the refill wait needs the lanes' own ports, which the bench may not reach; not written |
+| the unpacker's token wait in every state (lane draw) | it adds only internal wait cycles while `page_tready` is already low |
 
 ## Layout of the repository
 
