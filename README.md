@@ -14,9 +14,10 @@ The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole
 SIGNOFF PASS (run "lane sign-off 6", with the testbench of commit 64f5520, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
 on it eleven times. The latest, "top sign-off 11" (layout of "top route 9" after its ECO, built by the flow
-of the commit that adds `runs/top_signoff_11.txt`, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN with 27 checks passed: all that fails is on the pending list, and its figures are recorded in `runs/signoff.csv`.
-Setup misses by 5.1 ps at the slow corner on one path, and the static drop is open, in part on a `tool:`
-row. DRC, LVS, routing, the clock checks, hold in every mode and corner, slew and capacitance pass. Flat
+of the commit that adds `runs/top_signoff_11.txt`, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN
+with 27 checks passed: all that fails is on the pending list, and its figures are recorded in
+`runs/signoff.csv`. Setup misses by 5.1 ps at the slow corner on one path, and the static drop is open,
+in part on a `tool:` row. DRC, LVS, routing, the clock checks, hold in every mode and corner, slew and capacitance pass. Flat
 timing across the hierarchy, an own check, meets setup (+17.2 ps), hold, the core clock's insertion
 (546.2 ps) and skew (87.6 ps), and misses only the pin-referenced budget of `page_tready`. The top's
 figures below are from that run and its flat timing unless a row says otherwise.
@@ -81,9 +82,9 @@ Each is listed in `signoff/pending` with its figure.
 * Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 5.39% on VDD is
   a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check `make lane-feed-drop`,
   with the lanes' current spread along their stripes, stands in and passes at the lanes' pins (0.66% VDD,
-  1.01% VSS), but it reads 2.76% and sign-off 2.98% on VSS at the east register file, and on VDD sign-off reads
-  1.60% at a `dma_clk` buffer and 1.61% at a register file at the east end. Each register
-  file draws 5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked limits'
+  1.01% VSS), but it reads 2.76% and sign-off 2.98% on VSS at the east register file, and on VDD sign-off
+  reads 1.60% at a `dma_clk` buffer and 1.61% at a register file at the east end. Each register file draws
+  5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked limits'
   `macro_mw` adds), while the specification's drop budget states 1 mW a 64x64 macro: as the command reads the
   locked limits, a register file carries five times the specification's power. The same routed top with
   M8 and M9 every 6.25 um, judged by sign-off's drop analysis alone, read 1.43% there; a run with that grid
