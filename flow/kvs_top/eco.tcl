@@ -3,6 +3,8 @@
 # each failing setup path are swapped to the SLVT flavor of the same cell. The flavors of an ASAP7
 # cell share their size and pins (their LEF differs only in the implant layers), so no wire or
 # placement changes and no net is routed again. Flops, latches and clock gates keep their flavor.
+# A path that still fails with no cell left to swap takes a later capture edge instead: the leaf
+# clock buffer of its register gets the next slower flavor.
 # A first ECO that also buffered and resized and then rerouted the 526 touched nets read +15 ps on
 # its own estimate and -199 ps in sign-off, since the detailed router moved their neighbours too.
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
@@ -22,9 +24,12 @@ proc eco_report {label} {
 eco_report "before"
 
 # swaps, path by path
+# paths within a few picoseconds of the limit are swapped too: on top route 9 sign-off read the
+# second-worst path at +0.2 ps, with none of its cells swapped.
+set setup_margin 5.0
 set swapped [dict create]
 for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
   if {![llength $paths]} {
     break
   }
@@ -51,6 +56,60 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+# useful skew
+# a path that still fails has no cell left to swap (on top route 9, lane 2's progress_key[24] into
+# merge 3's lower_first[3], whose 230 ps input edge comes from the lane's own view). Its capture
+# leaf buffer then takes the next slower flavor of the same cell, which delays only that leaf's
+# registers (about 11 ps from LVT to RVT). The swap stays only if the failing slack improves,
+# the worst setup slack elsewhere does not fall below it, and the worst hold slack does not fall.
+set slower {SL L L R}
+set skewed [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach endpoint_name $endpoints {
+    set endpoint [get_pins $endpoint_name]
+    set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock==1"]
+    if {[llength $clock_pin] != 1} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set leaf [get_cells -of_objects $driver]
+    set master [get_property $leaf ref_name]
+    if {[dict exists $skewed [get_name $leaf]]
+        || ![regexp {^(BUF.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
+      continue
+    }
+    set replacement [get_lib_cells -quiet */${stem}[dict get $slower $flavor]]
+    if {![llength $replacement]} continue
+    set endpoint_before [get_property $path slack]
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $leaf [lindex $replacement 0]
+    set endpoint_after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$endpoint_after > $endpoint_before && $setup_after >= min($endpoint_after, 0.0)
+        && $hold_after >= $hold_before} {
+      dict set skewed [get_name $leaf] "$master [get_property [lindex $replacement 0] name]"
+      incr count
+    } else {
+      replace_cell $leaf [get_lib_cells */$master]
+    }
+    puts [format "eco: skew %s %s, endpoint %.1f to %.1f ps, worst setup %.1f ps, %s" [get_name $leaf] \
+      $master $endpoint_before $endpoint_after $setup_after \
+      [expr {[dict exists $skewed [get_name $leaf]] ? "kept" : "undone"}]]
+  }
+  if {$count == 0} {
+    break
+  }
+}
+dict for {name change} $skewed {
+  dict set swapped $name $change
+}
+
 # paths that only flat timing sees: the top's cells on the failing setup paths into the lanes'
 # clock-gate enables, which the lane's view does not carry, listed by make flat-eco-cells. The list
 # holds the launch clock's buffers as well, so the register branch that launches these paths comes
