@@ -512,8 +512,16 @@ after it. The lane's page port registers (the unpacker's skid register and the `
 one early branch of the lane tree, so their arrivals stay together. Sign-off counts port budgets from the
 mean clock arrival at the port registers. The pin-referenced budget of ``page_tready`` is held in addition,
 and flat timing checks it. As built, the lane's tree has no early branch for the page port registers:
-they are clocked with the rest at about 519 ps, and ``page_tready`` reaches its port 729 to 731 ps after
-the clock edge at the pin (top route 9), so this budget is missed.
+they are clocked with the rest at about 522 ps, and ``page_tready`` reaches its port 729 to 731 ps after
+the clock edge at the pin (top route 9), so this budget is missed. The early branch is not a way out.
+Sign-off's clock check holds every register on a port path within 5% of the period of the mean clock
+arrival (35.3 ps against 46.9 ps in the lane), which a branch about 130 ps ahead of the rest would break.
+The path from the flop to the port also takes 209 ps in flat timing, not about 150 ps: the flop's
+inverted output (92 ps), the inverter that restores the polarity (44 ps), the lane's output buffer
+(39 ps) and the top's port buffer (34 ps). Even at 380 ps of insertion the port would be reached at
+about 590 ps. Meeting 534 ps from the pin takes about 325 ps of insertion across the whole core clock
+tree, or a clock to the page buffer's read engine that is balanced with the lanes' registers, which is
+what sign-off's budgets assume.
 
 Power
 -----

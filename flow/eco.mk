@@ -8,10 +8,14 @@ TOP_FINAL := $(TOP)/eco/final
 .PHONY: eco-top
 eco-top: $(TOP_FINAL).gds
 
-$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl $(wildcard flow/kvs_top/eco_flat_cells.txt)
+# flat timing's list names the cells of one routed top: a new route starts its first ECO with
+# ECO_FLAT_LIST= (empty), and make flat-eco-cells then writes the list for it
+ECO_FLAT_LIST ?= $(wildcard flow/kvs_top/eco_flat_cells.txt)
+
+$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl $(ECO_FLAT_LIST)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/eco
 	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb ECO_SPEF=$(TOP)/final.spef \
-	  ECO_FLAT_CELLS=$(wildcard $(PROJECT_HOME)/flow/kvs_top/eco_flat_cells.txt) \
+	  ECO_FLAT_CELLS=$(addprefix $(PROJECT_HOME)/,$(ECO_FLAT_LIST)) \
 	  ECO_OUTPUT=$(TOP_ECO_RESULTS) $(OPENROAD) flow/kvs_top/eco.tcl 2>&1 | tee $(TOP)/eco/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call orfs,kvs_top,FLOW_VARIANT=eco do-finish do-gds,eco/final)

@@ -219,6 +219,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,963
+   * - top route 9, ECO of commit 0ac270e, top sign-offs 12 and 13
+     - 8fe0e84
+     - GDS, whole sign-off runs (open: static drop)
+     - +5.2 (SS, top sign-off 13); flat timing +6.1
+     - 0; flat timing 0
+     - met (+3.9, FF)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,963
    * - top route 10 (flow of commit 19ffe1d, M8 and M9 every 6.25 um)
      - 8fe0e84
      - global route; stopped in the repair after it
