@@ -237,6 +237,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 7 (M6) after 30 rounds
      - not run
      - not measured
+   * - top route 11 (M8 and M9 every 6.25 um, the lanes' own M8 every 12.5 um, a grid that the committed flow does not hold; its run record lists it), top sign-off 14
+     - 8fe0e84
+     - GDS, whole sign-off run (failed: setup, shorts at the lanes' south edges, one capacitance); not adopted
+     - -28.9 (SS, top sign-off 14, after the ECO); -4.6 with the ECO's list first; -26.8 before it; +40.0 after global route
+     - -42.9 (top sign-off 14)
+     - met (+4.6, FF)
+     - 0 after 28 extra rounds
+     - 5 left by the detailed route; 3 shorts in sign-off
+     - 3,972
 
 .. toctree::
 

@@ -23,12 +23,13 @@ proc eco_report {label} {
 }
 eco_report "before"
 
+set swapped [dict create]
+
 # swaps, path by path
 # paths within a few picoseconds of the limit are swapped too: on top route 9 sign-off read the
 # second-worst path at +0.2 ps, with none of its cells swapped.
 set setup_margin 5.0
-set swapped [dict create]
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
   if {![llength $paths]} {
     break
@@ -60,8 +61,9 @@ for {set round 1} {$round <= 10} {incr round} {
 # a path that still fails has no cell left to swap (on top route 9, lane 2's progress_key[24] into
 # merge 3's lower_first[3], whose 230 ps input edge comes from the lane's own view). Its capture
 # leaf buffer then takes the next slower flavor of the same cell, which delays only that leaf's
-# registers (about 11 ps from LVT to RVT). The swap stays only if the failing slack improves,
-# the worst setup slack elsewhere does not fall below it, and the worst hold slack does not fall.
+# registers (about 11 ps from LVT to RVT). The swap stays only if the failing slack and the total
+# negative slack improve, the worst setup slack does not fall, and the worst hold slack does not
+# fall.
 set slower {SL L L R}
 set skewed [dict create]
 for {set round 1} {$round <= 4} {incr round} {
@@ -86,20 +88,23 @@ for {set round 1} {$round <= 4} {incr round} {
     set replacement [get_lib_cells -quiet */${stem}[dict get $slower $flavor]]
     if {![llength $replacement]} continue
     set endpoint_before [get_property $path slack]
+    set setup_before [sta::worst_slack_cmd max]
+    set tns_before [sta::total_negative_slack_cmd max]
     set hold_before [sta::worst_slack_cmd min]
     replace_cell $leaf [lindex $replacement 0]
     set endpoint_after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
-    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_after [sta::worst_slack_cmd max]
+    set tns_after [sta::total_negative_slack_cmd max]
     set hold_after [sta::worst_slack_cmd min]
-    if {$endpoint_after > $endpoint_before && $setup_after >= min($endpoint_after, 0.0)
-        && $hold_after >= $hold_before} {
+    if {$endpoint_after > $endpoint_before && $tns_after > $tns_before
+        && $setup_after >= min($setup_before, 0.0) && $hold_after >= $hold_before} {
       dict set skewed [get_name $leaf] "$master [get_property [lindex $replacement 0] name]"
       incr count
     } else {
-      replace_cell $leaf [get_lib_cells */$master]
+      replace_cell $leaf [lindex [get_lib_cells */$master] 0]
     }
     puts [format "eco: skew %s %s, endpoint %.1f to %.1f ps, worst setup %.1f ps, %s" [get_name $leaf] \
-      $master $endpoint_before $endpoint_after $setup_after \
+      $master $endpoint_before $endpoint_after [sta::time_sta_ui $setup_after] \
       [expr {[dict exists $skewed [get_name $leaf]] ? "kept" : "undone"}]]
   }
   if {$count == 0} {
@@ -114,7 +119,9 @@ dict for {name change} $skewed {
 # clock-gate enables, which the lane's view does not carry, listed by make flat-eco-cells. The list
 # holds the launch clock's buffers as well, so the register branch that launches these paths comes
 # earlier too. In top route 9 that took 15 buffers of the main branch to SLVT, and the top's
-# registers' skew against the lanes rose from 80.6 to 87.6 ps in flat timing.
+# registers' skew against the lanes rose from 80.6 to 87.6 ps in flat timing. An earlier branch
+# also captures earlier, and on top route 11 the clock buffers of its list took the top's own worst
+# setup path from +5.1 to -28.9 ps (-4.6 ps with the list applied first).
 if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   set file [open $::env(ECO_FLAT_CELLS)]
   set listed 0

@@ -85,9 +85,11 @@ Each is listed in `signoff/pending` with its figure.
   reads 1.60% at a `dma_clk` buffer and 1.61% at a register file at the east end. Each register file draws
   5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked limits'
   `macro_mw` adds), while the specification's drop budget states 1 mW a 64x64 macro: as the command reads the
-  locked limits, a register file carries five times the specification's power. The same routed top with
-  M8 and M9 every 6.25 um, judged by sign-off's drop analysis alone, read 1.43% there; a run with that grid
-  (top route 10) left 7 overflows on M6 at global routing and was stopped.
+  locked limits, a register file carries five times the specification's power. A run with M8 and M9
+  every 6.25 um outside the lanes (top route 11) brought every node but the lumped rows within 1.5% in
+  top sign-off 14 (1.43% at the register file, 1.42% at a clock buffer beside it), but its ECO left setup
+  at -4.6 ps at best and its grid left shorts at the lanes' south edges, so it is recorded in
+  `runs/top_route.rst` and not adopted.
 * The locked planned sizes (48,000 cells a lane, 32,000 at the top) are twice the specification's.
 * Mutant survivors still without a test are listed below.
 
