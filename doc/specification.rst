@@ -496,7 +496,7 @@ at the slow corner) and the west branch 20 ps later, since it captures the lanes
 FIFO's write clocks stay off the builder's net and hang behind a buffer fed one level above the
 nearest leaf. The lane's tree is longer than the 230 ps budgeted, so the margin is smaller than
 planned. In flat timing of the routed design (top route 9, slow corner) the lanes' registers are
-reached by 534.5 ps and the top's by 546.2 ps, with 80.6 ps of skew.
+reached by 534.5 ps and the top's by 546.2 ps, with 87.6 ps of skew after the ECO.
 
 Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
