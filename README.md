@@ -13,7 +13,7 @@ macros and four partitions.
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 6", with the testbench of commit 64f5520, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
-on it thirteen times. The latest, "top sign-off 13" (layout of "top route 9" after the ECO of commit
+on it fourteen times. The latest on the layout of record, "top sign-off 13" (layout of "top route 9" after the ECO of commit
 0ac270e, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN with 28 checks passed: only the static
 drop is open, in part on a `tool:` row, and its figures are recorded in `runs/signoff.csv`. Setup and
 hold are met in every mode and corner (+5.2 ps and +3.9 ps), and DRC, LVS, routing, the clock checks,
@@ -79,8 +79,8 @@ Each is listed in `signoff/pending` with its figure.
   the mean clock arrival, and would still leave about 590 ps. Sign-off's port budgets, counted from the mean
   clock arrival, pass with 309.6 ps to spare.
 * Static drop: sign-off loads each lane's whole current on one row of its pin stripes, so its 5.39% on VDD is
-  a `tool:` row, and its 3.39% on VSS sits on the same row. The project's own check `make lane-feed-drop`,
-  with the lanes' current spread along their stripes, stands in and passes at the lanes' pins (0.66% VDD,
+  a `tool:` row (tried again with signoff 1.6d in top sign-offs 12 to 14, with the same result), and its
+  3.39% on VSS sits on the same row. The project's own check `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes at the lanes' pins (0.66% VDD,
   1.01% VSS), but it reads 2.76% and sign-off 2.98% on VSS at the east register file, and on VDD sign-off
   reads 1.60% at a `dma_clk` buffer and 1.61% at a register file at the east end. Each register file draws
   5.16 mW in sign-off's power (its Liberty view's 4.16 mW plus the 1 mW that the locked limits'
