@@ -107,7 +107,8 @@ is not yet part of the testbench or the flow.
      - Medium
      - The sources are the strap area under each 16 um bump footprint. The 2% are split as 0.5% in the
        lane and 1.5% at the top.
-     - Sign-off IR at each level and the first grid analysis (planned)
+     - Sign-off IR at each level, and ``make lane-feed-drop`` at the lanes' pins. In top sign-off 15
+       every node but the rows where the analysis lumps each lane's current is within 1.5%
    * - R13
      - The top's grid had only M1, M8 and M9. Horizontal M1 rails and the M4 macro pins never cross
        horizontal M8, and the port buffers in the south margin had no rails.

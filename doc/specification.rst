@@ -538,9 +538,12 @@ Power
    * - Top
      - M1 rails in the strip, the south margin and the channels, M5 straps over them, and an M4 to M5
        grid over the three regfiles. M5 joins M8 through M6 and M7 at via pitches that the V6 and V7
-       spacing rules accept. M8 and M9 meshes, with stacked vias from M8 down to the lanes' M5 pins.
+       spacing rules accept. M8 and M9 meshes of 2 um straps, with stacked vias from M8 down to the
+       lanes' M5 pins. M8 runs every 12.5 um over the lanes and every 6.25 um over the strip, and M9
+       every 6.25 um.
 
-The top is fed by bumps every 50 um for each rail, standing in for the controller's grid. Each bump feeds
+The top is fed by bumps every 50 um for each rail, standing in for the controller's grid. VDD and VSS
+alternate every 25 um along rows 50 um apart, and each row starts with the other rail. Each bump feeds
 the M9 straps under its 16 um footprint, and those straps are the sources of the IR analysis. The static
 drop limit of 2% of each rail is shared between the levels, because their drops add.
 

@@ -53,8 +53,3 @@ endef
 $(eval $(call backend_rules,kvs_lane,$(LANE)))
 $(eval $(call backend_rules,kvs_top,$(TOP)))
 
-# the top's bump feeds for sign-off's drop analysis, from the top's power grid. The generated
-# part is committed, so that sign-off reads it from a clean checkout.
-.PHONY: bumps-top
-bumps-top: $(TOP)/3_pdn.odb flow/kvs_top/bumps.tcl
-	$(TOP_ENV) BUMPS_OUT=$(PROJECT_HOME)/signoff/kvs_top_bumps.toml $(OPENROAD) flow/kvs_top/bumps.tcl 2>&1 | tee $(TOP)/bumps.log; test $${PIPESTATUS[0]} -eq 0

@@ -48,3 +48,8 @@ pictures-backend: $(LANE)/final.gds $(TOP_FINAL).gds
 	cp $(TOP_ORFS_REPORTS)/final_routing.webp.png doc/images/kvs_top_route.png
 	cp $(TOP_ORFS_REPORTS)/final_clocks.webp.png doc/images/kvs_top_clocks.png
 	cp $(TOP_ORFS_REPORTS)/final_congestion.webp.png doc/images/kvs_top_congestion.png
+
+# the top's static drop at every node, VDD above VSS, from the top's last sign-off run
+.PHONY: picture-drop
+picture-drop:
+	$(PYTHON) scripts/drop_picture.py $(BUILD)/signoff/kvs_top/ir doc/images/kvs_top_drop.png

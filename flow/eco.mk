@@ -1,7 +1,9 @@
-# Timing ECO on the routed top, as a stage of its own: flow/kvs_top/eco.tcl swaps the cells of the
-# failing setup paths to SLVT on the route stage's database, timed on its final extraction, and an
-# ORFS variant (eco) then makes the final report, SPEF, netlist and GDS from it. The top's
-# sign-off and the project's own checks read this layout.
+# ECO on the routed top, as a stage of its own: flow/kvs_top/eco.tcl swaps the cells
+# of the failing setup paths to SLVT on the route stage's database, timed on its final extraction;
+# flow/kvs_top/rail_eco.tcl moves the register files' clock buffer onto an M5 strap pair and routes
+# its nets again; flow/kvs_top/grid_eco.tcl adds M8 and M9 straps between the floorplan's (M8 and
+# M9 carry no signals); and an ORFS variant (eco) makes the final report, SPEF, netlist and GDS from
+# it. The top's sign-off and the project's own checks read this layout.
 TOP_ECO_RESULTS = $(BUILD)/kvs_top/orfs/results/asap7/kvs_top/eco
 TOP_FINAL := $(TOP)/eco/final
 
@@ -12,11 +14,37 @@ eco-top: $(TOP_FINAL).gds
 # ECO_FLAT_LIST= (empty), and make flat-eco-cells then writes the list for it
 ECO_FLAT_LIST ?= $(wildcard flow/kvs_top/eco_flat_cells.txt)
 
-$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl $(ECO_FLAT_LIST)
+$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tcl flow/kvs_top/grid_eco.tcl $(ECO_FLAT_LIST)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/eco
 	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb ECO_SPEF=$(TOP)/final.spef \
 	  ECO_FLAT_CELLS=$(addprefix $(PROJECT_HOME)/,$(ECO_FLAT_LIST)) \
 	  ECO_OUTPUT=$(TOP_ECO_RESULTS) $(OPENROAD) flow/kvs_top/eco.tcl 2>&1 | tee $(TOP)/eco/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+	$(TOP_ENV) RAIL_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb RAIL_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  RAIL_ECO_REPORTS=$(TOP)/eco $(OPENROAD) flow/kvs_top/rail_eco.tcl 2>&1 | tee $(TOP)/eco/rail_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(TOP_ENV) GRID_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb GRID_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  $(OPENROAD) flow/kvs_top/grid_eco.tcl 2>&1 | tee $(TOP)/eco/grid_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(call orfs,kvs_top,FLOW_VARIANT=eco do-finish do-gds,eco/final)
 	for ext in odb def v sdc spef gds; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_FINAL).$$ext; done
+
+# the top's bump feeds for sign-off's drop analysis, from the top's final power grid (after the
+# grid ECO). The generated part is committed, so that sign-off reads it from a clean checkout.
+.PHONY: bumps-top
+bumps-top: $(TOP_FINAL).gds flow/kvs_top/bumps.tcl
+	$(TOP_ENV) BUMPS_DATABASE=$(TOP_FINAL).odb BUMPS_OUT=$(PROJECT_HOME)/signoff/kvs_top_bumps.toml \
+	  $(OPENROAD) flow/kvs_top/bumps.tcl 2>&1 | tee $(TOP)/bumps.log; test $${PIPESTATUS[0]} -eq 0
+
+# the grid ECO must fail when a shape of the floorplan's grid is lost
+.PHONY: grid-eco-selftest
+grid-eco-selftest:
+	mkdir -p $(TOP)/eco/selftest
+	@if $(TOP_ENV) GRID_ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb GRID_ECO_OUTPUT=$(TOP)/eco/selftest/grid.odb \
+	  GRID_ECO_CASE=$(PROJECT_HOME)/tests/cases/grid_eco_lost_strap.tcl $(OPENROAD) flow/kvs_top/grid_eco.tcl \
+	  > $(TOP)/eco/selftest/grid_eco.log 2>&1; then \
+	  echo "FAIL: the grid ECO passed a lost M5 strap"; exit 1; \
+	elif grep -q 'GRID ECO FAIL: shape lost: VSS M5' $(TOP)/eco/selftest/grid_eco.log; then \
+	  echo "ok: the grid ECO failed on a lost M5 strap: $$(grep -h 'GRID ECO FAIL' $(TOP)/eco/selftest/grid_eco.log)"; \
+	else \
+	  echo "FAIL: the grid ECO failed for another reason"; tail -5 $(TOP)/eco/selftest/grid_eco.log; exit 1; \
+	fi

@@ -7,7 +7,7 @@ SIGNOFF_LOG := $(BUILD)/signoff_make
 
 signoff:
 	$(MAKE) final-lane
-	$(MAKE) LANE_VIEW_SOURCE=final bumps-top final-top eco-top
+	$(MAKE) LANE_VIEW_SOURCE=final final-top eco-top bumps-top
 	$(MAKE) -k signoff-runs own-checks
 
 signoff-runs:

@@ -246,6 +246,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 28 extra rounds
      - 5 left by the detailed route; 3 shorts in sign-off
      - 3,972
+   * - top route 9, ECO stage of the commit that adds this row (threshold swaps, the register files' clock buffer onto an M5 strap pair, M8 and M9 straps between the floorplan's), staggered bump feeds, top sign-off 15
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +5.3 (SS, top sign-off 15); flat timing +6.1
+     - 0; flat timing 0
+     - met (+0.7, FF)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,963
 
 .. toctree::
 

@@ -1,9 +1,13 @@
 # Supply feeds of the top for sign-off's drop analysis
 # the package feeds the grid through bumps, VDD and VSS alternating every 25 um along rows 50 um
-# apart, so each rail has a bump every 50 um both ways. A bump's 16 um footprint lands on the M9
-# straps below it, and each strap of the bump's net is fed at points 4 um apart along the part
-# under the footprint. The result is written as a sign-off configuration part.
-read_db $::env(LEVEL_DIR)/3_pdn.odb
+# apart, each row starting with the other rail, so each rail has a bump every 50 um along a row and
+# its bumps in the next row sit 25 um across. With every row alike, the east column held only VDD,
+# and the east register file, 31 um from the nearest VSS bump, read 1.54% of VSS drop in sign-off
+# (budget 1.5%) with the grid ECO's straps; staggered, it read 0.86% on VSS and 1.25% on VDD. A
+# bump's 16 um footprint lands on the M9 straps below it, and each strap of the bump's net is fed
+# at points 4 um apart along the part under the footprint. The result is written as a sign-off
+# configuration part.
+read_db $::env(BUMPS_DATABASE)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -39,10 +43,12 @@ set bumps [dict create VDD 0 VSS 0]
 # the cells beside it (top route 6)
 set rows [expr {int(floor(($height - $footprint) / $pitch)) + 1}]
 set first_row [expr {($height - ($rows - 1) * $pitch) / 2}]
+set row 0
 for {set y $first_row} {$y < $height} {set y [expr {$y + $pitch}]} {
+  incr row
   set index 0
   for {set x [expr {$pitch / 2}]} {$x < $width} {set x [expr {$x + $pitch / 2}]} {
-    set name [expr {$index % 2 ? "VSS" : "VDD"}]
+    set name [expr {($index + $row) % 2 ? "VSS" : "VDD"}]
     incr index
     set half [expr {$footprint / 2}]
     set found 0

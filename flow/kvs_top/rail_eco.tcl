@@ -1,0 +1,117 @@
+# Rail ECO on the routed top: the register files' clock buffer onto an M5 strap pair
+# ctrunk_macros stands at the east end of its row beside the west register file, where the core
+# grid's M5 straps stop at the macro's halo and the row's M1 and M2 rails carry its switching current
+# 3.5 um on from the last strap pair. It moves west along its row onto that pair, into a stretch that
+# only filler occupies, and its two nets are routed again.
+source $::env(PROJECT_HOME)/flow/common/libraries.tcl
+read_db $::env(RAIL_ECO_INPUT)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer [$block findInst ctrunk_macros]
+if {$buffer eq "NULL"} {
+  puts "RAIL ECO FAIL: no instance ctrunk_macros"
+  exit 1
+}
+set box [$buffer getBBox]
+set width [expr {[$box xMax] - [$box xMin]}]
+set bottom [$box yMin]
+set top [$box yMax]
+
+# nearest strap pair to the west that spans the row
+set pair_west -1
+set pair_east -1
+foreach name {VDD VSS} {
+  set east -1
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+      if {[$shape yMin] > $bottom || [$shape yMax] < $top || [$shape xMax] > [$box xMin]} continue
+      if {[$shape xMax] > $east} {
+        set east [$shape xMax]
+        set west [$shape xMin]
+      }
+    }
+  }
+  if {$east < 0} {
+    puts "RAIL ECO FAIL: no $name strap on M5 west of ctrunk_macros"
+    exit 1
+  }
+  set pair_east [expr {max($pair_east, $east)}]
+  set pair_west [expr {$pair_west < 0 ? $west : min($pair_west, $west)}]
+}
+if {$pair_east - $pair_west > $width} {
+  puts "RAIL ECO FAIL: the strap pair at [expr {$pair_west / double($dbu)}] um is wider than the buffer"
+  exit 1
+}
+
+# the buffer centred on the pair, on the row's sites
+set row NULL
+foreach candidate [$block getRows] {
+  if {[[$candidate getBBox] yMin] == $bottom} {
+    set row $candidate
+  }
+}
+set site [[$row getSite] getWidth]
+set origin [lindex [$row getOrigin] 0]
+set target [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
+puts "rail eco: ctrunk_macros from [expr {[$box xMin] / double($dbu)}] to [expr {$target / double($dbu)}] um, strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um"
+
+set fillers {}
+foreach inst [$block getInsts] {
+  set other [$inst getBBox]
+  if {$inst eq $buffer || [$other yMin] != $bottom || [$other xMax] <= $target || [$other xMin] >= $target + $width} continue
+  if {![[$inst getMaster] isFiller]} {
+    puts "RAIL ECO FAIL: [$inst getName] ([[$inst getMaster] getName]) stands where the buffer goes"
+    exit 1
+  }
+  lappend fillers $inst
+}
+
+# move and route again
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -start_incremental -allow_congestion
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
+set status [$buffer getPlacementStatus]
+$buffer setPlacementStatus PLACED
+$buffer setLocation $target [lindex [$buffer getLocation] 1]
+$buffer setPlacementStatus $status
+set nets {}
+foreach iterm [$buffer getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend nets [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "rail eco: [llength $fillers] fillers removed, nets routed again: [join $nets {, }]"
+global_route -end_incremental -allow_congestion
+detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(RAIL_ECO_REPORTS)/rail_eco_drc.rpt
+
+# fill the vacated sites
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} result]} {
+  puts "RAIL ECO FAIL: check_placement: $result"
+  exit 1
+}
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  puts "RAIL ECO FAIL: $violations routing violations left"
+  exit 1
+}
+
+write_db $::env(RAIL_ECO_OUTPUT)
+puts "rail eco: wrote $::env(RAIL_ECO_OUTPUT)"
