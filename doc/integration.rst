@@ -109,9 +109,13 @@ Power
 
 The top's supplies are ``VDD`` and ``VSS`` on M8 and M9 meshes. The design is analysed with a source every
 50 um on each rail, each feeding the M9 straps under a 16 um bump footprint, and the controller's grid
-must reach the block at those points. The block takes 2% static drop of each rail, 1.5% from the sources
-to the lanes' power pins and 0.5% inside each lane. The drop in the controller's grid above the sources
-comes on top of it. The plan estimates 68 mW for the block (15 mW for each lane and 8 mW for the top).
+must reach the block at those points. The bumps stand in rows 50 um apart, centred on the block's height,
+with ``VDD`` and ``VSS`` alternating every 25 um from x = 25 um, and each row starts with the other rail
+(the south row with ``VSS``). ``signoff/kvs_top_bumps.toml`` lists the feed points. The block takes 2%
+static drop of each rail, 1.5% from the sources to the lanes' power pins and 0.5% inside each lane. The
+drop in the controller's grid above the sources comes on top of it. The plan estimated 68 mW for the
+block (15 mW for each lane and 8 mW for the top); sign-off measures 133.7 mW at the typical corner on the
+workload (top sign-off 15), with each lane at 27.6 mW and each register file at 5.2 mW.
 
 Scan
 ----

@@ -48,3 +48,17 @@ grid-eco-selftest:
 	else \
 	  echo "FAIL: the grid ECO failed for another reason"; tail -5 $(TOP)/eco/selftest/grid_eco.log; exit 1; \
 	fi
+
+# the rail ECO must stop when a logic cell stands where the buffer goes
+.PHONY: rail-eco-selftest
+rail-eco-selftest:
+	mkdir -p $(TOP)/eco/selftest
+	@if $(TOP_ENV) RAIL_ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb RAIL_ECO_OUTPUT=$(TOP)/eco/selftest/rail.odb \
+	  RAIL_ECO_REPORTS=$(TOP)/eco/selftest RAIL_ECO_CASE=$(PROJECT_HOME)/tests/cases/rail_eco_blocked.tcl \
+	  $(OPENROAD) flow/kvs_top/rail_eco.tcl > $(TOP)/eco/selftest/rail_eco.log 2>&1; then \
+	  echo "FAIL: the rail ECO moved the buffer onto a logic cell"; exit 1; \
+	elif grep -q 'RAIL ECO FAIL: .* stands where the buffer goes' $(TOP)/eco/selftest/rail_eco.log; then \
+	  echo "ok: the rail ECO stopped: $$(grep -h 'RAIL ECO FAIL' $(TOP)/eco/selftest/rail_eco.log)"; \
+	else \
+	  echo "FAIL: the rail ECO stopped for another reason"; tail -5 $(TOP)/eco/selftest/rail_eco.log; exit 1; \
+	fi

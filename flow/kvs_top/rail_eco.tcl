@@ -57,6 +57,11 @@ set origin [lindex [$row getOrigin] 0]
 set target [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
 puts "rail eco: ctrunk_macros from [expr {[$box xMin] / double($dbu)}] to [expr {$target / double($dbu)}] um, strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um"
 
+# a test case can put a cell in the way here (make rail-eco-selftest)
+if {[info exists ::env(RAIL_ECO_CASE)]} {
+  source $::env(RAIL_ECO_CASE)
+}
+
 set fillers {}
 foreach inst [$block getInsts] {
   set other [$inst getBBox]

@@ -105,9 +105,10 @@ Each is listed in `signoff/pending` with its figure.
 | Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 15 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.18% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
-flat-selftest lane-feed-selftest`, and on the routed top `make grid-eco-selftest` for the grid ECO's own
-comparison). The rail ECO's guards (a filler-only target, no routing violation left, a legal placement)
-have not been run on a bad input.
+flat-selftest lane-feed-selftest`, and on the routed top `make grid-eco-selftest rail-eco-selftest` for
+the grid ECO's comparison of the grid and the rail ECO's check that only filler stands where the buffer
+goes). The rail ECO's other guards (no routing violation left, a legal placement) have not been run on a
+bad input.
 
 Mutants: the top's first draw (top sign-offs 13 and 15) catches 30 of 30 and 19 of 20 in control logic, and the
 lane's first draw (lane sign-off 6) 27 of 30 and 18 of 20, all above the bars. Tests added for earlier survivors check that a
