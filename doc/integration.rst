@@ -115,7 +115,7 @@ with ``VDD`` and ``VSS`` alternating every 25 um from x = 25 um, and each row st
 static drop of each rail, 1.5% from the sources to the lanes' power pins and 0.5% inside each lane. The
 drop in the controller's grid above the sources comes on top of it. The plan estimated 68 mW for the
 block (15 mW for each lane and 8 mW for the top); sign-off measures 133.7 mW at the typical corner on the
-workload (top sign-off 15), with each lane at 27.6 mW and each register file at 5.2 mW.
+workload (top sign-off 16), with each lane at 27.6 mW and each register file at 5.2 mW.
 
 Scan
 ----

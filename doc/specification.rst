@@ -495,8 +495,8 @@ average 5 ps below the middle of the lanes' inner insertion as the lane's view g
 at the slow corner) and the west branch 20 ps later, since it captures the lanes' head outputs. The
 FIFO's write clocks stay off the builder's net and hang behind a buffer fed one level above the
 nearest leaf. The lane's tree is longer than the 230 ps budgeted, so the margin is smaller than
-planned. In flat timing of the routed design (top route 9, slow corner) the lanes' registers are
-reached by 534.5 ps and the top's by 546.2 ps, with 87.6 ps of skew after the ECO.
+planned. In flat timing of the routed design (top route 9 after the ECO stage, top sign-off 16, slow
+corner) the lanes' registers are reached by 535.1 ps and the top's by 547.2 ps, with 87.7 ps of skew.
 
 Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,8 +512,8 @@ after it. The lane's page port registers (the unpacker's skid register and the `
 one early branch of the lane tree, so their arrivals stay together. Sign-off counts port budgets from the
 mean clock arrival at the port registers. The pin-referenced budget of ``page_tready`` is held in addition,
 and flat timing checks it. As built, the lane's tree has no early branch for the page port registers:
-they are clocked with the rest at about 522 ps, and ``page_tready`` reaches its port 729 to 731 ps after
-the clock edge at the pin (top route 9), so this budget is missed. The early branch is not a way out.
+they are clocked with the rest at about 522 ps, and ``page_tready`` reaches its port 730 to 732 ps after
+the clock edge at the pin (top route 9, top sign-off 16), so this budget is missed. The early branch is not a way out.
 Sign-off's clock check holds every register on a port path within 5% of the period of the mean clock
 arrival (35.3 ps against 46.9 ps in the lane), which a branch about 130 ps ahead of the rest would break.
 The path from the flop to the port also takes 209 ps in flat timing, not about 150 ps: the flop's

@@ -45,11 +45,15 @@ FLAT_CHECK = $(PYTHON) scripts/flat_timing_check.py --lanes $(FLAT_LANES) \
 .PHONY: flat-timing flat-selftest
 
 # one sta session for each mode and corner
-# A session that fails still records its exit status, so the check reports every session. Missing
-# inputs are left out of the prerequisites for the same reason, and the session reports them.
+# A session that fails still records its exit status, so the check reports every session. Every
+# session runs each time: the inputs are the sign-off runs' folders, which a run empties first, and
+# with timestamps alone a results file from an earlier layout was once summarized again while its
+# inputs were missing.
+.PHONY: flat-sessions-always
+flat-sessions-always:
+
 define flat_session
-$(FLAT_RESULTS)/$(1)_$(2).txt: scripts/flat_timing.tcl constraints/kvs_top/$(1).sdc constraints/kvs_top/interface.sdc \
-  $(wildcard $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(if $(FLAT_NO_SPEF),,$(FLAT_LANE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2))))
+$(FLAT_RESULTS)/$(1)_$(2).txt: flat-sessions-always
 	mkdir -p $(FLAT_RESULTS)
 	rm -f $$@ $$@.partial $(FLAT_RESULTS)/$(1)_$(2).status
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/kvs_top/$(1).sdc FLAT_RESULTS=$$@ \

@@ -249,9 +249,18 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
    * - top route 9, ECO stage of the commit that adds this row (threshold swaps, the register files' clock buffer onto an M5 strap pair, M8 and M9 straps between the floorplan's), staggered bump feeds, top sign-off 15
      - 8fe0e84
      - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
-     - +5.3 (SS, top sign-off 15); flat timing +6.1
-     - 0; flat timing 0
+     - +5.3 (SS, top sign-off 15); flat timing not run
+     - 0
      - met (+0.7, FF)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,963
+   * - top route 9, ECO stage of the commit that adds this row (as above, with the register files' clock buffer in its SLVT flavor), top sign-off 16
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +5.3 (SS, top sign-off 16); flat timing +7.6
+     - 0; flat timing 0
+     - met (+4.4, FF)
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,963

@@ -84,6 +84,23 @@ set status [$buffer getPlacementStatus]
 $buffer setPlacementStatus PLACED
 $buffer setLocation $target [lindex [$buffer getLocation] 1]
 $buffer setPlacementStatus $status
+
+# the move adds wire to the register files' clock, which left the west register file's write data
+# 0.7 ps of hold at FF (top sign-off 15); the SLVT flavor of the same buffer gives 4.4 ps, and the
+# write data keeps over 550 ps of setup at SS
+set master [[$buffer getMaster] getName]
+if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+  puts "RAIL ECO FAIL: ctrunk_macros is $master, not an LVT or RVT cell"
+  exit 1
+}
+set faster [[ord::get_db] findMaster ${stem}SL]
+if {$faster eq "NULL"} {
+  puts "RAIL ECO FAIL: no master ${stem}SL"
+  exit 1
+}
+$buffer swapMaster $faster
+puts "rail eco: ctrunk_macros from $master to ${stem}SL"
+
 set nets {}
 foreach iterm [$buffer getITerms] {
   set net [$iterm getNet]
