@@ -14,15 +14,14 @@ The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole
 SIGNOFF PASS (run "lane sign-off 6", with the testbench of commit 64f5520, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
 on it sixteen times. The latest, "top sign-off 16" on the layout of record ("top route 9" after the ECO
-stage of the commit that adds the record of top sign-off 16: the threshold swaps of commit 0ac270e, the
-rail ECO and the grid ECO, from the RTL frozen at 8fe0e84), gives SIGNOFF OPEN with 28 checks passed:
-only the static drop is open, on the `tool:` rows where the analysis lumps each lane's current at the
-lane's centre. Every other node of the top is within its 1.5% share. The figures are recorded in
-`runs/signoff.csv`. Setup and hold are met in every mode and corner (+5.3 ps and +4.4 ps), and DRC, LVS,
-routing, the clock checks, slew and capacitance pass. Flat timing across the hierarchy, an own check,
-meets setup (+7.6 ps), hold (+4.4 ps), the core clock's insertion (547.2 ps) and skew (87.7 ps), and
-misses only the pin-referenced budget of `page_tready`. The top's figures below are from that run and its
-flat timing unless a row says otherwise.
+stage of commit e9377ea: the threshold swaps of commit 0ac270e, the rail ECO and the grid ECO, from the
+RTL frozen at 8fe0e84), gives SIGNOFF OPEN with 28 checks passed: only the static drop is open, on the
+`tool:` rows where the analysis lumps each lane's current at the lane's centre. Every other node of the
+top is within its 1.5% share. The figures are recorded in `runs/signoff.csv`. Setup and hold are met in
+every mode and corner (+5.3 ps and +4.4 ps), and DRC, LVS, routing, the clock checks, slew and
+capacitance pass. Flat timing across the hierarchy, an own check, meets setup (+7.6 ps), hold (+4.4 ps),
+the core clock's insertion (547.2 ps) and skew (87.7 ps), and misses only the pin-referenced budget of
+`page_tready`. The top's figures below are from that run and its flat timing unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
