@@ -68,7 +68,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ### Open items
 
-Each is listed in `signoff/pending` with its figure.
+The `page_tready` budget, the static drop and the planned sizes are listed in `signoff/pending` with their
+figures.
 
 * Flat timing, which sees inside the lanes, found 72 setup misses (-28.4 ps) into clock-gate enables inside
   the lanes' queues after the first ECO. The lane's timing view carries no clock-gating check, so the top's
@@ -110,7 +111,7 @@ the grid ECO's comparison of the grid and the rail ECO's check that only filler 
 goes). The rail ECO's other guards (no routing violation left, a legal placement) have not been run on a
 bad input.
 
-Mutants: the top's first draw (top sign-offs 13 and 15) catches 30 of 30 and 19 of 20 in control logic, and the
+Mutants: the top's first draw (top sign-offs 13, 15 and 16) catches 30 of 30 and 19 of 20 in control logic, and the
 lane's first draw (lane sign-off 6) 27 of 30 and 18 of 20, all above the bars. Tests added for earlier survivors check that a
 head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
 sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
