@@ -24,7 +24,7 @@ export TMPDIR := /tmp
 .NOTPARALLEL:
 
 .PHONY: all ci checks-lane checks-top kit synth synth-lane synth-top floorplan-lane pdn-lane scan-lane place-lane \
-        abstract-lane floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
+        abstract-lane signoff-views-lane floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
 
 all: place-lane place-top checks
 
@@ -78,7 +78,7 @@ floorplan-lane: $(LANE)/2_floorplan.odb
 pdn-lane: $(LANE)/3_pdn.odb
 scan-lane: $(LANE)/4_scan.odb
 place-lane: $(LANE)/5_place.odb
-abstract-lane: $(LANE)/kvs_lane.lef
+abstract-lane: $(LANE)/kvs_lane.lef $(LANE)/views/kvs_lane_slow.lib
 
 $(LANE)/2_floorplan.odb: $(LANE)/synth.v flow/kvs_lane/floorplan.tcl flow/kvs_lane/pins.tcl flow/common/libraries.tcl flow/common/checks.tcl
 	$(LANE_ENV) $(OPENROAD) flow/kvs_lane/floorplan.tcl 2>&1 | tee $(LANE)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -100,6 +100,15 @@ $(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
+
+# the sign-off views, read by the top's sign-off, leave the SDC's input drivers out (see
+# flow/kvs_lane/abstract.tcl); the flow's views above keep them, as the top's layout of record used them
+signoff-views-lane: $(LANE)/views/kvs_lane_slow.lib
+
+$(LANE)/views/kvs_lane_slow.lib: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
+	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_DRIVERS=0 CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/views_fast.log; test $${PIPESTATUS[0]} -eq 0
+	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_DRIVERS=0 CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/views_typical.log; test $${PIPESTATUS[0]} -eq 0
+	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_DRIVERS=0 CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/views_slow.log; test $${PIPESTATUS[0]} -eq 0
 
 # top stages
 TOP_ENV = LEVEL=kvs_top LEVEL_DIR=$(BUILD)/kvs_top LANE_DIR=$(LANE)

@@ -9,8 +9,8 @@ clocks and budgets in the Shufflet-KVS design specification.
 Views
 -----
 
-The Makefile builds every view from the checkout. The lane's views are used inside the top and are
-delivered for reference.
+The Makefile builds every view from the checkout (``make abstract-lane``, ``views-top``, ``final-lane`` and
+``eco-top``). The lane's views are used inside the top and are delivered for reference.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,9 @@ delivered for reference.
    * - Liberty
      - yes
      - yes
-     - One file for each corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). Port arcs
-       include the clock insertion to the port registers.
+     - One file for each corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written
+       alone. Port arcs include the clock insertion to the port registers and no input driver, so the
+       integrating level adds its own drivers.
    * - Netlist
      - yes
      - yes

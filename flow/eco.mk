@@ -28,6 +28,21 @@ $(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tc
 	$(call orfs,kvs_top,FLOW_VARIANT=eco do-finish do-gds,eco/final)
 	for ext in odb def v sdc spef gds; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_FINAL).$$ext; done
 
+# the top's hand-off views from the layout of record, one session a corner, with the lanes'
+# sign-off views inside
+TOP_VIEWS := $(TOP)/views
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/kvs_top.lef
+
+$(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/views/kvs_lane_slow.lib flow/kvs_top/views.tcl flow/common/view_sdc.tcl constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
+	mkdir -p $(TOP_VIEWS)
+	for corner in fast typical slow; do \
+	  LEVEL=kvs_top LEVEL_DIR=$(TOP) LANE_DIR=$(LANE)/views VIEWS_DATABASE=$(TOP_FINAL) VIEWS_OUTPUT=$(TOP_VIEWS) \
+	    CORNERS=$$corner $(OPENROAD) flow/kvs_top/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail -5 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
+	  grep -h '^views:' $(TOP_VIEWS)/$$corner.log; \
+	done
+
 # the top's bump feeds for sign-off's drop analysis, from the top's final power grid (after the
 # grid ECO). The generated part is committed, so that sign-off reads it from a clean checkout.
 .PHONY: bumps-top

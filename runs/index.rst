@@ -264,6 +264,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,963
+   * - top route 9, the same layout, timed with the lanes' sign-off views (the SDC's input drivers left out), top sign-off 17
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +7.6 (SS, top sign-off 17); flat timing +7.6
+     - 0; flat timing 0
+     - met (+4.4, FF)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,963
 
 .. toctree::
 

@@ -6,6 +6,8 @@ patience = 2
 # another layout of the top (a trial grid, an ECO) is judged with -D layout=PATH_WITHOUT_SUFFIX
 [vars]
 layout = "build/kvs_top/eco/final"
+# the lanes' sign-off timing views (one for each corner, written without the SDC's input drivers)
+lane_views = "build/kvs_lane/views"
 
 [files]
 synth = "build/kvs_top/synth.v"
@@ -28,7 +30,7 @@ sdc = ["constraints/kvs_top/capture.sdc"]
 name = "kvs_lane"
 lef = "build/kvs_lane/kvs_lane.lef"
 gds = "build/kvs_lane/final.gds"
-lib = { slow = "build/kvs_lane/kvs_lane_slow.lib", typical = "build/kvs_lane/kvs_lane_typical.lib", fast = "build/kvs_lane/kvs_lane_fast.lib" }
+lib = { slow = "${lane_views}/kvs_lane_slow.lib", typical = "${lane_views}/kvs_lane_typical.lib", fast = "${lane_views}/kvs_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
