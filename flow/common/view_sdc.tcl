@@ -1,13 +1,12 @@
 # write_timing_model adds an input's driving cell to every arc of its port, while the level above
 # times its own drivers, so a view leaves the SDC's drivers out. set_drive does not undo
 # set_driving_cell, so the command is skipped while the SDC is read.
-set ::skipped_drivers 0
-
 proc read_view_sdc {sdc drivers} {
   if {$drivers} {
     read_sdc $sdc
     return
   }
+  set ::skipped_drivers 0
   rename set_driving_cell kvs_set_driving_cell
   proc set_driving_cell {args} { incr ::skipped_drivers }
   read_sdc $sdc
