@@ -64,6 +64,7 @@
       "+test=reset_dma",
       "+test=reset_min",
       "+test=review",
+      "+test=refill",
       "+test=table",
       "+test=malformed",
       "+test=random +seed=1",

@@ -256,6 +256,30 @@ module kvs_tb;
     end
   end
 
+  // beats of other partitions that pass a partition whose entries are all queued
+  bit pass_watch;
+  int pass_waiting[PARTITIONS];
+  int pass_run[PARTITIONS];
+  int pass_most[PARTITIONS];
+
+  always @(posedge dma_clk) begin
+    if (pass_watch && out_tvalid && out_tready && !out_tlast) begin
+      for (int d = 0; d < PARTITIONS; d++) begin
+        if (int'(out_tdest) == d) begin
+          pass_run[d] = 0;
+          if (pass_waiting[d] > 0) begin
+            pass_waiting[d]--;
+          end
+        end else if (pass_waiting[d] > 0) begin
+          pass_run[d]++;
+          if (pass_run[d] > pass_most[d]) begin
+            pass_most[d] = pass_run[d];
+          end
+        end
+      end
+    end
+  end
+
   // reset behaviour at the ports
   int core_fall_edges;
   int core_rise_edges;
@@ -1307,6 +1331,83 @@ module kvs_tb;
     $display("R14 queue region of partition %0d wrapped four times on lane 2: checked", partition);
   endtask
 
+  // refill round robin against match writes
+  // a partition whose entries are all queued is read after at most P - 1 reads of others and written after
+  // at most P - 1 other merges, and each other partition holds at most four entries past its queue memory
+  // (read, next, head and merge output). That lets about 6 (P - 1) beats pass it, and the limit is twice that.
+  localparam int PASS_LIMIT = 12 * (PARTITIONS - 1);
+
+  task automatic queued_partitions_scan(int busy, int fed, logic [15:0] id);
+    int held;
+    int queued;
+    int queued_beats;
+    record_t fill[$];
+    record_t feed[$];
+    string passed;
+    held = (busy + 1) % LANES;
+    queued = 256 / PARTITIONS - 4;
+    for (int i = 0; i < PARTITIONS * queued; i++) begin
+      fill.push_back(make_record(make_key(32'(256 * (i + 1)), 8, i % PARTITIONS), 0, 32'($urandom)));
+    end
+    for (int i = 0; i < 300; i++) begin
+      feed.push_back(make_record(make_key(32'(256 * (PARTITIONS * queued + 1 + i)), 8, fed), 0, 32'($urandom)));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (n == busy) begin
+        stage_scan_begin(n, id, '0, all_keys_high());
+        stage_records(n, fill, 4096);
+        queued_beats = reference.staged_beats[n];
+        stage_records(n, feed, 4096);
+        stage_scan_end(n);
+      end else begin
+        stage_lane_scan(n, id, '0, all_keys_high(), 4096, 1);
+      end
+    end
+
+    // the fed region fills behind the held lane, after every other entry has been queued
+    release_limit[held] = reference.begin_beat[held][reference.begin_beat[held].size() - 1] + 1;
+    wait_accepted(busy, queued_beats, 20000);
+    wait_stalled(busy, 64, 20000);
+    wait_cycles($urandom_range(0, 7));
+
+    for (int d = 0; d < PARTITIONS; d++) begin
+      pass_waiting[d] = (d == fed) ? 0 : queued;
+      pass_run[d] = 0;
+      pass_most[d] = 0;
+    end
+    pass_watch = 1;
+    release_limit[held] = -1;
+    wait_drained($sformatf("refill of lane %0d fed on partition %0d", busy, fed), 100000);
+    pass_watch = 0;
+
+    passed = "";
+    for (int d = 0; d < PARTITIONS; d++) begin
+      passed = {passed, $sformatf(" %0d", pass_most[d])};
+      if (d != fed) begin
+        if (pass_waiting[d] != 0) begin
+          reference.fail($sformatf("refill: %0d queued entries of partition %0d were not seen", pass_waiting[d], d));
+        end
+        if (pass_most[d] > PASS_LIMIT) begin
+          reference.fail($sformatf("refill: partition %0d, all queued in lane %0d, was passed by %0d beats of others",
+                                   d, busy, pass_most[d]));
+        end
+      end
+    end
+    $display("refill lane %0d, matches for partition %0d: most beats passing each partition%s", busy, fed, passed);
+  endtask
+
+  task automatic test_refill();
+    config_extra_percent = 0;
+    out_ready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      for (int busy = 0; busy < LANES; busy++) begin
+        for (int fed = 0; fed < PARTITIONS; fed++) begin
+          queued_partitions_scan(busy, fed, 16'({round[3:0], busy[3:0], fed[7:0]}));
+        end
+      end
+    end
+  endtask
+
   task automatic test_table();
     key_t ab;
     key_t ab_zero;
@@ -1821,6 +1922,7 @@ module kvs_tb;
     out_ready_force = 0;
     window_on = 0;
     time_on = 0;
+    pass_watch = 0;
     config_extra_percent = 10;
     recovery_clusters = 20;
     recovery_partition = -1;
@@ -1872,6 +1974,7 @@ module kvs_tb;
       "table": test_table();
       "malformed": test_malformed();
       "random": test_random();
+      "refill": test_refill();
       default: reference.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
