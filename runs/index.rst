@@ -83,6 +83,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0
      - clean
      - 3,678
+   * - lane sign-off 7 (the layout of lane sign-off 3, with the testbench's refill run)
+     - 8fe0e84
+     - SIGNOFF PASS, mutants 27 of 30 and 19 of 20
+     - +11.9 (sign-off, SS)
+     - 0
+     - +6.4
+     - 0
+     - clean
+     - 3,678
    * - top placement (40% density, 36.72 um strip)
      - 8fe0e84
      - placement

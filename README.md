@@ -11,7 +11,7 @@ macros and four partitions.
 ## Status
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
-SIGNOFF PASS (run "lane sign-off 6", with the testbench of commit 64f5520, on the layout of lane sign-off
+SIGNOFF PASS (run "lane sign-off 7", with the testbench of commit ee89493, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
 on it seventeen times. The latest, "top sign-off 17" on the layout of record ("top route 9" after the ECO
 stage of commit e9377ea: the threshold swaps of commit 0ac270e, the rail ECO and the grid ECO, from the
@@ -36,28 +36,28 @@ and `doc/images/kvs_top_place.png` the placed top (`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 6 | met |
+| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 7 | met |
 | `core_clk` period, top | 937 ps | setup +7.6 ps, hold +4.4 ps, every mode and corner; flat timing +7.6 ps setup, +4.4 ps hold | top sign-off 17, flat timing | met |
 | `dma_clk` period | 1,250 ps | setup met; +169.7 ps in flat timing at the slow corner | top sign-off 17, flat timing | met |
 | Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 730 to 732 ps against 534 ps | top sign-off 17 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
 | Core insertion delay | at most 595 ps | latest register 535.1 ps in the lanes, 547.2 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 17 | met |
 | Core skew across lanes and top | at most 100 ps | 87.7 ps (slow corner), 43.3 ps (fast) | flat timing of top sign-off 17 | met |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 6, top sign-off 17 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 6, top sign-off 17 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 6, top sign-off 17 (electrical) | met |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 7, top sign-off 17 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 7, top sign-off 17 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 17 (electrical) | met |
 | SLVT share | at most 35% per level | lane 15.5%, top 26.2% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 6, top sign-off 17 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.97% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 6, top sign-off 17, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 6, top sign-off 17 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 17 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.97% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 17, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 17 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 6, top sign-off 17 | met |
-| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 6, top sign-off 17 | measured |
-| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 6 | see the specification |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 17 | met |
+| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 17 | measured |
+| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 7 | see the specification |
 
 ### RTL freeze
 
@@ -120,12 +120,14 @@ the grid ECO's comparison of the grid and the rail ECO's check that only filler 
 goes). The rail ECO's other guards (no routing violation left, a legal placement) have not been run on a
 bad input.
 
-Mutants: the top's first draw (top sign-offs 13, 15 and 16) catches 30 of 30 and 19 of 20 in control logic, and the
-lane's first draw (lane sign-off 6) 27 of 30 and 18 of 20, all above the bars. Tests added for earlier survivors check that a
+Mutants: the top's first draw (top sign-offs 13, 15, 16 and 17) catches 30 of 30 and 19 of 20 in control logic, and the
+lane's first draw (lane sign-off 7) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
 head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
 sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
-one to four good records ahead of a cut value send exactly the good ones. These survivors remain, with the
-reason that no test was written:
+one to four good records ahead of a cut value send exactly the good ones. The refill run checks that a
+partition whose entries are all queued is passed by at most 12 (P - 1) beats of other partitions while match
+writes compete for the queue memory, which catches `last_read` updated without a read (241 to 283 beats
+against 5). These survivors remain, with the reason that no test was written:
 
 | Survivor | Why no test |
 |---|---|
@@ -135,9 +137,8 @@ reason that no test was written:
 | lane 3's `next_valid[0]` stuck at 1 in the head load | it changes `head_entry` only while `head_valid` is 0, which the interface leaves undefined |
 | the locator memory's write enable stuck at 1 (lane draw) | it writes the match bus into the word being read, which is freed and rewritten before any read |
 | `s1_bucket[3]` inverted at its register (lane draw) | every user of the bucket passes that register, so the table is consistently renamed |
-| bit 1 of the queue's grant index inverted (lane draw) | it breaks the round robin only with three partitions each needing two reads, which the ports cannot show |
-| `last_read` updated without a read (lane draw) | a check of the refill wait needs the lanes' own ports, which the bench may not reach; not written |
-| the unpacker's token wait in every state (lane draw) | it adds only internal wait cycles while `page_tready` is already low |
+| bit 1 of the queue's grant index inverted (lane draw) | it acts only when the two partitions after `last_read` request no refill, and then changes which requester is read first; every requester still waits at most P - 1 reads, and the order of beats between partitions is free (interface specification, Merge). The refill run reads 5 beats on it, as on the design |
+| the unpacker's token wait in every state (lane draw) | equivalent: outside `RECORDS` the token is always free, so the added term never holds a pop. A k-induction proof of that (SymbiYosys with yices, on a copy of the unpacker with the assertion added) passed once; the proof is not in the repository |
 
 ## Layout of the repository
 
