@@ -282,6 +282,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,963
+   * - top route 11 (top route 9's grid, scan and settings, placed and routed on the lanes' sign-off views; build folder of its own)
+     - 8fe0e84
+     - ECO stage, stopped in the rail ECO (a logic cell at the buffer's target)
+     - -26.6 routed; +5.2 after 135 threshold swaps (flow's figures)
+     - -113.2 routed; 0 after the swaps
+     - +5.0 after the swaps (flow's figure)
+     - 0 after 27 rounds
+     - clean after the detailed route
+     - not measured
 
 .. toctree::
 

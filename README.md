@@ -96,8 +96,10 @@ figures.
   arc that starts at an input (43 ps on each clock-to-output and clock-tree arc at SS, 16 ps at FF). The top's
   trunk therefore balanced its registers about 42 ps later than the lanes' own tree, and the top's latest
   register comes 12 ps after the lanes' in flat timing. Sign-off reads the lane's sign-off views, written
-  without the drivers, since top sign-off 17, and agrees with flat timing on setup and hold. The layout of
-  record was not rebuilt with the sign-off views (`runs/top_route.rst`, "Sign-off views of the lane").
+  without the drivers, since top sign-off 17, and agrees with flat timing on setup and hold. A top route on
+  the sign-off views (top route 11) routed clean and met setup after the threshold swaps, and stopped in the
+  rail ECO, whose target holds a logic cell in that placement, so the layout of record was not rebuilt
+  (`runs/top_route.rst`, "Sign-off views of the lane" and "Top route 11").
 * The top's own LEF and Liberty views (`make views-top`) have been read back once in OpenROAD, and no timing
   has been run against them.
 * The locked planned sizes (48,000 cells a lane, 32,000 at the top) are twice the specification's.
