@@ -64,16 +64,22 @@ grid-eco-selftest:
 	  echo "FAIL: the grid ECO failed for another reason"; tail -5 $(TOP)/eco/selftest/grid_eco.log; exit 1; \
 	fi
 
-# the rail ECO must stop when a logic cell stands where the buffer goes
-.PHONY: rail-eco-selftest
-rail-eco-selftest:
+# the rail ECO must stop when a logic cell stands where the buffer goes, and when the placement
+# is not legal after the fill (that case routes first, about 20 minutes)
+define rail_eco_case
 	mkdir -p $(TOP)/eco/selftest
 	@if $(TOP_ENV) RAIL_ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb RAIL_ECO_OUTPUT=$(TOP)/eco/selftest/rail.odb \
-	  RAIL_ECO_REPORTS=$(TOP)/eco/selftest RAIL_ECO_CASE=$(PROJECT_HOME)/tests/cases/rail_eco_blocked.tcl \
-	  $(OPENROAD) flow/kvs_top/rail_eco.tcl > $(TOP)/eco/selftest/rail_eco.log 2>&1; then \
-	  echo "FAIL: the rail ECO moved the buffer onto a logic cell"; exit 1; \
-	elif grep -q 'RAIL ECO FAIL: .* stands where the buffer goes' $(TOP)/eco/selftest/rail_eco.log; then \
-	  echo "ok: the rail ECO stopped: $$(grep -h 'RAIL ECO FAIL' $(TOP)/eco/selftest/rail_eco.log)"; \
+	  RAIL_ECO_REPORTS=$(TOP)/eco/selftest RAIL_ECO_CASE=$(PROJECT_HOME)/tests/cases/$(1).tcl \
+	  $(OPENROAD) flow/kvs_top/rail_eco.tcl > $(TOP)/eco/selftest/$(1).log 2>&1; then \
+	  echo "FAIL: the rail ECO passed $(2)"; exit 1; \
+	elif grep -q 'RAIL ECO FAIL: $(3)' $(TOP)/eco/selftest/$(1).log; then \
+	  echo "ok: the rail ECO stopped on $(2): $$(grep -h 'RAIL ECO FAIL' $(TOP)/eco/selftest/$(1).log)"; \
 	else \
-	  echo "FAIL: the rail ECO stopped for another reason"; tail -5 $(TOP)/eco/selftest/rail_eco.log; exit 1; \
+	  echo "FAIL: the rail ECO stopped for another reason on $(2)"; tail -5 $(TOP)/eco/selftest/$(1).log; exit 1; \
 	fi
+endef
+
+.PHONY: rail-eco-selftest
+rail-eco-selftest:
+	$(call rail_eco_case,rail_eco_blocked,a logic cell at the target,.* stands where the buffer goes)
+	$(call rail_eco_case,rail_eco_off_site,a cell off its site,check_placement)

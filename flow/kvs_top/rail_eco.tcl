@@ -57,7 +57,7 @@ set origin [lindex [$row getOrigin] 0]
 set target [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
 puts "rail eco: ctrunk_macros from [expr {[$box xMin] / double($dbu)}] to [expr {$target / double($dbu)}] um, strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um"
 
-# a test case can put a cell in the way here (make rail-eco-selftest)
+# a test case can put a cell in the way here, or define rail_eco_case_after_fill (make rail-eco-selftest)
 if {[info exists ::env(RAIL_ECO_CASE)]} {
   source $::env(RAIL_ECO_CASE)
 }
@@ -125,6 +125,9 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_cells
 global_connect
+if {[info commands rail_eco_case_after_fill] ne ""} {
+  rail_eco_case_after_fill
+}
 if {[catch {check_placement -verbose} result]} {
   puts "RAIL ECO FAIL: check_placement: $result"
   exit 1
