@@ -282,6 +282,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,963
+   * - top route 9, the same layout, with the testbench's refill run, top sign-off 18
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +7.6 (SS, top sign-off 18); flat timing +7.6
+     - 0; flat timing 0
+     - met (+4.4, FF)
+     - 0 after 30 rounds
+     - DRC, LVS and routing clean
+     - 3,963
    * - top route 11 (top route 9's grid, scan and settings, placed and routed on the lanes' sign-off views; build folder of its own)
      - 8fe0e84
      - ECO stage, stopped in the rail ECO (a logic cell at the buffer's target)
