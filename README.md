@@ -122,7 +122,8 @@ Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selft
 flat-selftest lane-feed-selftest`, and on the routed top `make grid-eco-selftest rail-eco-selftest` for
 the grid ECO's comparison of the grid, the rail ECO's check that only filler stands where the buffer
 goes, and its placement check after the fill, on a cell moved half a site off its row). The rail ECO's
-check that no routing violation is left has not been run on a bad input.
+check that no routing violation is left has not been run to its end on a bad input: a case that walled
+the buffer in was stopped after 45 minutes, ten of the router's thirty rounds (`runs/top_route.rst`).
 
 Mutants: the top's first draw (top sign-offs 13 and 15 to 18) catches 30 of 30 and 19 of 20 in control logic, and the
 lane's first draw (lane sign-off 7) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
