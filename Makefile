@@ -24,7 +24,7 @@ export TMPDIR := /tmp
 .NOTPARALLEL:
 
 .PHONY: all ci checks-lane checks-top kit synth synth-lane synth-top floorplan-lane pdn-lane scan-lane place-lane \
-        abstract-lane signoff-views-lane floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
+        abstract-lane floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
 
 all: place-lane place-top checks
 
@@ -78,7 +78,7 @@ floorplan-lane: $(LANE)/2_floorplan.odb
 pdn-lane: $(LANE)/3_pdn.odb
 scan-lane: $(LANE)/4_scan.odb
 place-lane: $(LANE)/5_place.odb
-abstract-lane: $(LANE)/kvs_lane.lef $(LANE)/views/kvs_lane_slow.lib
+abstract-lane: $(LANE)/kvs_lane.lef
 
 $(LANE)/2_floorplan.odb: $(LANE)/synth.v flow/kvs_lane/floorplan.tcl flow/kvs_lane/pins.tcl flow/common/libraries.tcl flow/common/checks.tcl
 	$(LANE_ENV) $(OPENROAD) flow/kvs_lane/floorplan.tcl 2>&1 | tee $(LANE)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -93,22 +93,14 @@ $(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/kvs_lane/reg
 	$(LANE_ENV) $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(LANE)/5_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # the views come from the placed lane until the routed one exists, one session for each corner,
-# because a session with several corners gives every view the slow clock-to-output.
+# because a session with several corners gives every view the slow clock-to-output. They leave the
+# SDC's input drivers out, and both the top's flow and its sign-off read them.
 LANE_VIEW_SOURCE ?= 5_place
 
 $(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
-
-# the sign-off views, read by the top's sign-off, leave the SDC's input drivers out (see
-# flow/kvs_lane/abstract.tcl); the flow's views above keep them, as the top's layout of record used them
-signoff-views-lane: $(LANE)/views/kvs_lane_slow.lib
-
-$(LANE)/views/kvs_lane_slow.lib: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
-	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_DRIVERS=0 CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/views_fast.log; test $${PIPESTATUS[0]} -eq 0
-	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_DRIVERS=0 CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/views_typical.log; test $${PIPESTATUS[0]} -eq 0
-	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_DRIVERS=0 CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/views_slow.log; test $${PIPESTATUS[0]} -eq 0
 
 # top stages
 TOP_ENV = LEVEL=kvs_top LEVEL_DIR=$(BUILD)/kvs_top LANE_DIR=$(LANE)

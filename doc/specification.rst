@@ -491,14 +491,15 @@ registers hang on two branches built by the stock tree builder: the 37 registers
 (the merges' compare registers, which the lanes' head pins draw west) behind a root of their own, and
 the rest behind a root in the middle of the strip. A delay chain from the H's middle to each root is
 set, one stage at a time and then by its last two stages' masters, so that the main branch sits on
-average 5 ps below the middle of the lanes' inner insertion as the lane's flow view gives it (239 to
-320 ps at the slow corner) and the west branch 20 ps later, since it captures the lanes' head outputs.
-That view includes about 42 ps of the SDC's input driver on the clock, which the lane's own tree (198 to
-277 ps in the sign-off view) does not have, so the top's registers stand later than planned. The
-FIFO's write clocks stay off the builder's net and hang behind a buffer fed one level above the
-nearest leaf. The lane's tree is longer than the 230 ps budgeted, so the margin is smaller than
-planned. In flat timing of the routed design (top route 9 after the ECO stage, top sign-offs 16 and 17,
-slow corner) the lanes' registers are reached by 535.1 ps and the top's by 547.2 ps, with 87.7 ps of skew.
+average 5 ps below the middle of the lanes' inner insertion as the lane's timing view gives it (198 to
+277 ps at the slow corner, written without the SDC's input drivers) and the west branch 20 ps later,
+since it captures the lanes' head outputs. The FIFO's write clocks stay off the builder's net and hang
+behind a buffer fed one level above the nearest leaf. The lane's tree is longer than the 230 ps
+budgeted, so the margin is smaller than planned. In flat timing of the routed design (top route 12
+after the ECO stage, top sign-off 19, slow corner) the lanes' registers are reached by 534.4 ps and the
+top's by 505.6 ps, with 70.4 ps of skew. An earlier view that carried about 42 ps of the input driver
+on the clock had put the top's registers 12 ps after the lanes' (547.2 ps, 87.7 ps of skew, top
+route 9).
 
 Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,16 +29,16 @@ $(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tc
 	for ext in odb def v sdc spef gds; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_FINAL).$$ext; done
 
 # the top's hand-off views from the layout of record, one session a corner, with the lanes'
-# sign-off views inside
+# views inside
 TOP_VIEWS := $(TOP)/views
 
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/kvs_top.lef
 
-$(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/views/kvs_lane_slow.lib flow/kvs_top/views.tcl flow/common/view_sdc.tcl constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
+$(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/kvs_lane.lef flow/kvs_top/views.tcl flow/common/view_sdc.tcl constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
 	mkdir -p $(TOP_VIEWS)
 	for corner in fast typical slow; do \
-	  LEVEL=kvs_top LEVEL_DIR=$(TOP) LANE_DIR=$(LANE)/views VIEWS_DATABASE=$(TOP_FINAL) VIEWS_OUTPUT=$(TOP_VIEWS) \
+	  LEVEL=kvs_top LEVEL_DIR=$(TOP) LANE_DIR=$(LANE) VIEWS_DATABASE=$(TOP_FINAL) VIEWS_OUTPUT=$(TOP_VIEWS) \
 	    CORNERS=$$corner $(OPENROAD) flow/kvs_top/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail -5 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	  grep -h '^views:' $(TOP_VIEWS)/$$corner.log; \
 	done
@@ -64,7 +64,7 @@ grid-eco-selftest:
 	  echo "FAIL: the grid ECO failed for another reason"; tail -5 $(TOP)/eco/selftest/grid_eco.log; exit 1; \
 	fi
 
-# the rail ECO must stop when a logic cell stands where the buffer goes, and when the placement
+# the rail ECO must stop when logic cells stand at every position near the strap pair, and when the placement
 # is not legal after the fill (that case routes first, about 20 minutes)
 define rail_eco_case
 	mkdir -p $(TOP)/eco/selftest
@@ -79,7 +79,9 @@ define rail_eco_case
 	fi
 endef
 
-.PHONY: rail-eco-selftest
-rail-eco-selftest:
-	$(call rail_eco_case,rail_eco_blocked,a logic cell at the target,.* stands where the buffer goes)
+.PHONY: rail-eco-selftest rail-eco-selftest-blocked rail-eco-selftest-off-site
+rail-eco-selftest: rail-eco-selftest-blocked rail-eco-selftest-off-site
+rail-eco-selftest-blocked:
+	$(call rail_eco_case,rail_eco_blocked,logic cells at every position near the strap pair,logic cells stand at every position)
+rail-eco-selftest-off-site:
 	$(call rail_eco_case,rail_eco_off_site,a cell off its site,check_placement)

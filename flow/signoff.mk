@@ -7,7 +7,7 @@ SIGNOFF_LOG := $(BUILD)/signoff_make
 
 signoff:
 	$(MAKE) final-lane
-	$(MAKE) LANE_VIEW_SOURCE=final final-top eco-top bumps-top signoff-views-lane views-top
+	$(MAKE) LANE_VIEW_SOURCE=final final-top eco-top bumps-top views-top
 	$(MAKE) -k signoff-runs own-checks
 
 signoff-runs:

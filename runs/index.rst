@@ -291,7 +291,7 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 30 rounds
      - DRC, LVS and routing clean
      - 3,963
-   * - top route 11 (top route 9's grid, scan and settings, placed and routed on the lanes' sign-off views; build folder of its own)
+   * - top route 12 (top route 9's grid, scan and settings, placed and routed on the lanes' sign-off views; build folder of its own)
      - 8fe0e84
      - ECO stage, stopped in the rail ECO (a logic cell at the buffer's target)
      - -26.6 routed; +5.2 after 135 threshold swaps (flow's figures)
@@ -300,6 +300,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 27 rounds
      - clean after the detailed route
      - not measured
+   * - top route 12, ECO stage of the commit that adds this row (threshold swaps with flat timing's list of data-path cells, the register files' clock buffer beside the M5 strap pair, M8 and M9 straps); layout of record, top sign-off 19
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +5.7 (SS, top sign-off 19); flat timing +10.8
+     - 0; flat timing 0
+     - met (+7.7, FF; flat timing +7.4)
+     - 0 after 27 rounds
+     - DRC, LVS and routing clean
+     - 3,975
 
 .. toctree::
 

@@ -6,8 +6,9 @@ patience = 2
 # another layout of the top (a trial grid, an ECO) is judged with -D layout=PATH_WITHOUT_SUFFIX
 [vars]
 layout = "build/kvs_top/eco/final"
-# the lanes' sign-off timing views (one for each corner, written without the SDC's input drivers)
-lane_views = "build/kvs_lane/views"
+# the lanes' timing views (one for each corner, written without the SDC's input drivers), as the
+# top's flow read them
+lane_views = "build/kvs_lane"
 
 [files]
 synth = "build/kvs_top/synth.v"

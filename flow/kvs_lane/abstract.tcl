@@ -2,19 +2,16 @@ source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 source $platform/setRC.tcl
 
-# the flow's views keep the SDC's input drivers, as the top's layout of record read them; the
-# sign-off views (ABSTRACT_DRIVERS=0) leave them out
+# the views leave the SDC's input drivers out (flow/common/view_sdc.tcl): the top's flow and its
+# sign-off read the same views
 source $::env(PROJECT_HOME)/flow/common/view_sdc.tcl
-set drivers [expr {![info exists ::env(ABSTRACT_DRIVERS)] || $::env(ABSTRACT_DRIVERS) != 0}]
-set view_dir [expr {$drivers ? $build : "$build/views"}]
-file mkdir $view_dir
 set sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
 
 # a placed lane has no clock tree, and its bare clock net would put nanoseconds of insertion
 # into the model. The session then builds a plain tree, which it does not save, so that the top
 # sees a realistic insertion delay until the routed lane gives the final views.
 if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
-  read_view_sdc $sdc $drivers
+  read_view_sdc $sdc 0
   set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
   set_dont_use [read $dont_use_file]
   close $dont_use_file
@@ -26,7 +23,7 @@ if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
 
 # the port budgets follow the tree, so the constraints are read once it stands
 set ::clock_tree_built 1
-read_view_sdc $sdc $drivers
+read_view_sdc $sdc 0
 
 set corner [lindex $corners 0]
 set spef $build/$::env(ABSTRACT_SOURCE).spef
@@ -38,7 +35,7 @@ if {[file exists $spef]} {
 }
 report_clock_latency -clock core_clk
 
-write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $view_dir/kvs_lane_$corner.lib
-if {$drivers && $corner eq "slow"} {
+write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $build/kvs_lane_$corner.lib
+if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/kvs_lane.lef
 }

@@ -115,17 +115,20 @@ dict for {name change} $skewed {
   dict set swapped $name $change
 }
 
-# paths that only flat timing sees: the top's cells on the failing setup paths into the lanes'
-# clock-gate enables, which the lane's view does not carry, listed by make flat-eco-cells. The list
-# holds the launch clock's buffers as well, so the register branch that launches these paths comes
-# earlier too. In top route 9 that took 15 buffers of the main branch to SLVT, and the top's
-# registers' skew against the lanes rose from 80.6 to 87.6 ps in flat timing. An earlier branch
-# also captures earlier, and on top route 11 the clock buffers of its list took the top's own worst
-# setup path from +5.1 to -28.9 ps (-4.6 ps with the list applied first).
+# paths that only flat timing sees: the top's cells on the failing setup paths of flat timing (into
+# the lanes' clock-gate enables, which the lane's view does not carry, and from the page inputs,
+# whose setup arcs in the view read about 10 ps shorter than the lane's own paths), listed by make
+# flat-eco-cells. The list holds the data part of each path only: on top route 9 it also held the
+# launch clock's buffers, which took 15 buffers of the main branch to SLVT and raised the top's
+# registers' skew against the lanes from 80.6 to 87.6 ps in flat timing, and on the grid trial of
+# top route 11 the same took the top's own worst setup path from +5.1 to -28.9 ps, since an
+# earlier branch also captures earlier. The list holds hold buffers too, so a swap stays only if
+# the worst hold slack does not fall.
 if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   set file [open $::env(ECO_FLAT_CELLS)]
   set listed 0
   set count 0
+  set undone 0
   foreach name [split [read $file] "\n"] {
     if {$name eq "" || [string index $name 0] eq "#"} continue
     incr listed
@@ -140,12 +143,21 @@ if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
     }
     set faster [get_lib_cells -quiet */${stem}SL]
     if {![llength $faster]} continue
+    set hold_before [sta::worst_slack_cmd min]
     replace_cell $cell [lindex $faster 0]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$hold_after < $hold_before} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr undone
+      puts [format "eco: flat list %s %s undone, worst hold %.1f to %.1f ps" $name $master \
+        [sta::time_sta_ui $hold_before] [sta::time_sta_ui $hold_after]]
+      continue
+    }
     dict set swapped [get_name $cell] "$master ${stem}SL"
     incr count
   }
   close $file
-  puts "eco: flat timing's list: $listed cells, $count swapped"
+  puts "eco: flat timing's list: $listed cells, $count swapped, $undone undone for hold"
 }
 
 # electrical: the driver of each pin over its slew or capacitance limit takes the SLVT flavor too,

@@ -2,7 +2,8 @@
 # ctrunk_macros stands at the east end of its row beside the west register file, where the core
 # grid's M5 straps stop at the macro's halo and the row's M1 and M2 rails carry its switching current
 # 3.5 um on from the last strap pair. It moves west along its row onto that pair, into a stretch that
-# only filler occupies, and its two nets are routed again.
+# only filler occupies, and its two nets are routed again. Where a logic cell stands on the pair, the
+# buffer takes the nearest filler-only stretch whose edge lies within one buffer width of the pair.
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $::env(RAIL_ECO_INPUT)
 
@@ -46,32 +47,75 @@ if {$pair_east - $pair_west > $width} {
 }
 
 # the buffer centred on the pair, on the row's sites
+# (the row that holds the buffer: rows are cut at the macros' halos)
 set row NULL
 foreach candidate [$block getRows] {
-  if {[[$candidate getBBox] yMin] == $bottom} {
+  set row_box [$candidate getBBox]
+  if {[$row_box yMin] == $bottom && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
     set row $candidate
   }
 }
+if {$row eq "NULL"} {
+  puts "RAIL ECO FAIL: no row holds ctrunk_macros"
+  exit 1
+}
 set site [[$row getSite] getWidth]
 set origin [lindex [$row getOrigin] 0]
-set target [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
-puts "rail eco: ctrunk_macros from [expr {[$box xMin] / double($dbu)}] to [expr {$target / double($dbu)}] um, strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um"
+set row_east [[$row getBBox] xMax]
+set centred [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
+puts "rail eco: strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um, centred target [expr {$centred / double($dbu)}] um"
 
-# a test case can put a cell in the way here, or define rail_eco_case_after_fill (make rail-eco-selftest)
+# a test case can put cells in the way here, or define rail_eco_case_after_fill (make rail-eco-selftest)
 if {[info exists ::env(RAIL_ECO_CASE)]} {
   source $::env(RAIL_ECO_CASE)
 }
 
-set fillers {}
-foreach inst [$block getInsts] {
-  set other [$inst getBBox]
-  if {$inst eq $buffer || [$other yMin] != $bottom || [$other xMax] <= $target || [$other xMin] >= $target + $width} continue
-  if {![[$inst getMaster] isFiller]} {
-    puts "RAIL ECO FAIL: [$inst getName] ([[$inst getMaster] getName]) stands where the buffer goes"
-    exit 1
+# the cells of the row that overlap [x, x + width), the buffer itself left out
+proc rail_eco_overlaps {block buffer bottom x width} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst eq $buffer || [$other yMin] != $bottom || [$other xMax] <= $x || [$other xMin] >= $x + $width} continue
+    lappend found $inst
   }
-  lappend fillers $inst
+  return $found
 }
+
+# candidate positions on the row's sites, nearest to the centred one first, whose span overlaps the
+# pair or ends within one buffer width of it
+set reach $width
+set candidates {}
+for {set x [expr {$centred - 2 * $width - $site * 2}]} {$x <= $centred + 2 * $width + $site * 2} {incr x $site} {
+  if {$x < $origin || $x + $width > $row_east} continue
+  if {$x + $width < $pair_west - $reach || $x > $pair_east + $reach} continue
+  lappend candidates [list [expr {abs($x - $centred)}] $x]
+}
+set target ""
+set fillers {}
+foreach candidate [lsort -integer -index 0 $candidates] {
+  set x [lindex $candidate 1]
+  set cells [rail_eco_overlaps $block $buffer $bottom $x $width]
+  set blocker ""
+  foreach inst $cells {
+    if {![[$inst getMaster] isFiller]} {
+      set blocker $inst
+      break
+    }
+  }
+  if {$blocker ne ""} {
+    puts "rail eco: [expr {$x / double($dbu)}] um taken by [$blocker getName] ([[$blocker getMaster] getName])"
+    continue
+  }
+  set target $x
+  set fillers $cells
+  break
+}
+if {$target eq ""} {
+  puts "RAIL ECO FAIL: logic cells stand at every position within [expr {$reach / double($dbu)}] um of the strap pair ([llength $candidates] tried)"
+  exit 1
+}
+set gap [expr {max(0, max($pair_west - ($target + $width), $target - $pair_east))}]
+puts "rail eco: ctrunk_macros from [expr {[$box xMin] / double($dbu)}] to [expr {$target / double($dbu)}] um, [expr {$gap / double($dbu)}] um from the strap pair"
 
 # move and route again
 set_routing_layers -signal M2-M7 -clock M2-M7

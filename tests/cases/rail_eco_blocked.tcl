@@ -1,10 +1,19 @@
-# a logic cell of the row moved onto the buffer's target
+# logic cells of the row moved, side by side, over every position within reach of the strap pair
+# (three buffer widths each side of the centred target), so that no filler-only stretch is left
+set window_west [expr {$centred - 3 * $width}]
+set window_east [expr {$centred + 4 * $width}]
+set cursor $window_west
+set moved 0
 foreach inst [$block getInsts] {
+  if {$cursor >= $window_east} break
   set other [$inst getBBox]
-  if {$inst ne $buffer && [$other yMin] == $bottom && ![[$inst getMaster] isFiller] && [$inst getName] ne "ctrunk_macros"
-      && [$other xMax] < $target} {
-    $inst setPlacementStatus PLACED
-    $inst setLocation $target $bottom
-    return
-  }
+  if {$inst eq $buffer || [$other yMin] != $bottom || [[$inst getMaster] isFiller] || [$other xMax] > $window_west - $width} continue
+  $inst setPlacementStatus PLACED
+  $inst setLocation $cursor $bottom
+  set cursor [expr {$cursor + [$other xMax] - [$other xMin]}]
+  incr moved
+}
+puts "rail eco case: $moved logic cells moved over [expr {$window_west / double($dbu)}] to [expr {$cursor / double($dbu)}] um"
+if {$cursor < $window_east} {
+  puts "rail eco case: too few logic cells in the row to cover the window"
 }

@@ -13,52 +13,52 @@ macros and four partitions.
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 7", with the testbench of commit ee89493, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
-on it eighteen times. The latest, "top sign-off 18" on the layout of record ("top route 9" after the ECO
-stage of commit e9377ea: the threshold swaps of commit 0ac270e, the rail ECO and the grid ECO, from the
-RTL frozen at 8fe0e84), timed with the lanes' sign-off views of commit 03b608d and with the testbench
-of commit ee89493, gives SIGNOFF OPEN with
+on it nineteen times. The latest, "top sign-off 19" on the layout of record ("top route 12", placed,
+balanced and routed on the lanes' timing views, after the ECO stage of the commit that adds
+`runs/top_signoff_19.txt`: threshold swaps, the rail ECO and the grid ECO, from the RTL frozen at
+8fe0e84), with the same lane views and the testbench of commit ee89493, gives SIGNOFF OPEN with
 28 checks passed: only the static drop is open, on the `tool:` rows where the analysis lumps each lane's
 current at the lane's centre. Every other node of the top is within its 1.5% share. The figures are recorded in
-`runs/signoff.csv`. Setup and hold are met in every mode and corner (+7.6 ps and +4.4 ps), and DRC, LVS,
+`runs/signoff.csv`. Setup and hold are met in every mode and corner (+5.7 ps and +7.7 ps), and DRC, LVS,
 routing, the clock checks, slew and capacitance pass. Flat timing across the hierarchy, an own check,
-meets setup (+7.6 ps), hold (+4.4 ps), the core clock's insertion (547.2 ps) and skew (87.7 ps), and
+meets setup (+10.8 ps), hold (+7.4 ps), the core clock's insertion (534.4 ps) and skew (70.4 ps), and
 misses only the pin-referenced budget of `page_tready`. The top's figures below are from that run and its
 flat timing unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
 
-The picture is the routed top of top route 9 after the ECO stage, written by ORFS's final report stage
+The picture is the routed top of top route 12 after the ECO stage, written by ORFS's final report stage
 (`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
 northwest pin, the H along the strip, the main register branch and the small west branch),
 `doc/images/kvs_top_congestion.png` its routing congestion, `doc/images/kvs_top_drop.png` the static drop
-of top sign-off 16 (the same in 17 and 18) at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
+of top sign-off 19 at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
 white crosses; `make picture-drop`), `doc/images/kvs_lane_route.png` the routed lane
 and `doc/images/kvs_top_place.png` the placed top (`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 7 | met |
-| `core_clk` period, top | 937 ps | setup +7.6 ps, hold +4.4 ps, every mode and corner; flat timing +7.6 ps setup, +4.4 ps hold | top sign-off 18, flat timing | met |
-| `dma_clk` period | 1,250 ps | setup met; +169.7 ps in flat timing at the slow corner | top sign-off 18, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 730 to 732 ps against 534 ps | top sign-off 18 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
-| Core insertion delay | at most 595 ps | latest register 535.1 ps in the lanes, 547.2 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 18 | met |
-| Core skew across lanes and top | at most 100 ps | 87.7 ps (slow corner), 43.3 ps (fast) | flat timing of top sign-off 18 | met |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top within the limit at every corner | lane sign-off 7, top sign-off 18 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it | lane sign-off 7, top sign-off 18 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 18 (electrical) | met |
-| SLVT share | at most 35% per level | lane 15.5%, top 26.2% (final, after the ECO) | checks on the final databases | met |
+| `core_clk` period, top | 937 ps | setup +5.7 ps, hold +7.7 ps, every mode and corner; flat timing +10.8 ps setup, +7.4 ps hold | top sign-off 19, flat timing | met |
+| `dma_clk` period | 1,250 ps | setup met; +173.5 ps in flat timing at the slow corner | top sign-off 19, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 728 to 731 ps against 534 ps | top sign-off 19 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
+| Core insertion delay | at most 595 ps | latest register 534.4 ps in the lanes, 505.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 19 | met |
+| Core skew across lanes and top | at most 100 ps | 70.4 ps (slow corner), 52.1 ps (fast) | flat timing of top sign-off 19 | met |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 9.3 ps on `core_clk`, 17.2 ps on `dma_clk` at SS | lane sign-off 7, top sign-off 19 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 37.1 ps) | lane sign-off 7, top sign-off 19 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 19 (electrical) | met |
+| SLVT share | at most 35% per level | lane 15.5%, top 26.0% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 18 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.97% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 18, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 18 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 19 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.96% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 19, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 19 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 18 | met |
-| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 18 | measured |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 19 | met |
+| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 19 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 7 | see the specification |
 
 ### RTL freeze
@@ -73,37 +73,32 @@ RTL change needs a reason from a report, a review or a failing test.
 The `page_tready` budget, the static drop and the planned sizes are listed in `signoff/pending` with their
 figures.
 
-* Flat timing, which sees inside the lanes, found 72 setup misses (-28.4 ps) into clock-gate enables inside
-  the lanes' queues after the first ECO. The lane's timing view carries no clock-gating check, so the top's
-  repair, ECO and sign-off never see these paths. The ECO now takes the cells that flat timing lists on them
-  to SLVT (`make flat-eco-cells`), launch-clock buffers included, and flat setup is met (+7.6 ps); the lasting
-  fix is a lane view that carries the gates' setup on the lane's inputs.
-* The pin-referenced budget of `page_tready` (design review R17): it reaches its port 730 to 732 ps after the
+* Flat timing, which sees inside the lanes, found 65 setup misses (-4.35 ps) on top route 12 after the
+  threshold swaps that its own timing called for, while sign-off read +5.7 ps. One path ends on a clock-gate
+  enable inside lane 0's queue, which the lane's timing view does not check; the other 64 start at the
+  page inputs, whose setup arcs the lane's view reads about 10 ps shorter than the lane's own paths. The ECO
+  takes the top's cells on the data part of those paths to SLVT (`make flat-eco-cells`: 20 cells, among them
+  the page inputs' hold buffers, each swap kept only if the worst hold slack does not fall), and flat
+  timing meets setup (+10.8 ps). The lasting fix is a lane view that carries the gates' setup and the page
+  inputs' full setup on the lane's inputs.
+* The pin-referenced budget of `page_tready` (design review R17): it reaches its port 728 to 731 ps after the
   clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of its tree at
-  about 522 ps, and the path from the flop to the port takes 209 ps. The planned early branch for the page
+  about 522 ps, and the path from the flop to the port takes about 207 ps. The planned early branch for the page
   port registers would break sign-off's rule that registers on port paths stay within 5% of the period of
   the mean clock arrival, and would still leave about 590 ps. Sign-off's port budgets, counted from the mean
-  clock arrival, pass with 309.6 ps to spare.
+  clock arrival, pass (309.6 ps to spare on top route 9; not measured again on top route 12).
 * Static drop: sign-off loads each lane's whole current on one row of its pin stripes at the lane's centre,
   and reads 5.02% on VDD and 2.96% on VSS on those rows alone (`tool:` rows, tried again with signoff 1.6d in
-  top sign-offs 12 to 18 and in a run of the grid and ir checks alone, with the same result). The project's
+  top sign-offs 12 to 19 and in two runs of the grid and ir checks alone, with the same result). The project's
   own check `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes
   at the lanes' pins (0.55% VDD, 0.92% VSS).
   Every other node is within 1.5% since the ECO stage added M8 and M9 straps between the floorplan's,
-  moved the register files' clock buffer onto an M5 strap pair and the bump rows were staggered (top
-  sign-offs 16 to 18; `runs/top_route.rst`, "Top supply ECO"). The register files are judged at 5.16 mW each
+  moved the register files' clock buffer onto or beside an M5 strap pair and the bump rows were staggered
+  (top sign-offs 16 to 19; `runs/top_route.rst`, "Top supply ECO"). The register files are judged at 5.16 mW each
   there (their Liberty view's 4.16 mW plus the 1 mW that the locked limits' `macro_mw` adds), five times
   the 1 mW a 64x64 macro that the specification's drop budget states.
-* The top's flow reads the lane's flow views, which carry the delay of the SDC's BUFx2 input driver in every
-  arc that starts at an input (43 ps on each clock-to-output and clock-tree arc at SS, 16 ps at FF). The top's
-  trunk therefore balanced its registers about 42 ps later than the lanes' own tree, and the top's latest
-  register comes 12 ps after the lanes' in flat timing. Sign-off reads the lane's sign-off views, written
-  without the drivers, since top sign-off 17, and agrees with flat timing on setup and hold. A top route on
-  the sign-off views (top route 11) routed clean and met setup after the threshold swaps, and stopped in the
-  rail ECO, whose target holds a logic cell in that placement, so the layout of record was not rebuilt
-  (`runs/top_route.rst`, "Sign-off views of the lane" and "Top route 11").
-* The top's own LEF and Liberty views (`make views-top`) have been read back once in OpenROAD, and no timing
-  has been run against them.
+* The top's own LEF and Liberty views (`make views-top`, written again from top route 12) have been read back
+  once in OpenROAD (from top route 9), and no timing has been run against them.
 * The locked planned sizes (48,000 cells a lane, 32,000 at the top) are twice the specification's.
 * Mutant survivors still without a test are listed below.
 
@@ -111,21 +106,22 @@ figures.
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 16's layout with four final lanes: 28 of 28 pass |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 16's layout with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 9's netlists and SPEF after the ECO stage (layout of top sign-offs 16 to 18, run after each), every mode at both corners: setup +7.6 ps and hold +4.4 ps, insertion up to 547.2 ps, skew 87.7 ps; `page_tready` at 730 to 732 ps: fails on that alone |
-| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 16's layout passes (26.2% SLVT) |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 19's layout with four final lanes: 28 of 28 pass |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 19's layout with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 12's netlists and SPEF after the ECO stage (layout of top sign-off 19), every mode at both corners: setup +10.8 ps and hold +7.4 ps, insertion up to 534.4 ps, skew 70.4 ps; `page_tready` at 728 to 731 ps: fails on that alone |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 19's layout passes (26.0% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
-| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 16 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.18% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
+| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 19 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.19% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
 flat-selftest lane-feed-selftest`, and on the routed top `make grid-eco-selftest rail-eco-selftest` for
-the grid ECO's comparison of the grid, the rail ECO's check that only filler stands where the buffer
-goes, and its placement check after the fill, on a cell moved half a site off its row). The rail ECO's
+the grid ECO's comparison of the grid, the rail ECO's check that some filler-only stretch within one
+buffer width of the strap pair is left, and its placement check after the fill, on a cell moved half a
+site off its row). The rail ECO's
 check that no routing violation is left has not been run to its end on a bad input: a case that walled
 the buffer in was stopped after 45 minutes, ten of the router's thirty rounds (`runs/top_route.rst`).
 
-Mutants: the top's first draw (top sign-offs 13 and 15 to 18) catches 30 of 30 and 19 of 20 in control logic, and the
+Mutants: the top's first draw (top sign-offs 13 and 15 to 19) catches 30 of 30 and 19 of 20 in control logic, and the
 lane's first draw (lane sign-off 7) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
 head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
 sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
