@@ -24,7 +24,7 @@ export TMPDIR := /tmp
 .NOTPARALLEL:
 
 .PHONY: all ci checks-lane checks-top kit synth synth-lane synth-top floorplan-lane pdn-lane scan-lane place-lane \
-        abstract-lane floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
+        abstract-lane view-derates-selftest floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
 
 all: place-lane place-top checks
 
@@ -102,6 +102,25 @@ $(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
 
+# the view's derated constraints must stop on a view that is not write_timing_model's own: a copy of
+# the lane's session in a folder of its own, with one setup constraint raised by 5 ps
+VIEW_SELFTEST := $(BUILD)/view_derates_selftest
+.PHONY: view-derates-selftest
+view-derates-selftest: $(LANE)/$(LANE_VIEW_SOURCE).odb
+	rm -rf $(VIEW_SELFTEST)
+	mkdir -p $(VIEW_SELFTEST)
+	ln -s $(LANE)/$(LANE_VIEW_SOURCE).odb $(VIEW_SELFTEST)/$(LANE_VIEW_SOURCE).odb
+	if [ -f $(LANE)/$(LANE_VIEW_SOURCE).spef ]; then ln -s $(LANE)/$(LANE_VIEW_SOURCE).spef $(VIEW_SELFTEST)/$(LANE_VIEW_SOURCE).spef; fi
+	@if LEVEL=kvs_lane LEVEL_DIR=$(VIEW_SELFTEST) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow \
+	  VIEW_DERATES_CASE=$(PROJECT_HOME)/tests/cases/view_derates_altered.tcl \
+	  $(OPENROAD) flow/kvs_lane/abstract.tcl > $(VIEW_SELFTEST)/session.log 2>&1; then \
+	  echo "FAIL: the view's derated constraints passed an altered view"; exit 1; \
+	elif grep -q 'view derates: .* without derates, the view' $(VIEW_SELFTEST)/session.log; then \
+	  echo "ok: the view's derated constraints stopped on an altered view: $$(grep -h 'Error: .*view derates' $(VIEW_SELFTEST)/session.log)"; \
+	else \
+	  echo "FAIL: the view session stopped for another reason"; tail -5 $(VIEW_SELFTEST)/session.log; exit 1; \
+	fi
+
 # top stages
 TOP_ENV = LEVEL=kvs_top LEVEL_DIR=$(BUILD)/kvs_top LANE_DIR=$(LANE)
 TOP := $(BUILD)/kvs_top
@@ -141,7 +160,7 @@ checks-top: $(TOP)/5_place.odb $(KIT)/dont_use.txt
 
 # continuous integration: the lane through placement with every flow check, and each level's
 # constraints held to its limits
-ci: check-selftest xprop-rtl xprop-selftest flat-selftest checks-lane abstract-lane synth-top
+ci: check-selftest xprop-rtl xprop-selftest flat-selftest checks-lane abstract-lane view-derates-selftest synth-top
 	signoff run signoff/kvs_lane.toml --early $(LANE)/5_place.odb
 	signoff run signoff/kvs_top.toml --early $(TOP)/synth.v
 

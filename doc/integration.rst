@@ -33,7 +33,9 @@ The Makefile builds every view from the checkout (``make abstract-lane``, ``view
      - yes
      - One file for each corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written
        alone. Port arcs include the clock insertion to the port registers and no input driver, so the
-       integrating level adds its own drivers.
+       integrating level adds its own drivers. The inputs' setup and hold constraints carry the level's
+       5% derates (``write_timing_model`` leaves them out, and ``flow/common/view_derates.tcl`` puts them
+       back); the clock-to-output arcs do not, since the integrating level derates them as cell delays.
    * - Netlist
      - yes
      - yes

@@ -309,6 +309,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 27 rounds
      - DRC, LVS and routing clean
      - 3,975
+   * - top route 12, the same layout, timed with the lane views whose input constraints carry the lane's derates, top sign-off 20
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +5.7 (SS, top sign-off 20); flat timing +10.8
+     - 0; flat timing 0
+     - met (+2.6, FF, a scan input into lane 0; flat timing +7.4)
+     - 0 after 27 rounds
+     - DRC, LVS and routing clean
+     - 3,975
 
 .. toctree::
 

@@ -22,7 +22,7 @@ kvs_top,core_area_um2,93778.6
 kvs_top,die_area_um2,95187.6
 kvs_top,excepted_endpoints,2042
 kvs_top,exceptions,14
-kvs_top,hold_slack_ns,0.00772
+kvs_top,hold_slack_ns,0.002588
 kvs_top,max_delays_ns,12.187
 kvs_top,period_ns,0.937
 kvs_top,power_mw,133.711

@@ -36,6 +36,13 @@ if {[file exists $spef]} {
 report_clock_latency -clock core_clk
 
 write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $build/kvs_lane_$corner.lib
+# the inputs' setup and hold constraints again, with the SDC's derates (flow/common/view_derates.tcl)
+source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
+# a test case can alter the written view here (make view-derates-selftest)
+if {[info exists ::env(VIEW_DERATES_CASE)]} {
+  source $::env(VIEW_DERATES_CASE)
+}
+view_derate_inputs $build/kvs_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/kvs_lane.lef
 }

@@ -13,6 +13,9 @@ report_clock_latency -clock dma_clk
 set corner [lindex $corners 0]
 file mkdir $::env(VIEWS_OUTPUT)
 write_timing_model -library_name kvs_top_$corner -cell_name kvs_top $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
+# the inputs' setup and hold constraints again, with the SDC's derates (flow/common/view_derates.tcl)
+source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
+view_derate_inputs $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUTPUT)/kvs_top.lef
 }

@@ -13,13 +13,13 @@ macros and four partitions.
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 7", with the testbench of commit ee89493, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
-on it nineteen times. The latest, "top sign-off 19" on the layout of record ("top route 12", placed,
-balanced and routed on the lanes' timing views, after the ECO stage of the commit that adds
-`runs/top_signoff_19.txt`: threshold swaps, the rail ECO and the grid ECO, from the RTL frozen at
-8fe0e84), with the same lane views and the testbench of commit ee89493, gives SIGNOFF OPEN with
+on it twenty times. The latest, "top sign-off 20" on the layout of record ("top route 12", placed,
+balanced and routed on the lanes' timing views, after the ECO stage of commit 935e75b: threshold
+swaps, the rail ECO and the grid ECO, from the RTL frozen at 8fe0e84), with the lanes' views whose
+input constraints now carry the lane's derates and the testbench of commit ee89493, gives SIGNOFF OPEN with
 28 checks passed: only the static drop is open, on the `tool:` rows where the analysis lumps each lane's
 current at the lane's centre. Every other node of the top is within its 1.5% share. The figures are recorded in
-`runs/signoff.csv`. Setup and hold are met in every mode and corner (+5.7 ps and +7.7 ps), and DRC, LVS,
+`runs/signoff.csv`. Setup and hold are met in every mode and corner (+5.7 ps and +2.6 ps), and DRC, LVS,
 routing, the clock checks, slew and capacitance pass. Flat timing across the hierarchy, an own check,
 meets setup (+10.8 ps), hold (+7.4 ps), the core clock's insertion (534.4 ps) and skew (70.4 ps), and
 misses only the pin-referenced budget of `page_tready`. The top's figures below are from that run and its
@@ -32,33 +32,33 @@ The picture is the routed top of top route 12 after the ECO stage, written by OR
 (`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
 northwest pin, the H along the strip, the main register branch and the small west branch),
 `doc/images/kvs_top_congestion.png` its routing congestion, `doc/images/kvs_top_drop.png` the static drop
-of top sign-off 19 at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
+of top sign-off 19 (the same in 20) at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
 white crosses; `make picture-drop`), `doc/images/kvs_lane_route.png` the routed lane
 and `doc/images/kvs_top_place.png` the placed top (`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 7 | met |
-| `core_clk` period, top | 937 ps | setup +5.7 ps, hold +7.7 ps, every mode and corner; flat timing +10.8 ps setup, +7.4 ps hold | top sign-off 19, flat timing | met |
-| `dma_clk` period | 1,250 ps | setup met; +173.5 ps in flat timing at the slow corner | top sign-off 19, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 728 to 731 ps against 534 ps | top sign-off 19 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
+| `core_clk` period, top | 937 ps | setup +5.7 ps, hold +2.6 ps (a scan input into lane 0, FF), every mode and corner; flat timing +10.8 ps setup, +7.4 ps hold | top sign-off 20, flat timing | met |
+| `dma_clk` period | 1,250 ps | setup met; +173.5 ps in flat timing at the slow corner | top sign-off 20, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 728 to 731 ps against 534 ps | top sign-off 20 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
 | Core insertion delay | at most 595 ps | latest register 534.4 ps in the lanes, 505.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 19 | met |
 | Core skew across lanes and top | at most 100 ps | 70.4 ps (slow corner), 52.1 ps (fast) | flat timing of top sign-off 19 | met |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 9.3 ps on `core_clk`, 17.2 ps on `dma_clk` at SS | lane sign-off 7, top sign-off 19 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 37.1 ps) | lane sign-off 7, top sign-off 19 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 19 (electrical) | met |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 9.3 ps on `core_clk`, 17.2 ps on `dma_clk` at SS | lane sign-off 7, top sign-off 20 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 37.1 ps) | lane sign-off 7, top sign-off 20 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 20 (electrical) | met |
 | SLVT share | at most 35% per level | lane 15.5%, top 26.0% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 19 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.96% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 19, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 19 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 20 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.96% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 20, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 20 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 19 | met |
-| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 19 | measured |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 20 | met |
+| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 20 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 7 | see the specification |
 
 ### RTL freeze
@@ -76,11 +76,17 @@ figures.
 * Flat timing, which sees inside the lanes, found 65 setup misses (-4.35 ps) on top route 12 after the
   threshold swaps that its own timing called for, while sign-off read +5.7 ps. One path ends on a clock-gate
   enable inside lane 0's queue, which the lane's timing view does not check; the other 64 start at the
-  page inputs, whose setup arcs the lane's view reads about 10 ps shorter than the lane's own paths. The ECO
-  takes the top's cells on the data part of those paths to SLVT (`make flat-eco-cells`: 20 cells, among them
-  the page inputs' hold buffers, each swap kept only if the worst hold slack does not fall), and flat
-  timing meets setup (+10.8 ps). The lasting fix is a lane view that carries the gates' setup and the page
-  inputs' full setup on the lane's inputs.
+  page inputs. The ECO takes the top's cells on the data part of those paths to SLVT (`make flat-eco-cells`:
+  20 cells, among them the page inputs' hold buffers, each swap kept only if the worst hold slack does not
+  fall), and flat timing meets setup (+10.8 ps). Two causes of the gap were measured (`runs/top_route.rst`,
+  "Derates in the timing views"): the SDC counts input delays from the register at the mean clock arrival of
+  the level that reads it (28.5 ps later in flat timing), and `write_timing_model` left the 5% derates out
+  of every input constraint of a view (30.4 ps on `page_tvalid`). The views' input constraints are now
+  computed again with the derates (`flow/common/view_derates.tcl`, raised by up to 30.5 ps at SS), and top
+  sign-off 20 reads them; the clock-gate enables inside the lanes are still not in the views.
+* The layout of record was placed, balanced and hold-repaired with the lane views as written before their
+  input constraints carried the derates. With the new views sign-off's hold at FF is +2.6 ps (a scan input
+  into lane 0), against +7.7 ps before; flat timing, which needs no view, reads +7.4 ps.
 * The pin-referenced budget of `page_tready` (design review R17): it reaches its port 728 to 731 ps after the
   clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of its tree at
   about 522 ps, and the path from the flop to the port takes about 207 ps. The planned early branch for the page
@@ -114,7 +120,7 @@ figures.
 | Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 19 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.19% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
-flat-selftest lane-feed-selftest`, and on the routed top `make grid-eco-selftest rail-eco-selftest` for
+flat-selftest lane-feed-selftest view-derates-selftest`, the last for the views' derated input constraints, and on the routed top `make grid-eco-selftest rail-eco-selftest` for
 the grid ECO's comparison of the grid, the rail ECO's check that some filler-only stretch within one
 buffer width of the strap pair is left, and its placement check after the fill, on a cell moved half a
 site off its row). The rail ECO's
