@@ -43,6 +43,15 @@ $(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/kvs_lane.lef flow/kvs_top/vie
 	  grep -h '^views:' $(TOP_VIEWS)/$$corner.log; \
 	done
 
+# the top's own views timed against the routed top, port by port, at the slow and fast corners
+# (scripts/check_top_views.py); the resets, which the SDC bounds by set_max_delay alone, are left out
+.PHONY: views-top-check
+views-top-check: $(TOP_VIEWS)/kvs_top.lef
+	$(TOP_ENV) $(PYTHON) scripts/check_top_views.py --database $(TOP_FINAL) --views $(TOP_VIEWS) --lane-dir $(LANE) \
+	  --sdc constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc --corners slow fast \
+	  --skip core_rst_n dma_rst_n --out $(BUILD)/views_check 2>&1 | tee $(BUILD)/views_check.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # the top's bump feeds for sign-off's drop analysis, from the top's final power grid (after the
 # grid ECO). The generated part is committed, so that sign-off reads it from a clean checkout.
 .PHONY: bumps-top
@@ -64,8 +73,9 @@ grid-eco-selftest:
 	  echo "FAIL: the grid ECO failed for another reason"; tail -5 $(TOP)/eco/selftest/grid_eco.log; exit 1; \
 	fi
 
-# the rail ECO must stop when logic cells stand at every position near the strap pair, and when the placement
-# is not legal after the fill (that case routes first, about 20 minutes)
+# the rail ECO must stop when logic cells stand at every position near the strap pair, when the placement
+# is not legal after the fill (that case routes first, about 20 minutes), and when the route leaves
+# violations (the router stopped after its first pass)
 define rail_eco_case
 	mkdir -p $(TOP)/eco/selftest
 	@if $(TOP_ENV) RAIL_ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb RAIL_ECO_OUTPUT=$(TOP)/eco/selftest/rail.odb \
@@ -79,9 +89,11 @@ define rail_eco_case
 	fi
 endef
 
-.PHONY: rail-eco-selftest rail-eco-selftest-blocked rail-eco-selftest-off-site
-rail-eco-selftest: rail-eco-selftest-blocked rail-eco-selftest-off-site
+.PHONY: rail-eco-selftest rail-eco-selftest-blocked rail-eco-selftest-off-site rail-eco-selftest-unrouted
+rail-eco-selftest: rail-eco-selftest-blocked rail-eco-selftest-off-site rail-eco-selftest-unrouted
 rail-eco-selftest-blocked:
 	$(call rail_eco_case,rail_eco_blocked,logic cells at every position near the strap pair,logic cells stand at every position)
 rail-eco-selftest-off-site:
 	$(call rail_eco_case,rail_eco_off_site,a cell off its site,check_placement)
+rail-eco-selftest-unrouted:
+	$(call rail_eco_case,rail_eco_unrouted,a route stopped after the router's first pass,[0-9][0-9]* routing violations left)

@@ -1,0 +1,33 @@
+# Port timing of the top for the check of its own views (scripts/check_top_views.py): either the
+# routed top with its lanes' views and its extraction (VIEWS_CHECK_MODE=layout) or the top's own
+# Liberty view in a wrapper (VIEWS_CHECK_MODE=view), under the same port constraints. For every port,
+# the worst setup and hold slack of the paths that start or end there is written, one line a port.
+set mode $::env(VIEWS_CHECK_MODE)
+if {$mode eq "layout"} {
+  # the same libraries as the session that wrote the views (flow/kvs_top/views.tcl)
+  source $::env(PROJECT_HOME)/flow/common/libraries.tcl
+  read_db $::env(VIEWS_CHECK_DATABASE).odb
+  read_spef $::env(VIEWS_CHECK_DATABASE).spef
+} elseif {$mode eq "view"} {
+  define_corners $::env(CORNERS)
+  read_liberty $::env(VIEWS_CHECK_TOP_LIB)
+  read_verilog $::env(VIEWS_CHECK_NETLIST)
+  link_design kvs_top_wrapper
+} else {
+  error "views check: unknown mode $mode"
+}
+read_sdc $::env(VIEWS_CHECK_SDC)
+
+set out [open $::env(VIEWS_CHECK_OUT) w]
+foreach {direction ports option} [list input [all_inputs] -from output [all_outputs] -to] {
+  foreach port $ports {
+    set row [list $direction [get_full_name $port]]
+    foreach side {max min} {
+      set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      lappend row [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "-"}]
+    }
+    puts $out [join $row "\t"]
+  }
+}
+close $out
+puts "views check: wrote $::env(VIEWS_CHECK_OUT)"

@@ -103,8 +103,13 @@ figures.
   (top sign-offs 16 to 19; `runs/top_route.rst`, "Top supply ECO"). The register files are judged at 5.16 mW each
   there (their Liberty view's 4.16 mW plus the 1 mW that the locked limits' `macro_mw` adds), five times
   the 1 mW a 64x64 macro that the specification's drop budget states.
-* The top's own LEF and Liberty views (`make views-top`, written again from top route 12) have been read back
-  once in OpenROAD (from top route 9), and no timing has been run against them.
+* The timing views' clock-to-output arcs (`make views-top-check`, which fails on them): timed against the
+  routed top port by port, the top's own views agree on every input to 0.01 ps, derates included, but their
+  clock-to-output arcs are longer than the top's own paths with an ideal clock edge, so hold through them
+  reads 14.0 to 28.2 ps optimistic at SS (8.6 to 14.4 ps at FF) and setup 10.5 to 12.7 ps pessimistic.
+  The lanes' views share it (about 10 ps on `progress_done`), so top sign-off's hold on paths from the
+  lanes' outputs is optimistic by about that much; flat timing, which reads the lanes' netlists, meets
+  hold (+7.4 ps) on the same layout (`runs/top_route.rst`, "The top's views timed against the routed top").
 * The locked planned sizes (48,000 cells a lane, 32,000 at the top) are twice the specification's.
 * Mutant survivors still without a test are listed below.
 
@@ -117,17 +122,18 @@ figures.
 | Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 12's netlists and SPEF after the ECO stage (layout of top sign-off 19), every mode at both corners: setup +10.8 ps and hold +7.4 ps, insertion up to 534.4 ps, skew 70.4 ps; `page_tready` at 728 to 731 ps: fails on that alone |
 | Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 19's layout passes (26.0% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
+| The top's views against the routed top (`make views-top-check`) | worst setup and hold slack of every port within 2 ps of the routed top's, same port constraints, slow and fast | views of commit aaa98b9 on top route 12: 297 inputs agree to 0.01 ps; 228 outputs off by up to 28.2 ps (hold, SS): fails |
 | Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 19 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.19% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
-flat-selftest lane-feed-selftest view-derates-selftest`, the last for the views' derated input constraints, and on the routed top `make grid-eco-selftest rail-eco-selftest` for
-the grid ECO's comparison of the grid, the rail ECO's check that some filler-only stretch within one
-buffer width of the strap pair is left, and its placement check after the fill, on a cell moved half a
-site off its row). The rail ECO's
-check that no routing violation is left has not been run to its end on a bad input: a case that walled
-the buffer in was stopped after 45 minutes, ten of the router's thirty rounds (`runs/top_route.rst`).
+flat-selftest lane-feed-selftest view-derates-selftest`, the last for the views' derated input constraints,
+and on the routed top `make grid-eco-selftest rail-eco-selftest` for the grid ECO's comparison of the grid,
+the rail ECO's check that some filler-only stretch within one buffer width of the strap pair is left, its
+placement check after the fill, on a cell moved half a site off its row, and its check that no routing
+violation is left, on a route stopped after the router's first pass: 10 violations). `make views-top-check`
+fails on the real views' output arcs, as listed above.
 
-Mutants: the top's first draw (top sign-offs 13 and 15 to 19) catches 30 of 30 and 19 of 20 in control logic, and the
+Mutants: the top's first draw (top sign-offs 13 and 15 to 20) catches 30 of 30 and 19 of 20 in control logic, and the
 lane's first draw (lane sign-off 7) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
 head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
 sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
