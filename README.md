@@ -22,8 +22,10 @@ current at the lane's centre. Every other node of the top is within its 1.5% sha
 `runs/signoff.csv`. Setup and hold are met in every mode and corner (+5.7 ps and +2.6 ps), and DRC, LVS,
 routing, the clock checks, slew and capacitance pass. Flat timing across the hierarchy, an own check,
 meets setup (+10.8 ps), hold (+7.4 ps), the core clock's insertion (534.4 ps) and skew (70.4 ps), and
-misses only the pin-referenced budget of `page_tready`. The top's figures below are from that run and its
-flat timing unless a row says otherwise.
+misses only the pin-referenced budget of `page_tready`. The own check of the top's timing views against
+the routed top fails on their clock-to-output arcs, which make hold through any of the project's views up
+to 28 ps optimistic (open items below). The top's figures below are from that run and its flat timing
+unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
