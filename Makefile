@@ -24,7 +24,7 @@ export TMPDIR := /tmp
 .NOTPARALLEL:
 
 .PHONY: all ci checks-lane checks-top kit synth synth-lane synth-top floorplan-lane pdn-lane scan-lane place-lane \
-        abstract-lane view-derates-selftest floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
+        abstract-lane view-derates-selftest view-min-arcs-selftest floorplan-top pdn-top scan-top place-top checks check-selftest flow-selftest clean
 
 all: place-lane place-top checks
 
@@ -94,10 +94,12 @@ $(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/kvs_lane/reg
 
 # the views come from the placed lane until the routed one exists, one session for each corner,
 # because a session with several corners gives every view the slow clock-to-output. They leave the
-# SDC's input drivers out, and both the top's flow and its sign-off read them.
+# SDC's input drivers and output loads out (flow/common/view_sdc.tcl), and both the top's flow and
+# its sign-off read them.
 LANE_VIEW_SOURCE ?= 5_place
 
-$(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
+$(LANE)/kvs_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/kvs_lane/abstract.tcl flow/common/view_sdc.tcl flow/common/view_derates.tcl flow/common/view_min_arcs.tcl \
+  constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=fast $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(LANE_ENV) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow $(OPENROAD) flow/kvs_lane/abstract.tcl 2>&1 | tee $(LANE)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
@@ -112,13 +114,32 @@ view-derates-selftest: $(LANE)/$(LANE_VIEW_SOURCE).odb
 	ln -s $(LANE)/$(LANE_VIEW_SOURCE).odb $(VIEW_SELFTEST)/$(LANE_VIEW_SOURCE).odb
 	if [ -f $(LANE)/$(LANE_VIEW_SOURCE).spef ]; then ln -s $(LANE)/$(LANE_VIEW_SOURCE).spef $(VIEW_SELFTEST)/$(LANE_VIEW_SOURCE).spef; fi
 	@if LEVEL=kvs_lane LEVEL_DIR=$(VIEW_SELFTEST) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow \
-	  VIEW_DERATES_CASE=$(PROJECT_HOME)/tests/cases/view_derates_altered.tcl \
+	  VIEW_CASE=$(PROJECT_HOME)/tests/cases/view_derates_altered.tcl \
 	  $(OPENROAD) flow/kvs_lane/abstract.tcl > $(VIEW_SELFTEST)/session.log 2>&1; then \
 	  echo "FAIL: the view's derated constraints passed an altered view"; exit 1; \
 	elif grep -q 'view derates: .* without derates, the view' $(VIEW_SELFTEST)/session.log; then \
 	  echo "ok: the view's derated constraints stopped on an altered view: $$(grep -h 'Error: .*view derates' $(VIEW_SELFTEST)/session.log)"; \
 	else \
 	  echo "FAIL: the view session stopped for another reason"; tail -5 $(VIEW_SELFTEST)/session.log; exit 1; \
+	fi
+
+# the views' earliest output arcs must stop on a view that is not write_timing_model's own: a copy
+# of the lane's session in a folder of its own, with one clock-to-output arc raised by 5 ps
+MIN_ARCS_SELFTEST := $(BUILD)/view_min_arcs_selftest
+.PHONY: view-min-arcs-selftest
+view-min-arcs-selftest: $(LANE)/$(LANE_VIEW_SOURCE).odb
+	rm -rf $(MIN_ARCS_SELFTEST)
+	mkdir -p $(MIN_ARCS_SELFTEST)
+	ln -s $(LANE)/$(LANE_VIEW_SOURCE).odb $(MIN_ARCS_SELFTEST)/$(LANE_VIEW_SOURCE).odb
+	if [ -f $(LANE)/$(LANE_VIEW_SOURCE).spef ]; then ln -s $(LANE)/$(LANE_VIEW_SOURCE).spef $(MIN_ARCS_SELFTEST)/$(LANE_VIEW_SOURCE).spef; fi
+	@if LEVEL=kvs_lane LEVEL_DIR=$(MIN_ARCS_SELFTEST) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow \
+	  VIEW_CASE=$(PROJECT_HOME)/tests/cases/view_min_arcs_altered.tcl \
+	  $(OPENROAD) flow/kvs_lane/abstract.tcl > $(MIN_ARCS_SELFTEST)/session.log 2>&1; then \
+	  echo "FAIL: the views' earliest output arcs passed an altered view"; exit 1; \
+	elif grep -q 'view min arcs: .* at its own load, the view' $(MIN_ARCS_SELFTEST)/session.log; then \
+	  echo "ok: the views' earliest output arcs stopped on an altered view: $$(grep -h 'Error: .*view min arcs' $(MIN_ARCS_SELFTEST)/session.log)"; \
+	else \
+	  echo "FAIL: the view session stopped for another reason"; tail -5 $(MIN_ARCS_SELFTEST)/session.log; exit 1; \
 	fi
 
 # top stages
@@ -160,7 +181,7 @@ checks-top: $(TOP)/5_place.odb $(KIT)/dont_use.txt
 
 # continuous integration: the lane through placement with every flow check, and each level's
 # constraints held to its limits
-ci: check-selftest xprop-rtl xprop-selftest flat-selftest checks-lane abstract-lane view-derates-selftest synth-top
+ci: check-selftest xprop-rtl xprop-selftest flat-selftest checks-lane abstract-lane view-derates-selftest view-min-arcs-selftest synth-top
 	signoff run signoff/kvs_lane.toml --early $(LANE)/5_place.odb
 	signoff run signoff/kvs_top.toml --early $(TOP)/synth.v
 

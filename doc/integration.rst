@@ -32,10 +32,15 @@ The Makefile builds every view from the checkout (``make abstract-lane``, ``view
      - yes
      - yes
      - One file for each corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written
-       alone. Port arcs include the clock insertion to the port registers and no input driver, so the
-       integrating level adds its own drivers. The inputs' setup and hold constraints carry the level's
-       5% derates (``write_timing_model`` leaves them out, and ``flow/common/view_derates.tcl`` puts them
-       back); the clock-to-output arcs do not, since the integrating level derates them as cell delays.
+       alone. Port arcs include the clock insertion to the port registers, no input driver and no output
+       load, so the integrating level adds its own drivers and loads. The inputs' setup and hold
+       constraints carry the level's 5% derates (``write_timing_model`` leaves them out, and
+       ``flow/common/view_derates.tcl`` puts them back); the clock-to-output arcs do not, since the
+       integrating level derates them as cell delays. Every output has two clock-to-output arcs: the
+       latest arrival, which setup reads, and a copy with ``sdf_cond : "EARLIEST"`` holding the earliest
+       arrival, which hold reads (``flow/common/view_min_arcs.tcl``); a tool that merges arcs by
+       condition must keep both. ``make views-lane-check views-top-check`` time each level's views
+       against its routed layout, port by port: within 0.91 ps at SS and FF.
    * - Netlist
      - yes
      - yes

@@ -35,7 +35,7 @@ TOP_VIEWS := $(TOP)/views
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/kvs_top.lef
 
-$(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/kvs_lane.lef flow/kvs_top/views.tcl flow/common/view_sdc.tcl constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
+$(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/kvs_lane.lef flow/kvs_top/views.tcl flow/common/view_sdc.tcl flow/common/view_derates.tcl flow/common/view_min_arcs.tcl constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
 	mkdir -p $(TOP_VIEWS)
 	for corner in fast typical slow; do \
 	  LEVEL=kvs_top LEVEL_DIR=$(TOP) LANE_DIR=$(LANE) VIEWS_DATABASE=$(TOP_FINAL) VIEWS_OUTPUT=$(TOP_VIEWS) \
@@ -43,14 +43,42 @@ $(TOP_VIEWS)/kvs_top.lef: $(TOP_FINAL).gds $(LANE)/kvs_lane.lef flow/kvs_top/vie
 	  grep -h '^views:' $(TOP_VIEWS)/$$corner.log; \
 	done
 
+# the lane's views timed against the routed lane in the same way (the lane's SDC bounds no port by
+# set_max_delay alone)
+.PHONY: views-lane-check
+views-lane-check: $(LANE)/kvs_lane.lef
+	$(LANE_ENV) $(PYTHON) scripts/check_views.py --module kvs_lane --database $(LANE)/final --views $(LANE) \
+	  --lane-dir $(LANE) --sdc constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc --corners slow fast \
+	  --out $(BUILD)/views_check_lane 2>&1 | tee $(BUILD)/views_check_lane.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # the top's own views timed against the routed top, port by port, at the slow and fast corners
-# (scripts/check_top_views.py); the resets, which the SDC bounds by set_max_delay alone, are left out
+# (scripts/check_views.py); the resets, which the SDC bounds by set_max_delay alone, are left out
 .PHONY: views-top-check
 views-top-check: $(TOP_VIEWS)/kvs_top.lef
-	$(TOP_ENV) $(PYTHON) scripts/check_top_views.py --database $(TOP_FINAL) --views $(TOP_VIEWS) --lane-dir $(LANE) \
+	$(TOP_ENV) $(PYTHON) scripts/check_views.py --module kvs_top --database $(TOP_FINAL) --views $(TOP_VIEWS) --lane-dir $(LANE) \
 	  --sdc constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc --corners slow fast \
 	  --skip core_rst_n dma_rst_n --out $(BUILD)/views_check 2>&1 | tee $(BUILD)/views_check.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# the views check must fail on views without their earliest output arcs, whose hold is optimistic
+VIEWS_SELFTEST := $(BUILD)/views_check_selftest
+.PHONY: views-top-check-selftest
+views-top-check-selftest: $(TOP_VIEWS)/kvs_top.lef
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)/views
+	for corner in slow fast; do \
+	  $(PYTHON) tests/cases/views_without_earliest.py $(TOP_VIEWS)/kvs_top_$$corner.lib $(VIEWS_SELFTEST)/views/kvs_top_$$corner.lib || exit 1; \
+	done
+	@if $(TOP_ENV) $(PYTHON) scripts/check_views.py --module kvs_top --database $(TOP_FINAL) --views $(VIEWS_SELFTEST)/views --lane-dir $(LANE) \
+	  --sdc constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc --corners slow fast \
+	  --skip core_rst_n dma_rst_n --out $(VIEWS_SELFTEST)/check > $(VIEWS_SELFTEST)/check.log 2>&1; then \
+	  echo "FAIL: the views check passed views without their earliest output arcs"; exit 1; \
+	elif grep -q '^  slow: .* hold: layout' $(VIEWS_SELFTEST)/check.log && grep -q '^VIEWS CHECK FAIL' $(VIEWS_SELFTEST)/check.log; then \
+	  echo "ok: the views check failed on views without their earliest output arcs: $$(grep -h '^slow:' $(VIEWS_SELFTEST)/check.log)"; \
+	else \
+	  echo "FAIL: the views check failed for another reason"; tail -5 $(VIEWS_SELFTEST)/check.log; exit 1; \
+	fi
 
 # the top's bump feeds for sign-off's drop analysis, from the top's final power grid (after the
 # grid ECO). The generated part is committed, so that sign-off reads it from a clean checkout.

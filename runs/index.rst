@@ -318,6 +318,24 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0 after 27 rounds
      - DRC, LVS and routing clean
      - 3,975
+   * - top route 12, the same layout, timed with lane views written without the SDC's output load, top sign-off 21
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +16.4 (SS, top sign-off 21); flat timing +10.8
+     - 0; flat timing 0
+     - met (+2.6, FF, a scan input into lane 0; flat timing +7.4)
+     - 0 after 27 rounds
+     - DRC, LVS and routing clean
+     - 3,975
+   * - top route 12, the same layout, timed with lane views that also carry an earliest clock-to-output arc on every output, top sign-off 22
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +16.4 (SS, top sign-off 22); flat timing +10.8
+     - 0; flat timing 0
+     - met (+2.6, FF, a scan input into lane 0; flat timing +7.4); from the lanes' outputs +50.8 (FF), against +67.5 through the earlier views
+     - 0 after 27 rounds
+     - DRC, LVS and routing clean
+     - 3,975
 
 .. toctree::
 

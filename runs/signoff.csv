@@ -26,7 +26,7 @@ kvs_top,hold_slack_ns,0.002588
 kvs_top,max_delays_ns,12.187
 kvs_top,period_ns,0.937
 kvs_top,power_mw,133.711
-kvs_top,setup_slack_ns,0.005724
+kvs_top,setup_slack_ns,0.01643
 kvs_top,synth_cells,26499
 kvs_top,timed_endpoints,14936
 kvs_top,wire_length_um,738310

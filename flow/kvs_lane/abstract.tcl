@@ -2,8 +2,8 @@ source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 source $platform/setRC.tcl
 
-# the views leave the SDC's input drivers out (flow/common/view_sdc.tcl): the top's flow and its
-# sign-off read the same views
+# the views leave the SDC's input drivers and output loads out (flow/common/view_sdc.tcl): the
+# top's flow and its sign-off read the same views
 source $::env(PROJECT_HOME)/flow/common/view_sdc.tcl
 set sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
 
@@ -11,7 +11,7 @@ set sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
 # into the model. The session then builds a plain tree, which it does not save, so that the top
 # sees a realistic insertion delay until the routed lane gives the final views.
 if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
-  read_view_sdc $sdc 0
+  read_view_sdc $sdc
   set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
   set_dont_use [read $dont_use_file]
   close $dont_use_file
@@ -23,7 +23,7 @@ if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
 
 # the port budgets follow the tree, so the constraints are read once it stands
 set ::clock_tree_built 1
-read_view_sdc $sdc 0
+read_view_sdc $sdc
 
 set corner [lindex $corners 0]
 set spef $build/$::env(ABSTRACT_SOURCE).spef
@@ -38,11 +38,14 @@ report_clock_latency -clock core_clk
 write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $build/kvs_lane_$corner.lib
 # the inputs' setup and hold constraints again, with the SDC's derates (flow/common/view_derates.tcl)
 source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
-# a test case can alter the written view here (make view-derates-selftest)
-if {[info exists ::env(VIEW_DERATES_CASE)]} {
-  source $::env(VIEW_DERATES_CASE)
+# a test case can alter the written view here (make view-derates-selftest and view-min-arcs-selftest)
+if {[info exists ::env(VIEW_CASE)]} {
+  source $::env(VIEW_CASE)
 }
 view_derate_inputs $build/kvs_lane_$corner.lib
+# a second clock-to-output arc on every output, with the earliest arrival (flow/common/view_min_arcs.tcl)
+source $::env(PROJECT_HOME)/flow/common/view_min_arcs.tcl
+view_min_output_arcs $build/kvs_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/kvs_lane.lef
 }

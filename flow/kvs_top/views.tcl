@@ -3,7 +3,7 @@ source $::env(PROJECT_HOME)/flow/common/view_sdc.tcl
 read_db $::env(VIEWS_DATABASE).odb
 
 set ::clock_tree_built 1
-read_view_sdc $::env(PROJECT_HOME)/constraints/kvs_top/func.sdc 0
+read_view_sdc $::env(PROJECT_HOME)/constraints/kvs_top/func.sdc
 
 # one extraction serves every corner, as in sign-off
 read_spef $::env(VIEWS_DATABASE).spef
@@ -16,6 +16,9 @@ write_timing_model -library_name kvs_top_$corner -cell_name kvs_top $::env(VIEWS
 # the inputs' setup and hold constraints again, with the SDC's derates (flow/common/view_derates.tcl)
 source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
 view_derate_inputs $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
+# a second clock-to-output arc on every output, with the earliest arrival (flow/common/view_min_arcs.tcl)
+source $::env(PROJECT_HOME)/flow/common/view_min_arcs.tcl
+view_min_output_arcs $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUTPUT)/kvs_top.lef
 }

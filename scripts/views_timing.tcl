@@ -1,10 +1,10 @@
-# Port timing of the top for the check of its own views (scripts/check_top_views.py): either the
-# routed top with its lanes' views and its extraction (VIEWS_CHECK_MODE=layout) or the top's own
-# Liberty view in a wrapper (VIEWS_CHECK_MODE=view), under the same port constraints. For every port,
+# Port timing of a level for the check of its own views (scripts/check_views.py): either the routed
+# level with its extraction (at the top, with the lanes' views inside; VIEWS_CHECK_MODE=layout) or
+# the level's own Liberty view in a wrapper (VIEWS_CHECK_MODE=view), under the same port constraints. For every port,
 # the worst setup and hold slack of the paths that start or end there is written, one line a port.
 set mode $::env(VIEWS_CHECK_MODE)
 if {$mode eq "layout"} {
-  # the same libraries as the session that wrote the views (flow/kvs_top/views.tcl)
+  # the same libraries as the session that wrote the views (flow/kvs_top/views.tcl, flow/kvs_lane/abstract.tcl)
   source $::env(PROJECT_HOME)/flow/common/libraries.tcl
   read_db $::env(VIEWS_CHECK_DATABASE).odb
   read_spef $::env(VIEWS_CHECK_DATABASE).spef
@@ -12,7 +12,7 @@ if {$mode eq "layout"} {
   define_corners $::env(CORNERS)
   read_liberty $::env(VIEWS_CHECK_TOP_LIB)
   read_verilog $::env(VIEWS_CHECK_NETLIST)
-  link_design kvs_top_wrapper
+  link_design $::env(VIEWS_CHECK_MODULE)_wrapper
 } else {
   error "views check: unknown mode $mode"
 }

@@ -13,19 +13,19 @@ macros and four partitions.
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 7", with the testbench of commit ee89493, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
-on it twenty times. The latest, "top sign-off 20" on the layout of record ("top route 12", placed,
+on it twenty-two times. The latest, "top sign-off 22" on the layout of record ("top route 12", placed,
 balanced and routed on the lanes' timing views, after the ECO stage of commit 935e75b: threshold
-swaps, the rail ECO and the grid ECO, from the RTL frozen at 8fe0e84), with the lanes' views whose
-input constraints now carry the lane's derates and the testbench of commit ee89493, gives SIGNOFF OPEN with
+swaps, the rail ECO and the grid ECO, from the RTL frozen at 8fe0e84), with the lanes' views as the
+flow of this commit writes them (input constraints with the lane's derates, no output load, an
+earliest clock-to-output arc on every output) and the testbench of commit ee89493, gives SIGNOFF OPEN with
 28 checks passed: only the static drop is open, on the `tool:` rows where the analysis lumps each lane's
 current at the lane's centre. Every other node of the top is within its 1.5% share. The figures are recorded in
-`runs/signoff.csv`. Setup and hold are met in every mode and corner (+5.7 ps and +2.6 ps), and DRC, LVS,
+`runs/signoff.csv`. Setup and hold are met in every mode and corner (+16.4 ps and +2.6 ps), and DRC, LVS,
 routing, the clock checks, slew and capacitance pass. Flat timing across the hierarchy, an own check,
 meets setup (+10.8 ps), hold (+7.4 ps), the core clock's insertion (534.4 ps) and skew (70.4 ps), and
-misses only the pin-referenced budget of `page_tready`. The own check of the top's timing views against
-the routed top fails on their clock-to-output arcs, which make hold through any of the project's views up
-to 28 ps optimistic (open items below). The top's figures below are from that run and its flat timing
-unless a row says otherwise.
+misses only the pin-referenced budget of `page_tready`. The own checks of both levels' timing views
+against their routed layouts pass (every port within 0.91 ps). The top's figures below are from that run
+and its flat timing unless a row says otherwise.
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
@@ -34,33 +34,33 @@ The picture is the routed top of top route 12 after the ECO stage, written by OR
 (`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
 northwest pin, the H along the strip, the main register branch and the small west branch),
 `doc/images/kvs_top_congestion.png` its routing congestion, `doc/images/kvs_top_drop.png` the static drop
-of top sign-off 19 (the same in 20) at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
+of top sign-off 19 (the same in 20 to 22) at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
 white crosses; `make picture-drop`), `doc/images/kvs_lane_route.png` the routed lane
 and `doc/images/kvs_top_place.png` the placed top (`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 7 | met |
-| `core_clk` period, top | 937 ps | setup +5.7 ps, hold +2.6 ps (a scan input into lane 0, FF), every mode and corner; flat timing +10.8 ps setup, +7.4 ps hold | top sign-off 20, flat timing | met |
-| `dma_clk` period | 1,250 ps | setup met; +173.5 ps in flat timing at the slow corner | top sign-off 20, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 728 to 731 ps against 534 ps | top sign-off 20 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
+| `core_clk` period, top | 937 ps | setup +16.4 ps, hold +2.6 ps (a scan input into lane 0, FF), every mode and corner; flat timing +10.8 ps setup, +7.4 ps hold | top sign-off 22, flat timing | met |
+| `dma_clk` period | 1,250 ps | setup met; +173.5 ps in flat timing at the slow corner | top sign-off 22, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 728 to 731 ps against 534 ps | top sign-off 22 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
 | Core insertion delay | at most 595 ps | latest register 534.4 ps in the lanes, 505.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 19 | met |
 | Core skew across lanes and top | at most 100 ps | 70.4 ps (slow corner), 52.1 ps (fast) | flat timing of top sign-off 19 | met |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 9.3 ps on `core_clk`, 17.2 ps on `dma_clk` at SS | lane sign-off 7, top sign-off 20 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 37.1 ps) | lane sign-off 7, top sign-off 20 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 20 (electrical) | met |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 9.3 ps on `core_clk`, 17.2 ps on `dma_clk` at SS | lane sign-off 7, top sign-off 22 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 37.1 ps) | lane sign-off 7, top sign-off 22 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 22 (electrical) | met |
 | SLVT share | at most 35% per level | lane 15.5%, top 26.0% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 20 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.96% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 20, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 20 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 22 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.96% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 22, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 22 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 20 | met |
-| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 20 | measured |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 22 | met |
+| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 22 | measured |
 | Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 7 | see the specification |
 
 ### RTL freeze
@@ -85,19 +85,24 @@ figures.
   the level that reads it (28.5 ps later in flat timing), and `write_timing_model` left the 5% derates out
   of every input constraint of a view (30.4 ps on `page_tvalid`). The views' input constraints are now
   computed again with the derates (`flow/common/view_derates.tcl`, raised by up to 30.5 ps at SS), and top
-  sign-off 20 reads them; the clock-gate enables inside the lanes are still not in the views.
+  sign-offs 20 to 22 read them; the clock-gate enables inside the lanes are still not in the views.
 * The layout of record was placed, balanced and hold-repaired with the lane views as written before their
-  input constraints carried the derates. With the new views sign-off's hold at FF is +2.6 ps (a scan input
-  into lane 0), against +7.7 ps before; flat timing, which needs no view, reads +7.4 ps.
+  input constraints carried the derates, while their clock-to-output arcs still counted the SDC's output
+  load twice and held only the latest arrival (`runs/top_route.rst`, "The views' output arcs corrected").
+  With the current views sign-off's hold at FF is +2.6 ps (a scan input into lane 0), against +7.7 ps
+  before, and hold from the lanes' outputs is +50.8 ps at FF (an OpenSTA session of the routed top with the
+  same SDC); flat timing, which needs no view, reads +7.4 ps.
 * The pin-referenced budget of `page_tready` (design review R17): it reaches its port 728 to 731 ps after the
   clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of its tree at
   about 522 ps, and the path from the flop to the port takes about 207 ps. The planned early branch for the page
   port registers would break sign-off's rule that registers on port paths stay within 5% of the period of
   the mean clock arrival, and would still leave about 590 ps. Sign-off's port budgets, counted from the mean
-  clock arrival, pass (309.6 ps to spare on top route 9; not measured again on top route 12).
+  clock arrival, pass: `page*_tready` has 290.9 to 294.2 ps of setup to spare against them at SS on top
+  route 12 (an OpenSTA session of the routed top with its SDC and the lanes' current views, not
+  sign-off's own figure).
 * Static drop: sign-off loads each lane's whole current on one row of its pin stripes at the lane's centre,
   and reads 5.02% on VDD and 2.96% on VSS on those rows alone (`tool:` rows, tried again with signoff 1.6d in
-  top sign-offs 12 to 19 and in two runs of the grid and ir checks alone, with the same result). The project's
+  top sign-offs 12 to 22 and in three runs of the grid and ir checks alone, with the same result). The project's
   own check `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes
   at the lanes' pins (0.55% VDD, 0.92% VSS).
   Every other node is within 1.5% since the ECO stage added M8 and M9 straps between the floorplan's,
@@ -105,13 +110,11 @@ figures.
   (top sign-offs 16 to 19; `runs/top_route.rst`, "Top supply ECO"). The register files are judged at 5.16 mW each
   there (their Liberty view's 4.16 mW plus the 1 mW that the locked limits' `macro_mw` adds), five times
   the 1 mW a 64x64 macro that the specification's drop budget states.
-* The timing views' clock-to-output arcs (`make views-top-check`, which fails on them): timed against the
-  routed top port by port, the top's own views agree on every input to 0.01 ps, derates included, but their
-  clock-to-output arcs are longer than the top's own paths with an ideal clock edge, so hold through them
-  reads 14.0 to 28.2 ps optimistic at SS (8.6 to 14.4 ps at FF) and setup 10.5 to 12.7 ps pessimistic.
-  The lanes' views share it (about 10 ps on `progress_done`), so top sign-off's hold on paths from the
-  lanes' outputs is optimistic by about that much; flat timing, which reads the lanes' netlists, meets
-  hold (+7.4 ps) on the same layout (`runs/top_route.rst`, "The top's views timed against the routed top").
+* The views' earliest clock-to-output arcs are copies of the latest with `sdf_cond : "EARLIEST"`, since
+  this OpenROAD's `write_timing_model` writes only the latest arrival. OpenSTA reads them as intended
+  (setup from the later arc, hold from the earlier, checked by `make views-lane-check views-top-check`);
+  another tool that merges arcs between the same pins, or reads `sdf_cond` as a condition, must be checked
+  with them before it takes the views.
 * The locked planned sizes (48,000 cells a lane, 32,000 at the top) are twice the specification's.
 * Mutant survivors still without a test are listed below.
 
@@ -124,18 +127,19 @@ figures.
 | Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 12's netlists and SPEF after the ECO stage (layout of top sign-off 19), every mode at both corners: setup +10.8 ps and hold +7.4 ps, insertion up to 534.4 ps, skew 70.4 ps; `page_tready` at 728 to 731 ps: fails on that alone |
 | Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 19's layout passes (26.0% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
-| The top's views against the routed top (`make views-top-check`) | worst setup and hold slack of every port within 2 ps of the routed top's, same port constraints, slow and fast | views of commit aaa98b9 on top route 12: 297 inputs agree to 0.01 ps; 228 outputs off by up to 28.2 ps (hold, SS): fails |
+| Each level's views against its routed layout (`make views-lane-check`, `views-top-check`) | worst setup and hold slack of every port within 2 ps of the routed level's, same port constraints, slow and fast | views of this commit's flow: lane (final layout, 1,028 ports) within 0.69 ps, top (top route 12, 525 ports) within 0.91 ps: pass; the views of commit aaa98b9 failed by 38.4 ps (lane) and 28.2 ps (top) |
 | Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 19 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.19% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
-flat-selftest lane-feed-selftest view-derates-selftest`, the last for the views' derated input constraints,
+flat-selftest lane-feed-selftest view-derates-selftest view-min-arcs-selftest`, the last two for the views'
+derated input constraints and their earliest output arcs,
 and on the routed top `make grid-eco-selftest rail-eco-selftest` for the grid ECO's comparison of the grid,
 the rail ECO's check that some filler-only stretch within one buffer width of the strap pair is left, its
 placement check after the fill, on a cell moved half a site off its row, and its check that no routing
-violation is left, on a route stopped after the router's first pass: 10 violations). `make views-top-check`
-fails on the real views' output arcs, as listed above.
+violation is left, on a route stopped after the router's first pass: 10 violations, and `make
+views-top-check-selftest` for the views check, on the top's views without their earliest arcs: 27.2 ps).
 
-Mutants: the top's first draw (top sign-offs 13 and 15 to 20) catches 30 of 30 and 19 of 20 in control logic, and the
+Mutants: the top's first draw (top sign-offs 13 and 15 to 22) catches 30 of 30 and 19 of 20 in control logic, and the
 lane's first draw (lane sign-off 7) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
 head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
 sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
@@ -199,6 +203,7 @@ database under `build/LEVEL/`:
 | fill, final report, SPEF, netlist, GDS | `make final-lane` | `make final-top` |
 | ECO on the routed top (threshold swaps, the register files' clock buffer onto an M5 strap pair, M8 and M9 straps), its final report and GDS | | `make eco-top` |
 | hand-off LEF and Liberty of the top (one session a corner) | | `make views-top` |
+| each level's views timed against its routed layout | `make views-lane-check` | `make views-top-check` |
 
 At the top, the clock-tree stage buffers the static `test_mode` net (`flow/kvs_top/test_mode.tcl`),
 builds the project's own `core_clk` trunk around the tree builder's register branch
