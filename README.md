@@ -77,15 +77,18 @@ figures.
 
 * Flat timing, which sees inside the lanes, found 65 setup misses (-4.35 ps) on top route 12 after the
   threshold swaps that its own timing called for, while sign-off read +5.7 ps. One path ends on a clock-gate
-  enable inside lane 0's queue, which the lane's timing view does not check; the other 64 start at the
-  page inputs. The ECO takes the top's cells on the data part of those paths to SLVT (`make flat-eco-cells`:
-  20 cells, among them the page inputs' hold buffers, each swap kept only if the worst hold slack does not
-  fall), and flat timing meets setup (+10.8 ps). Two causes of the gap were measured (`runs/top_route.rst`,
+  enable inside lane 0's queue; the other 64 start at the page inputs. The ECO takes the top's cells on
+  the data part of those paths to SLVT (`make flat-eco-cells`: 20 cells, among them the page inputs' hold
+  buffers, each swap kept only if the worst hold slack does not fall), and flat timing meets setup (+10.8 ps). Two causes of the gap were measured (`runs/top_route.rst`,
   "Derates in the timing views"): the SDC counts input delays from the register at the mean clock arrival of
   the level that reads it (28.5 ps later in flat timing), and `write_timing_model` left the 5% derates out
   of every input constraint of a view (30.4 ps on `page_tvalid`). The views' input constraints are now
   computed again with the derates (`flow/common/view_derates.tcl`, raised by up to 30.5 ps at SS), and top
-  sign-offs 20 to 22 read them; the clock-gate enables inside the lanes are still not in the views.
+  sign-offs 20 to 22 read them. Each input constraint is the input's worst path over all its endpoints,
+  the clock-gate enables included: on the final lane, `head_pop[0]` to `[3]` are bound by the queues'
+  `u_next_gate` enables, and every constraint equals the lane's own worst path to 0.000 ps without derates
+  (the check in `flow/common/view_derates.tcl`). An earlier note here, that the views leave the
+  clock-gate enables out, was wrong for these views.
 * The layout of record was placed, balanced and hold-repaired with the lane views as written before their
   input constraints carried the derates, while their clock-to-output arcs still counted the SDC's output
   load twice and held only the latest arrival (`runs/top_route.rst`, "The views' output arcs corrected").
