@@ -30,14 +30,14 @@ final-top: $(TOP)/final.gds
 
 # $(1) level, $(2) level's build folder
 define backend_rules
-$(2)/6_cts.odb: $(2)/5_place.odb $(BACKEND_COMMON) flow/$(1)/backend.mk constraints/$(1)/flow.sdc constraints/$(1)/interface.sdc $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl flow/$(1)/test_mode.tcl)
+$(2)/6_cts.odb: $(2)/5_place.odb $(BACKEND_COMMON) flow/$(1)/backend.mk constraints/$(1)/flow.sdc constraints/$(1)/interface.sdc $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl flow/$(1)/test_mode.tcl flow/$(1)/hold_pass.tcl)
 	mkdir -p $(call ORFS_RESULTS,$(1))
 	cp $(2)/5_place.odb $(call ORFS_RESULTS,$(1))/3_place.odb
 	echo "source $(PROJECT_HOME)/constraints/$(1)/flow.sdc" > $(call ORFS_RESULTS,$(1))/3_place.sdc
 	$(call orfs,$(1),do-4_1_cts do-4_cts,6_cts)
 	cp $(call ORFS_RESULTS,$(1))/4_cts.odb $$@
 
-$(2)/7_grt.odb: $(2)/6_cts.odb $(wildcard flow/$(1)/pre_grt.tcl flow/$(1)/post_grt.tcl)
+$(2)/7_grt.odb: $(2)/6_cts.odb $(wildcard flow/$(1)/pre_grt.tcl flow/$(1)/post_grt.tcl flow/$(1)/hold_pass.tcl)
 	$(call orfs,$(1),do-5_1_grt,7_grt)
 	cp $(call ORFS_RESULTS,$(1))/5_1_grt.odb $$@
 

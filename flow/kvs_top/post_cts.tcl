@@ -15,6 +15,16 @@ trunk::balance
 detailed_placement
 source $::env(PROJECT_HOME)/flow/common/post_cts.tcl
 
+# hold with a smaller setup margin (flow/kvs_top/hold_pass.tcl)
+source $::env(PROJECT_HOME)/flow/kvs_top/hold_pass.tcl
+top_hold_pass
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+puts "post_cts: second hold repair done"
+
 # clock network held
 # In top route 3 the repair after global routing moved trunk and tree buffers, and the incremental
 # routes took their nets as signals (M2 and up) round the strip's crowded middle: the H arm to the

@@ -33,6 +33,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 repair_design_helper
 repair_timing_helper
+# hold with a smaller setup margin (flow/kvs_top/hold_pass.tcl)
+source $::env(PROJECT_HOME)/flow/kvs_top/hold_pass.tcl
+top_hold_pass
 top_incremental_route congestion_post_repair_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
