@@ -4,6 +4,8 @@
 # 3.5 um on from the last strap pair. It moves west along its row onto that pair, into a stretch that
 # only filler occupies, and its two nets are routed again. Where a logic cell stands on the pair, the
 # buffer takes the nearest filler-only stretch whose edge lies within one buffer width of the pair.
+# Where logic stands at every such position (top route 14's placement), the next pair to the west
+# is tried, 5.4 um on, up to the third pair.
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $::env(RAIL_ECO_INPUT)
 
@@ -19,31 +21,36 @@ set width [expr {[$box xMax] - [$box xMin]}]
 set bottom [$box yMin]
 set top [$box yMax]
 
-# nearest strap pair to the west that spans the row
-set pair_west -1
-set pair_east -1
+# the strap pairs to the west that span the row, nearest first (the k-th VDD strap with the k-th VSS)
+set pair_limit 3
+set straps_of [dict create]
 foreach name {VDD VSS} {
-  set east -1
+  set found {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
       if {[$shape yMin] > $bottom || [$shape yMax] < $top || [$shape xMax] > [$box xMin]} continue
-      if {[$shape xMax] > $east} {
-        set east [$shape xMax]
-        set west [$shape xMin]
-      }
+      lappend found [list [$shape xMin] [$shape xMax]]
     }
   }
-  if {$east < 0} {
+  if {![llength $found]} {
     puts "RAIL ECO FAIL: no $name strap on M5 west of ctrunk_macros"
     exit 1
   }
-  set pair_east [expr {max($pair_east, $east)}]
-  set pair_west [expr {$pair_west < 0 ? $west : min($pair_west, $west)}]
+  dict set straps_of $name [lsort -unique -integer -decreasing -index 1 $found]
 }
-if {$pair_east - $pair_west > $width} {
-  puts "RAIL ECO FAIL: the strap pair at [expr {$pair_west / double($dbu)}] um is wider than the buffer"
-  exit 1
+set pairs {}
+for {set k 0} {$k < $pair_limit} {incr k} {
+  set vdd [lindex [dict get $straps_of VDD] $k]
+  set vss [lindex [dict get $straps_of VSS] $k]
+  if {$vdd eq "" || $vss eq ""} break
+  set pair_west [expr {min([lindex $vdd 0], [lindex $vss 0])}]
+  set pair_east [expr {max([lindex $vdd 1], [lindex $vss 1])}]
+  if {$pair_east - $pair_west > $width} {
+    puts "RAIL ECO FAIL: the strap pair at [expr {$pair_west / double($dbu)}] um is wider than the buffer"
+    exit 1
+  }
+  lappend pairs [list $pair_west $pair_east]
 }
 
 # the buffer centred on the pair, on the row's sites
@@ -62,8 +69,14 @@ if {$row eq "NULL"} {
 set site [[$row getSite] getWidth]
 set origin [lindex [$row getOrigin] 0]
 set row_east [[$row getBBox] xMax]
-set centred [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
-puts "rail eco: strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um, centred target [expr {$centred / double($dbu)}] um"
+proc rail_eco_centred {pair origin site width} {
+  lassign $pair pair_west pair_east
+  return [expr {$origin + round((($pair_west + $pair_east) / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
+}
+set centred [rail_eco_centred [lindex $pairs 0] $origin $site $width]
+# the span that the search can reach, for the test cases
+set search_west [expr {[rail_eco_centred [lindex $pairs end] $origin $site $width] - 2 * $width - 2 * $site}]
+set search_east [expr {$centred + 3 * $width + 2 * $site}]
 
 # a test case can put cells in the way here, or define rail_eco_case_after_fill (make rail-eco-selftest)
 if {[info exists ::env(RAIL_ECO_CASE)]} {
@@ -81,37 +94,45 @@ proc rail_eco_overlaps {block buffer bottom x width} {
   return $found
 }
 
-# candidate positions on the row's sites, nearest to the centred one first, whose span overlaps the
-# pair or ends within one buffer width of it
+# for each pair, nearest first: candidate positions on the row's sites, nearest to the centred one
+# first, whose span overlaps the pair or ends within one buffer width of it
 set reach $width
-set candidates {}
-for {set x [expr {$centred - 2 * $width - $site * 2}]} {$x <= $centred + 2 * $width + $site * 2} {incr x $site} {
-  if {$x < $origin || $x + $width > $row_east} continue
-  if {$x + $width < $pair_west - $reach || $x > $pair_east + $reach} continue
-  lappend candidates [list [expr {abs($x - $centred)}] $x]
-}
 set target ""
 set fillers {}
-foreach candidate [lsort -integer -index 0 $candidates] {
-  set x [lindex $candidate 1]
-  set cells [rail_eco_overlaps $block $buffer $bottom $x $width]
-  set blocker ""
-  foreach inst $cells {
-    if {![[$inst getMaster] isFiller]} {
-      set blocker $inst
-      break
+set tried 0
+foreach pair $pairs {
+  lassign $pair pair_west pair_east
+  set centred [rail_eco_centred $pair $origin $site $width]
+  puts "rail eco: strap pair at [expr {$pair_west / double($dbu)}] to [expr {$pair_east / double($dbu)}] um, centred target [expr {$centred / double($dbu)}] um"
+  set candidates {}
+  for {set x [expr {$centred - 2 * $width - $site * 2}]} {$x <= $centred + 2 * $width + $site * 2} {incr x $site} {
+    if {$x < $origin || $x + $width > $row_east} continue
+    if {$x + $width < $pair_west - $reach || $x > $pair_east + $reach} continue
+    lappend candidates [list [expr {abs($x - $centred)}] $x]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set x [lindex $candidate 1]
+    incr tried
+    set cells [rail_eco_overlaps $block $buffer $bottom $x $width]
+    set blocker ""
+    foreach inst $cells {
+      if {![[$inst getMaster] isFiller]} {
+        set blocker $inst
+        break
+      }
     }
+    if {$blocker ne ""} {
+      puts "rail eco: [expr {$x / double($dbu)}] um taken by [$blocker getName] ([[$blocker getMaster] getName])"
+      continue
+    }
+    set target $x
+    set fillers $cells
+    break
   }
-  if {$blocker ne ""} {
-    puts "rail eco: [expr {$x / double($dbu)}] um taken by [$blocker getName] ([[$blocker getMaster] getName])"
-    continue
-  }
-  set target $x
-  set fillers $cells
-  break
+  if {$target ne ""} break
 }
 if {$target eq ""} {
-  puts "RAIL ECO FAIL: logic cells stand at every position within [expr {$reach / double($dbu)}] um of the strap pair ([llength $candidates] tried)"
+  puts "RAIL ECO FAIL: logic cells stand at every position within [expr {$reach / double($dbu)}] um of the [llength $pairs] nearest strap pairs ($tried tried)"
   exit 1
 }
 set gap [expr {max(0, max($pair_west - ($target + $width), $target - $pair_east))}]

@@ -1,7 +1,8 @@
-# logic cells of the row moved, side by side, over every position within reach of the strap pair
-# (three buffer widths each side of the centred target), so that no filler-only stretch is left
-set window_west [expr {$centred - 3 * $width}]
-set window_east [expr {$centred + 4 * $width}]
+# logic cells of the row moved, side by side, over every position within reach of the strap pairs
+# that the ECO tries (the span from the farthest pair's reach to the nearest's, one buffer width
+# more each side), so that no filler-only stretch is left
+set window_west [expr {$search_west - $width}]
+set window_east [expr {$search_east + $width}]
 set cursor $window_west
 set moved 0
 foreach inst [$block getInsts] {
