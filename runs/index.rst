@@ -337,6 +337,25 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - DRC, LVS and routing clean
      - 3,975
 
+   * - top route 13 (the flow of commit cb6c8d6 from the top's placement on the current lane views; build folder of its own)
+     - 8fe0e84
+     - global route, stopped there (hold not repaired on four page inputs)
+     - +40.0 (flow's figure)
+     - 0
+     - -0.4 (flow's figure, ``page_tvalid`` of the lanes, RSZ-0064)
+     - 0
+     - not run
+     - not measured
+   * - top route 14 (top route 13's placement, the flow of commit f63ea2d: second hold repair, rail ECO over three strap pairs; build folder of its own), top sign-off 23
+     - 8fe0e84
+     - GDS after the ECO stage without a flat-timing list, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +3.1 (SS, top sign-off 23); flat timing -23.0 at the page inputs
+     - 0; flat timing -1,958.6
+     - met (+2.2, FF; flat timing +7.4)
+     - 0
+     - DRC, LVS and routing clean
+     - 3,989
+
 .. toctree::
 
    lane_place
