@@ -356,6 +356,15 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - DRC, LVS and routing clean
      - 3,989
 
+   * - top route 14, second ECO round with flat timing's list of its first (30 cells), top sign-off 24
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +3.1 (SS, top sign-off 24); flat timing -1.43 on one endpoint
+     - 0; flat timing -1.43
+     - met (+2.2, FF; flat timing +7.4)
+     - 0
+     - DRC, LVS and routing clean
+     - 3,989
 .. toctree::
 
    lane_place

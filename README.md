@@ -13,7 +13,7 @@ macros and four partitions.
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
 SIGNOFF PASS (run "lane sign-off 7", with the testbench of commit ee89493, on the layout of lane sign-off
 3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
-on it twenty-three times. The latest on the layout of record, "top sign-off 22" ("top route 12", placed,
+on it twenty-four times. The latest on the layout of record, "top sign-off 22" ("top route 12", placed,
 balanced and routed on the lanes' timing views, after the ECO stage of commit 935e75b: threshold
 swaps, the rail ECO and the grid ECO, from the RTL frozen at 8fe0e84), with the lanes' views as the
 flow of this commit writes them (input constraints with the lane's derates, no output load, an
@@ -26,9 +26,9 @@ meets setup (+10.8 ps), hold (+7.4 ps), the core clock's insertion (534.4 ps) an
 misses only the pin-referenced budget of `page_tready`. The own checks of both levels' timing views
 against their routed layouts pass (every port within 0.91 ps). The top's figures below are from that run
 and its flat timing unless a row says otherwise. The committed flow, run again from the top's placement
-on the current lane views ("top route 14", top sign-off 23), also gives SIGNOFF OPEN with only the lumped
-drop rows open (setup +3.1 ps, hold +2.2 ps), but flat timing misses setup at the page inputs there
-(-23.0 ps), so top route 12 stays the layout of record (open items below).
+on the current lane views ("top route 14", top sign-offs 23 and 24), also gives SIGNOFF OPEN with only the
+lumped drop rows open (setup +3.1 ps, hold +2.2 ps), but after two ECO rounds flat timing still misses
+setup there by 1.43 ps on one endpoint, so top route 12 stays the layout of record (open items below).
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
@@ -102,10 +102,11 @@ figures.
   made with older lane views and an earlier flow. Top route 14 (the flow of commit f63ea2d from the
   top's placement, in a build folder of its own) needed a second hold repair without setup margin for
   the page inputs, whose hold the current lane views ask about 15 to 22 ps more of, and a rail ECO that
-  tries three strap pairs; it reaches sign-off with only the lumped drop rows open, but flat timing
-  reads -23.0 ps of setup on 167 endpoints from `page3_tvalid`, which the ECO's flat-timing list
-  (`make flat-eco-cells`, then the ECO stage again) has not yet been run for (`runs/top_route.rst`,
-  "Top route 14").
+  tries three strap pairs; it reaches sign-off with only the lumped drop rows open. Flat timing read
+  -23.0 ps of setup on 167 endpoints from `page3_tvalid` after the first ECO round, and -1.43 ps on one
+  endpoint (lane 2's `head_valid[2]` into merge 2) after a second round with flat timing's list (`make
+  flat-eco-cells`, then `make eco-top` again, by hand: the committed list names top route 12's cells)
+  (`runs/top_route.rst`, "Top route 14").
 * The pin-referenced budget of `page_tready` (design review R17): it reaches its port 728 to 731 ps after the
   clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of its tree at
   about 522 ps, and the path from the flop to the port takes about 207 ps. The planned early branch for the page
