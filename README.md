@@ -105,8 +105,9 @@ figures.
   tries three strap pairs; it reaches sign-off with only the lumped drop rows open. Flat timing read
   -23.0 ps of setup on 167 endpoints from `page3_tvalid` after the first ECO round, and -1.43 ps on one
   endpoint (lane 2's `head_valid[2]` into merge 2) after a second round with flat timing's list (`make
-  flat-eco-cells`, then `make eco-top` again, by hand: the committed list names top route 12's cells)
-  (`runs/top_route.rst`, "Top route 14").
+  flat-eco-cells`, then `make eco-top` again, by hand: the committed list names top route 12's cells);
+  that path's top cells are flops or already SLVT, so a third round of threshold swaps changed nothing,
+  and sizing there was not tried (`runs/top_route.rst`, "Top route 14").
 * The pin-referenced budget of `page_tready` (design review R17): it reaches its port 728 to 731 ps after the
   clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of its tree at
   about 522 ps, and the path from the flop to the port takes about 207 ps. The planned early branch for the page
