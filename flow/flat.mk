@@ -117,16 +117,21 @@ flat-selftest:
 	$(call flat_session_case,unknown_master,$(FLAT_CASES)/unknown_master_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,,1,masters without a Liberty view)
 	$(call flat_session_case,missing_spef,$(FLAT_CASES)/small_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,$(FLAT_SELFTEST)/missing.spef,,missing input)
 
-# the top's cells on the failing setup paths of flat timing (func, slow), for the ECO's threshold
-# swaps (flow/kvs_top/eco.tcl). The list is committed, so that the ECO rebuilds from a checkout.
+# the top's cells on the failing setup paths of flat timing (func, slow), and the top's flops that
+# end them, for the ECO (flow/kvs_top/eco.tcl). The list is committed, so that the ECO rebuilds from
+# a checkout. Each round joins the list (scripts/eco_list_merge.py), since the ECO starts again from
+# the routed database; FLAT_ECO_FIRST=1 starts a new list, for the first round on a new route.
 FLAT_ECO_CELLS := flow/kvs_top/eco_flat_cells.txt
+FLAT_ECO_FIRST ?=
 
 .PHONY: flat-eco-cells
 flat-eco-cells:
 	mkdir -p $(FLAT_RESULTS)/eco
+	rm -f $(FLAT_RESULTS)/eco/round.txt
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/kvs_top/func.sdc FLAT_RESULTS=$(FLAT_RESULTS)/eco/func_slow.txt \
 	  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF_slow) \
-	  TOP_SPEF=$(FLAT_TOP_SPEF_slow) NO_SPEF= FLAT_ECO_CELLS=$(PROJECT_HOME)/$(FLAT_ECO_CELLS) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF_slow) NO_SPEF= FLAT_ECO_CELLS=$(FLAT_RESULTS)/eco/round.txt \
 	  timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_RESULTS)/eco/func_slow.log 2>&1
-	grep -v '^#' $(FLAT_ECO_CELLS) | wc -l
+	$(PYTHON) scripts/eco_list_merge.py $(if $(filter 1,$(FLAT_ECO_FIRST)),--first) \
+	  --round $(FLAT_RESULTS)/eco/round.txt --list $(FLAT_ECO_CELLS)
 

@@ -215,9 +215,12 @@ foreach {check side} {setup max hold min} {
 # the top's own cells on the data part of every failing setup path, for the ECO, when asked for. A
 # path's pins run from its endpoint back to its startpoint and on through the launch clock's tree;
 # the clock's part is left out, since a faster launch branch also captures earlier, which took the
-# top's own worst path from +5.1 to -28.9 ps on top route 11.
+# top's own worst path from +5.1 to -28.9 ps on top route 11. A failing endpoint on one of the
+# top's own flops is also listed as "capture NAME": the ECO may then delay that register's
+# leaf clock buffer, where the data part has no cell left to swap (top route 14).
 if {[info exists ::env(FLAT_ECO_CELLS)] && $::env(FLAT_ECO_CELLS) ne ""} {
   set eco_cells [dict create]
+  set eco_captures [dict create]
   set eco_endpoints 0
   set eco_clock_pins 0
   set eco_paths {}
@@ -248,8 +251,17 @@ if {[info exists ::env(FLAT_ECO_CELLS)] && $::env(FLAT_ECO_CELLS) ne ""} {
         }
       }
     }
+    set end_pin [get_property $path_end endpoint]
+    if {![$end_pin is_top_level_port]} {
+      set end_cell [get_cells -of_objects $end_pin]
+      set end_name [get_full_name $end_cell]
+      if {[$end_cell is_leaf] && ![string match */* $end_name]
+          && [regexp {^(SDF|DFF)} [get_property $end_cell ref_name]]} {
+        dict set eco_captures $end_name 1
+      }
+    }
     lappend eco_paths [format "# %.2f ps %s -> %s: %s" [sta::time_sta_ui [$path_end slack]] $start \
-      [get_full_name [get_property $path_end endpoint]] [join $path_cells " "]]
+      [get_full_name $end_pin] [join $path_cells " "]]
   }
   puts "flat: ECO list from $eco_endpoints failing endpoints, $eco_clock_pins launch clock pins left out"
   set eco_file [open $::env(FLAT_ECO_CELLS) w]
@@ -258,6 +270,9 @@ if {[info exists ::env(FLAT_ECO_CELLS)] && $::env(FLAT_ECO_CELLS) ne ""} {
   puts $eco_file [join $eco_paths "\n"]
   foreach name [lsort [dict keys $eco_cells]] {
     puts $eco_file $name
+  }
+  foreach name [lsort [dict keys $eco_captures]] {
+    puts $eco_file "capture $name"
   }
   close $eco_file
 }

@@ -129,8 +129,13 @@ if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   set listed 0
   set count 0
   set undone 0
+  set captures {}
   foreach name [split [read $file] "\n"] {
     if {$name eq "" || [string index $name 0] eq "#"} continue
+    if {[regexp {^capture (\S+)$} $name -> register]} {
+      lappend captures $register
+      continue
+    }
     incr listed
     set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $cell] != 1} {
@@ -158,6 +163,62 @@ if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   }
   close $file
   puts "eco: flat timing's list: $listed cells, $count swapped, $undone undone for hold"
+
+  # the top's flops that end flat timing's failing paths: where the data part has no cell left to
+  # swap (top route 14: lane 2's head_valid[2] into merge 2's lower_first[1], -1.43 ps after two
+  # rounds, whose top cells were all SLVT), the flop's leaf clock buffer takes the next slower
+  # flavor, as in the useful skew above. It delays every register of that leaf (about 11 ps from
+  # BUFx8 LVT to RVT in flat timing), so the swap stays only if the worst setup slack does not fall
+  # below the lesser of its value and zero, the worst hold slack does not fall, and the flop's own
+  # setup slack improves. Flat timing then judges the result again.
+  set kept 0
+  foreach name $captures {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $cell] != 1 || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      error "eco: capture $name of $::env(ECO_FLAT_CELLS) is not a flop of the routed top"
+    }
+    set data [get_pins -of_objects $cell -filter "direction==input && is_register_clock==0"]
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: capture $name: no single driver on its clock net, left"
+      continue
+    }
+    set leaf [get_cells -of_objects $driver]
+    set master [get_property $leaf ref_name]
+    if {[dict exists $skewed [get_name $leaf]]} {
+      puts "eco: capture $name: leaf [get_name $leaf] already slowed"
+      continue
+    }
+    if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
+      puts "eco: capture $name: leaf [get_name $leaf] ($master) has no slower flavor, left"
+      continue
+    }
+    set replacement [get_lib_cells -quiet */${stem}[dict get $slower $flavor]]
+    if {![llength $replacement]} continue
+    set endpoint_before [get_property [lindex [find_timing_paths -to $data -path_delay max] 0] slack]
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $leaf [lindex $replacement 0]
+    set endpoint_after [get_property [lindex [find_timing_paths -to $data -path_delay max] 0] slack]
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$endpoint_after > $endpoint_before && $setup_after >= min($setup_before, 0.0)
+        && $hold_after >= $hold_before} {
+      dict set skewed [get_name $leaf] "$master [get_property [lindex $replacement 0] name]"
+      dict set swapped [get_name $leaf] "$master [get_property [lindex $replacement 0] name]"
+      incr kept
+      set verdict kept
+    } else {
+      replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+      set verdict undone
+    }
+    puts [format "eco: capture %s: leaf %s %s, own setup %.1f to %.1f ps, worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps, %s" \
+      $name [get_name $leaf] $master $endpoint_before $endpoint_after \
+      [sta::time_sta_ui $setup_before] [sta::time_sta_ui $setup_after] [sta::time_sta_ui $hold_before] \
+      [sta::time_sta_ui $hold_after] $verdict]
+  }
+  puts "eco: flat timing's list: [llength $captures] capture flops, $kept leaf buffers slowed"
 }
 
 # electrical: the driver of each pin over its slew or capacitance limit takes the SLVT flavor too,
