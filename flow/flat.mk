@@ -135,3 +135,33 @@ flat-eco-cells:
 	$(PYTHON) scripts/eco_list_merge.py $(if $(filter 1,$(FLAT_ECO_FIRST)),--first) \
 	  --round $(FLAT_RESULTS)/eco/round.txt --list $(FLAT_ECO_CELLS)
 
+# the list's merge: two rounds join with their comment lines and the union of their entries, and a
+# line that is neither a cell nor "capture NAME" stops it
+ECO_LIST_CASES := tests/cases/eco_list
+ECO_LIST_SELFTEST := $(FLAT)/eco_list_selftest
+
+.PHONY: eco-list-selftest
+eco-list-selftest:
+	rm -rf $(ECO_LIST_SELFTEST)
+	mkdir -p $(ECO_LIST_SELFTEST)
+	$(PYTHON) scripts/eco_list_merge.py --first --round $(ECO_LIST_CASES)/round1.txt --list $(ECO_LIST_SELFTEST)/list.txt
+	$(PYTHON) scripts/eco_list_merge.py --round $(ECO_LIST_CASES)/round2.txt --list $(ECO_LIST_SELFTEST)/list.txt
+	@test "$$(grep -vc '^#' $(ECO_LIST_SELFTEST)/list.txt)" -eq 6 || { echo "FAIL: the merged list does not hold the 6 entries of both rounds"; cat $(ECO_LIST_SELFTEST)/list.txt; exit 1; }
+	@test "$$(grep -c '^# round' $(ECO_LIST_SELFTEST)/list.txt)" -eq 2 || { echo "FAIL: the merged list does not name both rounds"; exit 1; }
+	@test "$$(grep -c '^capture ' $(ECO_LIST_SELFTEST)/list.txt)" -eq 1 || { echo "FAIL: the merged list does not hold the capture flop once"; exit 1; }
+	@test "$$(tail -1 $(ECO_LIST_SELFTEST)/list.txt)" = 'capture g_merge[0].u_merge.lower_first[1]$$_DFF_P_' || { echo "FAIL: the capture entry is not last"; exit 1; }
+	@if $(PYTHON) scripts/eco_list_merge.py --round $(ECO_LIST_CASES)/bad_line.txt --list $(ECO_LIST_SELFTEST)/list.txt > $(ECO_LIST_SELFTEST)/bad.log 2>&1; then \
+	  echo "FAIL: the list's merge passed a line with two names"; exit 1; \
+	elif grep -q 'not a cell name' $(ECO_LIST_SELFTEST)/bad.log; then \
+	  echo "ok: the list's merge stopped on a line with two names: $$(cat $(ECO_LIST_SELFTEST)/bad.log)"; \
+	else \
+	  echo "FAIL: the list's merge stopped for another reason"; cat $(ECO_LIST_SELFTEST)/bad.log; exit 1; \
+	fi
+	@if $(PYTHON) scripts/eco_list_merge.py --round $(ECO_LIST_CASES)/round2.txt --list $(ECO_LIST_CASES)/bad_line.txt > $(ECO_LIST_SELFTEST)/no_round.log 2>&1; then \
+	  echo "FAIL: the list's merge joined a round to a list with a bad line"; exit 1; \
+	elif grep -q 'bad_line.txt:3: not a cell name' $(ECO_LIST_SELFTEST)/no_round.log; then \
+	  echo "ok: the list's merge stopped on a committed list with a bad line: $$(cat $(ECO_LIST_SELFTEST)/no_round.log)"; \
+	else \
+	  echo "FAIL: the list's merge stopped for another reason"; cat $(ECO_LIST_SELFTEST)/no_round.log; exit 1; \
+	fi
+

@@ -365,6 +365,25 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0
      - DRC, LVS and routing clean
      - 3,989
+   * - top route 14, fourth ECO round (the flow of commit fbc045c: the list of its first two rounds, with merge 2's ``lower_first[1]`` as a capture flop, whose leaf went from LVT to RVT), top sign-off 25
+     - 8fe0e84
+     - GDS, whole sign-off run (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +7.3 (SS, top sign-off 25); flat timing +2.64
+     - 0; flat timing 0
+     - met (+2.3, FF; flat timing +7.4)
+     - 0
+     - DRC, LVS and routing clean
+     - 3,989
+   * - top route 12 again, the grid and drop checks alone (``--only grid,ir``), signoff 1.6d
+     - 8fe0e84
+     - drop analysis only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+
 .. toctree::
 
    lane_place
