@@ -145,7 +145,7 @@ is not yet part of the testbench or the flow.
      - High
      - ``page_tready`` is driven straight from a flop beside the lane's south pins, and the page port
        registers are budgeted about 380 ps of insertion.
-     - The lane's side is met in lane sign-off 3 (port-register skew 35.3 ps against 46.9, every page port path with positive slack). The pin-referenced budget is checked by flat timing (``make flat-timing``, func at the slow corner) and missed: ``page_tready`` reaches its port 730 to 732 ps after the clock edge at the pin in top route 9 (top sign-off 16), since the lane clocks its ``page_tready`` flop at about 522 ps with the rest of its tree, not on an early branch. The early branch would break sign-off's rule that registers on port paths stay within 5% of the period of the mean clock arrival, and the flop-to-port path alone takes 209 ps, so the budget stays open (specification, Budget of ``page_tready``)
+     - The lane's side is met in lane sign-off 3 (port-register skew 35.3 ps against 46.9, every page port path with positive slack). The pin-referenced budget is checked by flat timing (``make flat-timing``, func at the slow corner) and missed: ``page_tready`` reaches its port 730 to 732 ps after the clock edge at the pin in top route 9 (top sign-off 16) and 733.9 to 739.5 ps in top route 14 (top sign-off 26), since the lane clocks its ``page_tready`` flop at about 522 ps with the rest of its tree, not on an early branch. The early branch would break sign-off's rule that registers on port paths stay within 5% of the period of the mean clock arrival, and the flop-to-port path alone takes 209 ps, so the budget stays open (specification, Budget of ``page_tready``)
    * - R18
      - With refill reads always first, a merge that keeps popping one lane can hold its queue port for
        hundreds of cycles. The match buffer fills and the lane stalls although its regions have room.

@@ -495,9 +495,10 @@ average 5 ps below the middle of the lanes' inner insertion as the lane's timing
 277 ps at the slow corner, written without the SDC's input drivers) and the west branch 20 ps later,
 since it captures the lanes' head outputs. The FIFO's write clocks stay off the builder's net and hang
 behind a buffer fed one level above the nearest leaf. The lane's tree is longer than the 230 ps
-budgeted, so the margin is smaller than planned. In flat timing of the routed design (top route 12
-after the ECO stage, top sign-off 19, slow corner) the lanes' registers are reached by 534.4 ps and the
-top's by 505.6 ps, with 70.4 ps of skew. An earlier view that carried about 42 ps of the input driver
+budgeted, so the margin is smaller than planned. In flat timing of the routed design (top route 14
+after the ECO stage, top sign-off 26, slow corner) the lanes' registers are reached by 541.6 ps and the
+top's by 506.8 ps, with 84.5 ps of skew (top route 12, the layout of record before: 534.4 ps, 505.6 ps
+and 70.4 ps). An earlier view that carried about 42 ps of the input driver
 on the clock had put the top's registers 12 ps after the lanes' (547.2 ps, 87.7 ps of skew, top
 route 9).
 
@@ -516,7 +517,8 @@ one early branch of the lane tree, so their arrivals stay together. Sign-off cou
 mean clock arrival at the port registers. The pin-referenced budget of ``page_tready`` is held in addition,
 and flat timing checks it. As built, the lane's tree has no early branch for the page port registers:
 they are clocked with the rest at about 522 ps, and ``page_tready`` reaches its port 730 to 732 ps after
-the clock edge at the pin (top route 9, top sign-off 16), so this budget is missed. The early branch is not a way out.
+the clock edge at the pin (top route 9, top sign-off 16; 529 ps and 733.9 to 739.5 ps in top route 14, top
+sign-off 26), so this budget is missed. The early branch is not a way out.
 Sign-off's clock check holds every register on a port path within 5% of the period of the mean clock
 arrival (35.3 ps against 46.9 ps in the lane), which a branch about 130 ps ahead of the rest would break.
 The path from the flop to the port also takes 209 ps in flat timing, not about 150 ps: the flop's

@@ -383,6 +383,24 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - not run
      - not run
      - not measured
+   * - lane sign-off 8 (``make signoff`` from a clean checkout of commit fbc045c: the same final lane as lane sign-off 3's, byte for byte)
+     - 8fe0e84
+     - SIGNOFF PASS, mutants 27 of 30 and 19 of 20
+     - +11.9 (sign-off, SS)
+     - 0
+     - +6.4
+     - 0
+     - clean
+     - 3,678
+   * - top route 14 rebuilt by ``make signoff`` from a clean checkout of commit fbc045c (the same netlist and ECO swaps as top sign-off 25's), top sign-off 26, and top sign-off 27 on the same layout with ``--record``; the layout of record
+     - 8fe0e84
+     - GDS, whole sign-off runs (SIGNOFF OPEN, only the drop on the lumped lane rows)
+     - +7.3 (SS, top sign-off 26); flat timing +2.64
+     - 0; flat timing 0
+     - met (+2.3, FF; flat timing +7.38)
+     - 0
+     - DRC, LVS and routing clean
+     - 3,989
 
 .. toctree::
 

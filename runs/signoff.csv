@@ -17,16 +17,16 @@ kvs_lane,wire_length_um,188860
 kvs_top,bench_drain_cycles,25
 kvs_top,bench_lane_beats_per_cycle,1
 kvs_top,bench_merge_cycles_per_entry,2
-kvs_top,cell_area_um2,3974.92
+kvs_top,cell_area_um2,3989.02
 kvs_top,core_area_um2,93778.6
 kvs_top,die_area_um2,95187.6
 kvs_top,excepted_endpoints,2042
 kvs_top,exceptions,14
-kvs_top,hold_slack_ns,0.002588
+kvs_top,hold_slack_ns,0.002256
 kvs_top,max_delays_ns,12.187
 kvs_top,period_ns,0.937
-kvs_top,power_mw,133.711
-kvs_top,setup_slack_ns,0.01643
+kvs_top,power_mw,133.787
+kvs_top,setup_slack_ns,0.007301
 kvs_top,synth_cells,26499
 kvs_top,timed_endpoints,14936
-kvs_top,wire_length_um,738310
+kvs_top,wire_length_um,731745

@@ -11,60 +11,62 @@ macros and four partitions.
 ## Status
 
 The design is **not signed off**. The lane (`kvs_lane`) is signed off: its whole `signoff run` gave
-SIGNOFF PASS (run "lane sign-off 7", with the testbench of commit ee89493, on the layout of lane sign-off
-3, built by the flow of commit 0caedca). The top (`kvs_top`) reaches GDS, and `signoff run` has run whole
-on it twenty-four times. The latest on the layout of record, "top sign-off 22" ("top route 12", placed,
-balanced and routed on the lanes' timing views, after the ECO stage of commit 935e75b: threshold
-swaps, the rail ECO and the grid ECO, from the RTL frozen at 8fe0e84), with the lanes' views as the
-flow of this commit writes them (input constraints with the lane's derates, no output load, an
-earliest clock-to-output arc on every output) and the testbench of commit ee89493, gives SIGNOFF OPEN with
-28 checks passed: only the static drop is open, on the `tool:` rows where the analysis lumps each lane's
-current at the lane's centre. Every other node of the top is within its 1.5% share. The figures are recorded in
-`runs/signoff.csv`. Setup and hold are met in every mode and corner (+16.4 ps and +2.6 ps), and DRC, LVS,
-routing, the clock checks, slew and capacitance pass. Flat timing across the hierarchy, an own check,
-meets setup (+10.8 ps), hold (+7.4 ps), the core clock's insertion (534.4 ps) and skew (70.4 ps), and
-misses only the pin-referenced budget of `page_tready`. The own checks of both levels' timing views
-against their routed layouts pass (every port within 0.91 ps). The top's figures below are from that run
-and its flat timing unless a row says otherwise. The committed flow, run again from the top's placement
-on the current lane views ("top route 14", top sign-offs 23 and 24), also gives SIGNOFF OPEN with only the
-lumped drop rows open (setup +3.1 ps, hold +2.2 ps), but after two ECO rounds flat timing still misses
-setup there by 1.43 ps on one endpoint, so top route 12 stays the layout of record (open items below).
+SIGNOFF PASS ("lane sign-off 8", in `make signoff` from a clean checkout of commit fbc045c; the same
+figures as lane sign-off 7 on the same layout). The top (`kvs_top`) reaches GDS, and `signoff run` has run
+whole on it twenty-seven times. The layout of record is now "top route 14" after its ECO stage, which a
+clean checkout rebuilds: `make signoff` from commit fbc045c, in an empty build folder, rebuilt both levels
+to the same netlists and swaps as the runs in the project's working build folders and ran "top sign-off
+26" on them (placed, balanced and routed on the lanes' current timing views, from the RTL frozen at
+8fe0e84, with the testbench of commit ee89493). It gives SIGNOFF OPEN with 29 checks passed: only the
+static drop is open, on the `tool:` rows where the analysis lumps each lane's current at the lane's centre.
+Every other node of the top is within its 1.5% share. Setup and hold are met in every mode and corner
+(+7.3 ps and +2.3 ps), and DRC, LVS, routing, the clock checks, slew and capacitance pass. Flat timing
+across the hierarchy, an own check, meets setup (+2.64 ps), hold (+7.38 ps), the core clock's insertion
+(541.6 ps) and skew (84.5 ps), and misses only the pin-referenced budget of `page_tready`. The own
+checks of both levels' timing views against their routed layouts pass. The figures below are from
+that run and its own checks unless a row says otherwise; `runs/signoff.csv` holds the top's figures
+as recorded from the same layout (top sign-off 27, with `--record`).
+
+Top route 12, the layout of record before, had more setup at sign-off (+16.4 ps) and in flat timing
+(+10.8 ps), but it was placed, balanced and repaired on lane views that have since been corrected and
+by an earlier flow, so the committed files no longer rebuild it (`runs/top_route.rst`, "Top route 14").
 
 ![Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register
 files at the east end, the head buses rising from the lanes' north edges](doc/images/kvs_top_route.png)
 
-The picture is the routed top of top route 12 after the ECO stage, written by ORFS's final report stage
-(`make pictures-backend`). `doc/images/kvs_top_clocks.png` shows its clock tree (the trunk from the
-northwest pin, the H along the strip, the main register branch and the small west branch),
-`doc/images/kvs_top_congestion.png` its routing congestion, `doc/images/kvs_top_drop.png` the static drop
-of top sign-off 19 (the same in 20 to 22) at every node (VDD above VSS, dark blue at 0 to red at 1.5%, the lanes' lumped nodes as
-white crosses; `make picture-drop`), `doc/images/kvs_lane_route.png` the routed lane
-and `doc/images/kvs_top_place.png` the placed top (`make pictures`).
+The picture is the routed top of top route 14 after the ECO stage, written by ORFS's final report stage
+(`make pictures-backend`, from the clean build of top sign-off 26). `doc/images/kvs_top_clocks.png`
+shows its clock tree (the trunk from the northwest pin, the H along the strip, the main register branch
+and the small west branch), `doc/images/kvs_top_congestion.png` its routing congestion,
+`doc/images/kvs_top_drop.png` the static drop of top sign-off 26 at every node (VDD above VSS, dark blue
+at 0 to red at 1.5%, the lanes' lumped nodes as white crosses; `make picture-drop`),
+`doc/images/kvs_lane_route.png` the routed lane and `doc/images/kvs_top_place.png` the placed top
+(`make pictures`).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 7 | met |
-| `core_clk` period, top | 937 ps | setup +16.4 ps, hold +2.6 ps (a scan input into lane 0, FF), every mode and corner; flat timing +10.8 ps setup, +7.4 ps hold | top sign-off 22, flat timing | met |
-| `dma_clk` period | 1,250 ps | setup met; +173.5 ps in flat timing at the slow corner | top sign-off 22, flat timing | met |
-| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 728 to 731 ps against 534 ps | top sign-off 22 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
-| Core insertion delay | at most 595 ps | latest register 534.4 ps in the lanes, 505.6 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 19 | met |
-| Core skew across lanes and top | at most 100 ps | 70.4 ps (slow corner), 52.1 ps (fast) | flat timing of top sign-off 19 | met |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 9.3 ps on `core_clk`, 17.2 ps on `dma_clk` at SS | lane sign-off 7, top sign-off 22 (clocks) | met |
-| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 37.1 ps) | lane sign-off 7, top sign-off 22 (clocks) | met |
-| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 7, top sign-off 22 (electrical) | met |
-| SLVT share | at most 35% per level | lane 15.5%, top 26.0% (final, after the ECO) | checks on the final databases | met |
+| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps, every mode and corner | lane sign-off 8 | met |
+| `core_clk` period, top | 937 ps | setup +7.3 ps (lane 3's `head_valid[0]` into merge 0, SS), hold +2.3 ps (a scan input into lane 0, FF), every mode and corner; flat timing +2.64 ps setup, +7.38 ps hold | top sign-off 26, flat timing | met |
+| `dma_clk` period | 1,250 ps | setup met; +176.0 ps in flat timing at the slow corner | top sign-off 26, flat timing | met |
+| Page stream, output stream delays | 375 ps, 560 ps | constrained in every mode; the port budgets pass, counted from the mean clock arrival; `page_tready` counted from the pin reaches its port at 733.9 to 739.5 ps against 534 ps | top sign-off 26 (sdc, constrained), flat timing | met as sign-off counts them; pin-referenced budget missed |
+| Core insertion delay | at most 595 ps | latest register 541.6 ps in the lanes, 506.8 ps at the top, from the top's pin (slow corner, extracted) | flat timing of top sign-off 26 | met |
+| Core skew across lanes and top | at most 100 ps | 84.5 ps (slow corner), 67.1 ps (fast) | flat timing of top sign-off 26 | met |
+| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9); top 8.3 ps on `core_clk`, 14.7 ps on `dma_clk` at SS | lane sign-off 8, top sign-off 26 (clocks) | met |
+| Clock-pin slew at TT | at most 60 ps | every clock pin of both levels within it (top at most 35.2 ps) | lane sign-off 8, top sign-off 26 (clocks) | met |
+| Slew, capacitance | Liberty's and the SDC's limits | clean at both levels, every mode and corner | lane sign-off 8, top sign-off 26 (electrical) | met |
+| SLVT share | at most 35% per level | lane 15.5%, top 25.4% (final, after the ECO) | checks on the final databases | met |
 | Approved cell list | no barred master | both final netlists pass, tree and hold buffers included | cell-list check | met |
 | Lane starting utilization | 53% | 52.1% | floorplan check | met |
 | Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check on the final top | met |
-| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: signals on M2 to M7 | lane sign-off 7, top sign-off 22 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.96% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 7, top sign-off 22, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 7, top sign-off 22 | met |
+| Routing layers | lanes M1 to M5, top to M7, M8 and M9 power | lane: 0 nets above M5; top: 0 signal nets above M7 | lane sign-off 8, top sign-off 26 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS; top: 1.25% VDD (east register file) and 0.97% VSS (a `dma_clk` buffer) at every node but the four where sign-off lumps each lane's current at its centre (5.02% VDD, 2.96% VSS, `tool:` rows); own check with the lanes' current spread 0.55% VDD and 0.92% VSS at the lanes' pins | lane sign-off 8, top sign-off 26, `make lane-feed-drop` | met (lane); top met at every node but the lumped rows, which keep the check open |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 8, top sign-off 26 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721; top 28 chains; shift simulation passes on both final netlists | floorplan check, scan-sim | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 7, top sign-off 22 | met |
-| Power | none set | 133.7 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 7, top sign-off 22 | measured |
-| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 7 | see the specification |
+| Coverage | 90% of lines and branches | lane 100% and 99.4%; top 100% of lines and 98.5% of branches | lane sign-off 8, top sign-off 26 | met |
+| Power | none set | 133.8 mW in all at TT on the workload, most of it in the four lanes and the three register files | lane sign-off 8, top sign-off 26 | measured |
+| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506); the routed lane has 26,372 instances without fill | synthesis, lane sign-off 8 | see the specification |
 
 ### RTL freeze
 
@@ -78,52 +80,43 @@ RTL change needs a reason from a report, a review or a failing test.
 The `page_tready` budget, the static drop and the planned sizes are listed in `signoff/pending` with their
 figures.
 
-* Flat timing, which sees inside the lanes, found 65 setup misses (-4.35 ps) on top route 12 after the
-  threshold swaps that its own timing called for, while sign-off read +5.7 ps. One path ends on a clock-gate
-  enable inside lane 0's queue; the other 64 start at the page inputs. The ECO takes the top's cells on
-  the data part of those paths to SLVT (`make flat-eco-cells`: 20 cells, among them the page inputs' hold
-  buffers, each swap kept only if the worst hold slack does not fall), and flat timing meets setup (+10.8 ps). Two causes of the gap were measured (`runs/top_route.rst`,
-  "Derates in the timing views"): the SDC counts input delays from the register at the mean clock arrival of
-  the level that reads it (28.5 ps later in flat timing), and `write_timing_model` left the 5% derates out
-  of every input constraint of a view (30.4 ps on `page_tvalid`). The views' input constraints are now
-  computed again with the derates (`flow/common/view_derates.tcl`, raised by up to 30.5 ps at SS), and top
-  sign-offs 20 to 22 read them. Each input constraint is the input's worst path over all its endpoints,
-  the clock-gate enables included: on the final lane, `head_pop[0]` to `[3]` are bound by the queues'
-  `u_next_gate` enables, and every constraint equals the lane's own worst path to 0.000 ps without derates
-  (the check in `flow/common/view_derates.tcl`). An earlier note here, that the views leave the
-  clock-gate enables out, was wrong for these views.
-* The layout of record was placed, balanced and hold-repaired with the lane views as written before their
-  input constraints carried the derates, while their clock-to-output arcs still counted the SDC's output
-  load twice and held only the latest arrival (`runs/top_route.rst`, "The views' output arcs corrected").
-  With the current views sign-off's hold at FF is +2.6 ps (a scan input into lane 0), against +7.7 ps
-  before, and hold from the lanes' outputs is +50.8 ps at FF (an OpenSTA session of the routed top with the
-  same SDC); flat timing, which needs no view, reads +7.4 ps.
-* A clean `make signoff` now takes top route 14's path, not top route 12's: the layout of record was
-  made with older lane views and an earlier flow. Top route 14 (the flow of commit f63ea2d from the
-  top's placement, in a build folder of its own) needed a second hold repair without setup margin for
-  the page inputs, whose hold the current lane views ask about 15 to 22 ps more of, and a rail ECO that
-  tries three strap pairs; it reaches sign-off with only the lumped drop rows open. Flat timing read
-  -23.0 ps of setup on 167 endpoints from `page3_tvalid` after the first ECO round, and -1.43 ps on one
-  endpoint (lane 2's `head_valid[2]` into merge 2) after a second round with flat timing's list (`make
-  flat-eco-cells`, then `make eco-top` again, by hand: the committed list names top route 12's cells);
-  that path's top cells are flops or already SLVT, so a third round of threshold swaps changed nothing,
-  and sizing there was not tried (`runs/top_route.rst`, "Top route 14").
-* The pin-referenced budget of `page_tready` (design review R17): it reaches its port 728 to 731 ps after the
-  clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of its tree at
-  about 522 ps, and the path from the flop to the port takes about 207 ps. The planned early branch for the page
-  port registers would break sign-off's rule that registers on port paths stay within 5% of the period of
-  the mean clock arrival, and would still leave about 590 ps. Sign-off's port budgets, counted from the mean
-  clock arrival, pass: `page*_tready` has 290.9 to 294.2 ps of setup to spare against them at SS on top
-  route 12 (an OpenSTA session of the routed top with its SDC and the lanes' current views, not
-  sign-off's own figure).
+* Flat timing, which sees inside the lanes, reads setup paths that sign-off, timing the top with the lanes'
+  views, reads more kindly: on top route 14 after the ECO's own threshold swaps, -23.0 ps on 167 endpoints
+  from `page3_tvalid` into lane 3's unpacker (sign-off: +3.1 ps). The ECO takes the top's cells on the data
+  part of flat timing's failing paths to SLVT, from a committed list (`make flat-eco-cells`, one round at a
+  time, each joined to `flow/kvs_top/eco_flat_cells.txt`, since every ECO starts again from the routed
+  database): 30 cells listed, 10 swapped, and the page inputs were met. The last path, lane 2's
+  `head_valid[2]` into merge 2's `lower_first[1]` (-1.43 ps), had no top cell left to swap, so the list now
+  also names the top's flops that end a failing path, and the ECO gives such a flop's leaf clock buffer
+  its next slower flavor (here BUFx8 LVT to RVT, about 11 ps later for eight of merge 2's flops), kept only
+  if the flop's own slack improves and the worst setup and hold do not fall; flat timing then meets setup at
+  +2.64 ps (`runs/top_route.rst`, "Top route 14, fourth ECO round"). The list names the cells of one routed
+  top, so a change upstream of the route needs new rounds (`FLAT_ECO_FIRST=1` for the first).
+  Two causes of the gap were measured (`runs/top_route.rst`, "Derates in the timing views"): the SDC counts
+  input delays from the register at the mean clock arrival of the level that reads it (28.5 ps later in
+  flat timing), and `write_timing_model` left the 5% derates out of every input constraint of a view
+  (30.4 ps on `page_tvalid`). The views' input constraints are now computed again with the derates
+  (`flow/common/view_derates.tcl`), and each is the input's worst path over all its endpoints, the
+  clock-gate enables included (`head_pop[0]` to `[3]` are bound by the queues' `u_next_gate` enables).
+* Margins are thin: sign-off's hold at FF is +2.3 ps (`scan_in[8]` into lane 0) and flat setup at SS
+  +2.64 ps. Top route 14 took a second hold repair without setup margin for the page inputs, whose hold the
+  current lane views ask about 15 to 22 ps more of, which spent the setup that flat timing then missed.
+* The pin-referenced budget of `page_tready` (design review R17): it reaches its port 733.9 to 739.5 ps
+  after the clock edge at the pin against 534 ps. The lane clocks its `page_tready` flop with the rest of
+  its tree at about 529 ps, and the path from the flop to the port takes about 210 ps. The planned early
+  branch for the page port registers would break sign-off's rule that registers on port paths stay within
+  5% of the period of the mean clock arrival, and would still leave about 590 ps. Sign-off's port budgets,
+  counted from the mean clock arrival, pass: `page*_tready` has 305.5 to 311.1 ps of setup to spare against
+  them at SS in flat timing of top sign-off 25's layout (the same as 26's; an OpenSTA session of both
+  netlists with their sign-off SPEF and the top's SDC, not sign-off's own figure).
 * Static drop: sign-off loads each lane's whole current on one row of its pin stripes at the lane's centre,
   and reads 5.02% on VDD and 2.96% on VSS on those rows alone (`tool:` rows, tried again with signoff 1.6d in
-  top sign-offs 12 to 22 and in three runs of the grid and ir checks alone, with the same result). The project's
+  top sign-offs 12 to 27 and in four runs of the grid and ir checks alone, with the same result). The project's
   own check `make lane-feed-drop`, with the lanes' current spread along their stripes, stands in and passes
-  at the lanes' pins (0.55% VDD, 0.92% VSS).
+  at the lanes' pins (0.55% VDD, 0.92% VSS, on the layout and power of top sign-off 26).
   Every other node is within 1.5% since the ECO stage added M8 and M9 straps between the floorplan's,
   moved the register files' clock buffer onto or beside an M5 strap pair and the bump rows were staggered
-  (top sign-offs 16 to 19; `runs/top_route.rst`, "Top supply ECO"). The register files are judged at 5.16 mW each
+  (top sign-offs 16 to 19, and the same on top route 14 in 25 to 27; `runs/top_route.rst`, "Top supply ECO"). The register files are judged at 5.16 mW each
   there (their Liberty view's 4.16 mW plus the 1 mW that the locked limits' `macro_mw` adds), five times
   the 1 mW a 64x64 macro that the specification's drop budget states.
 * The views' earliest clock-to-output arcs are copies of the latest with `sdf_cond : "EARLIEST"`, since
@@ -138,17 +131,18 @@ figures.
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 19's layout with four final lanes: 28 of 28 pass |
-| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 19's layout with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
-| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 12's netlists and SPEF after the ECO stage (layout of top sign-off 19), every mode at both corners: setup +10.8 ps and hold +7.4 ps, insertion up to 534.4 ps, skew 70.4 ps; `page_tready` at 728 to 731 ps: fails on that alone |
-| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 19's layout passes (26.0% SLVT) |
+| Scan shift simulation (`make scan-sim-lane`, `scan-sim-top`) | every chain shifts its pattern after exactly its traced length | final lane: 6 of 6 chains pass; final top of top sign-off 26's layout with four final lanes: 28 of 28 pass |
+| Four-state simulation (`make xprop-rtl`, `xprop-gate`) | no control output unknown after reset | RTL: 93 signals known from the first cycle after reset; final top of top sign-off 26's layout with the final lanes: passes; the scan outputs, checked only while scan_en is 1, are not exercised there |
+| Flat timing (`make flat-timing`) | slack in every mode and corner, insertion at most 595 ps, skew at most 100 ps, `page_tready` at its port within 534 ps of the pin's edge (func, slow) | top route 14's netlists and SPEF after the ECO stage (layout of top sign-off 26), every mode at both corners: setup +2.64 ps and hold +7.38 ps, insertion up to 541.6 ps, skew 84.5 ps; `page_tready` at 733.9 to 739.5 ps: fails on that alone |
+| Cell list, Vt mix, flop masters (`make checks-final`) | approved cells, SLVT at most 35% | final lane passes (15.5% SLVT); final top of top sign-off 26's layout passes (25.4% SLVT) |
 | Floorplan and chains (`scripts/check_floorplan.tcl`) | utilization, outline, channels, pin sides, orientation, layers, chains | final lane and final top pass |
-| Each level's views against its routed layout (`make views-lane-check`, `views-top-check`) | worst setup and hold slack of every port within 2 ps of the routed level's, same port constraints, slow and fast | views of this commit's flow: lane (final layout, 1,028 ports) within 0.69 ps, top (top route 12, 525 ports) within 0.91 ps: pass; the views of commit aaa98b9 failed by 38.4 ps (lane) and 28.2 ps (top) |
-| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 19 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.19% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
+| Each level's views against its routed layout (`make views-lane-check`, `views-top-check`) | worst setup and hold slack of every port within 2 ps of the routed level's, same port constraints, slow and fast | views of the flow of commit fbc045c, written in `make signoff` from a clean checkout: lane (final layout, 1,028 ports) within 0.69 ps, top (top route 14 after the ECO, 525 ports) within 0.88 ps: pass; the views of commit aaa98b9 failed by 38.4 ps (lane) and 28.2 ps (top) |
+| Drop to the lanes' pins (`make lane-feed-drop`) | at most 1.5% per rail from the bump feeds, each lane's current spread along its M5 pin stripes | layout of top sign-off 26 with its power: 0.55% VDD, 0.92% VSS at the lanes' pins: passes; it also reports the top's own instances (1.19% VDD at the east register file, 0.94% VSS at a `dma_clk` buffer), which it does not judge |
 
 Each check is seen to fail on its bad cases (`make check-selftest scan-sim-selftest xprop-selftest
 flat-selftest lane-feed-selftest view-derates-selftest view-min-arcs-selftest`, the last two for the views'
-derated input constraints and their earliest output arcs,
+derated input constraints and their earliest output arcs; `make eco-list-selftest` for the merge of flat
+timing's ECO list, on a line with two names,
 and on the routed top `make grid-eco-selftest rail-eco-selftest` for the grid ECO's comparison of the grid,
 the rail ECO's check that some filler-only stretch within one buffer width of one of the three nearest
 strap pairs is left, its
@@ -156,8 +150,8 @@ placement check after the fill, on a cell moved half a site off its row, and its
 violation is left, on a route stopped after the router's first pass: 10 violations, and `make
 views-top-check-selftest` for the views check, on the top's views without their earliest arcs: 27.2 ps).
 
-Mutants: the top's first draw (top sign-offs 13 and 15 to 22) catches 30 of 30 and 19 of 20 in control logic, and the
-lane's first draw (lane sign-off 7) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
+Mutants: the top's first draw (top sign-offs 13 and 15 to 26) catches 30 of 30 and 19 of 20 in control logic, and the
+lane's first draw (lane sign-offs 7 and 8) 27 of 30 and 19 of 20, all above the bars. Tests added for earlier survivors check that a
 head below a held lane's low bound leaves without it, that an end beat waiting on the port at a DMA reset is
 sent again for every partition, that a skipped page running past 16 KiB counts one error, and that pages with
 one to four good records ahead of a cut value send exactly the good ones. The refill run checks that a
@@ -232,6 +226,12 @@ the top's sign-off configuration and the project's own checks read. `make pictur
 the final report's pictures of both levels into `doc/images/`.
 
 `make signoff` builds both levels to GDS and their views from a clean checkout, runs `signoff run` at the
-lane and then at the top, and then the project's own checks (`make own-checks`). It takes hours and runs outside CI.
+lane and then at the top, and then the project's own checks (`make own-checks`). It takes hours and runs outside CI:
+from a clean checkout of commit fbc045c, in an empty build folder with 8 threads, it took about 3 hours to
+lane sign-off 8, top sign-off 26 and the own checks, and ended with an error only because flat timing fails
+on the `page_tready` budget (pending). The top's flat-timing ECO list (`flow/kvs_top/eco_flat_cells.txt`)
+names the cells of the route that the committed flow makes; a flow change upstream of the route needs
+new list rounds (`make flat-eco-cells FLAT_ECO_FIRST=1`, `make eco-top`, then `make flat-eco-cells` and
+`make eco-top` again until flat timing meets setup).
 `make bumps-top` writes `signoff/kvs_top_bumps.toml`, the top's bump feeds for the drop analysis, from the ECO stage's
 power grid.
