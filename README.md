@@ -212,7 +212,7 @@ database under `build/LEVEL/`:
 | views of the lane, for the top's flow and for sign-off (one session a corner) | `make abstract-lane LANE_VIEW_SOURCE=final` | |
 | clock tree and repair, global route, detailed route (ORFS stages) | `make cts-lane grt-lane route-lane` | `make cts-top grt-top route-top` |
 | fill, final report, SPEF, netlist, GDS | `make final-lane` | `make final-top` |
-| ECO on the routed top (threshold swaps, the register files' clock buffer onto an M5 strap pair, M8 and M9 straps), its final report and GDS | | `make eco-top` |
+| ECO on the routed top (threshold swaps, a slower leaf clock buffer for the top's flops that end flat timing's last failing paths, the register files' clock buffer onto an M5 strap pair, M8 and M9 straps), its final report and GDS | | `make eco-top` |
 | hand-off LEF and Liberty of the top (one session a corner) | | `make views-top` |
 | each level's views timed against its routed layout | `make views-lane-check` | `make views-top-check` |
 
@@ -231,7 +231,8 @@ from a clean checkout of commit fbc045c, in an empty build folder with 8 threads
 lane sign-off 8, top sign-off 26 and the own checks, and ended with an error only because flat timing fails
 on the `page_tready` budget (pending). The top's flat-timing ECO list (`flow/kvs_top/eco_flat_cells.txt`)
 names the cells of the route that the committed flow makes; a flow change upstream of the route needs
-new list rounds (`make flat-eco-cells FLAT_ECO_FIRST=1`, `make eco-top`, then `make flat-eco-cells` and
-`make eco-top` again until flat timing meets setup).
+new list rounds: `make eco-top ECO_FLAT_LIST=`, a top sign-off run, `make flat-eco-cells FLAT_ECO_FIRST=1`,
+then `make eco-top`, a sign-off run and `make flat-eco-cells` again until flat timing meets setup
+(flat timing reads the sign-off run's netlist and SPEF).
 `make bumps-top` writes `signoff/kvs_top_bumps.toml`, the top's bump feeds for the drop analysis, from the ECO stage's
 power grid.
