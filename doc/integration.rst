@@ -1,199 +1,541 @@
 Shufflet-KVS integration notes
 ==============================
 
-Shufflet-KVS is delivered as one hard block, ``kvs_top``, for the key-value SSD controller. It contains four
-placements of the hardened lane ``kvs_lane`` and the top's own logic, in ASAP7 with 19 SRAM macros. Its
-ports, formats and behaviour are given in the Shufflet-KVS interface specification, and its floorplan,
-clocks and budgets in the Shufflet-KVS design specification.
+Shufflet-KVS is delivered as one hard block, ``kvs_top``, for the key-value SSD controller. It is
+436.320 x 218.160 um in ASAP7 and holds four placements of the hardened lane ``kvs_lane``, the top's own
+logic and 19 SRAM macros. It runs on ``core_clk`` at 1,067 MHz and ``dma_clk`` at 800 MHz. The formats,
+the behaviour at the ports and the host's duties are given in the Shufflet-KVS interface specification,
+and the floorplan, clocks and budgets in the Shufflet-KVS design specification.
 
-Views
------
+Pins
+----
 
-The Makefile builds every view from the checkout (``make abstract-lane``, ``views-top``, ``final-lane`` and
-``eco-top``). The lane's views are used inside the top and are delivered for reference.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 12 12 56
-
-   * - View
-     - ``kvs_lane``
-     - ``kvs_top``
-     - Content
-   * - GDS
-     - yes
-     - yes
-     - Final layout after fill
-   * - LEF
-     - yes
-     - yes
-     - Abstract with pins, obstructions and power pins
-   * - Liberty
-     - yes
-     - yes
-     - One file for each corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C), each written
-       alone. Port arcs include the clock insertion to the port registers, no input driver and no output
-       load, so the integrating level adds its own drivers and loads. The inputs' setup and hold
-       constraints carry the level's 5% derates (``write_timing_model`` leaves them out, and
-       ``flow/common/view_derates.tcl`` puts them back); the clock-to-output arcs do not, since the
-       integrating level derates them as cell delays. Every output has two clock-to-output arcs: the
-       latest arrival, which setup reads, and a copy with ``sdf_cond : "EARLIEST"`` holding the earliest
-       arrival, which hold reads (``flow/common/view_min_arcs.tcl``); a tool that merges arcs by
-       condition must keep both. ``make views-lane-check views-top-check`` time each level's views
-       against its routed layout, port by port: within 0.91 ps at SS and FF.
-   * - Netlist
-     - yes
-     - yes
-     - Verilog after scan insertion and the last ECO
-   * - SPEF
-     - yes
-     - yes
-     - Extracted parasitics of the routed level
-   * - SDC
-     - yes
-     - yes
-     - One file for each mode: ``func``, ``shift`` and ``capture``
-
-The SRAM macros have only typical Liberty views. Every timing figure that passes through a macro, in the
-delivered Liberty views too, is an estimate with a 10% derate.
-
-Clocks and resets
------------------
+Pins on the north and south edges are on M5, and pins on the east edge on M6. The LEF gives every pin's
+exact place. Page streams enter on the south edge, each group directly under its own lane, lane 0 at the
+west. The east pins lie beside the top's strip, north of the lanes.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 8 8 32 28
 
    * - Port
-     - Pin location
+     - Dir
+     - Width
+     - Side
+     - Clock domain
+   * - ``core_clk``
+     - in
+     - 1
+     - North, 10 um from the northwest corner
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - North, within 20 um of the northwest corner
+     - asynchronous, synchronized to ``core_clk``
+   * - ``dma_clk``
+     - in
+     - 1
+     - East, 18 um below the northeast corner
+     - clock
+   * - ``dma_rst_n``
+     - in
+     - 1
+     - East
+     - asynchronous, synchronized to ``dma_clk``
+   * - ``pageN_tdata`` (N = 0 to 3)
+     - in
+     - 64
+     - South, under lane N
+     - ``core_clk``
+   * - ``pageN_tuser``
+     - in
+     - 1
+     - South, under lane N
+     - ``core_clk``
+   * - ``pageN_tlast``
+     - in
+     - 1
+     - South, under lane N
+     - ``core_clk``
+   * - ``pageN_tvalid``
+     - in
+     - 1
+     - South, under lane N
+     - ``core_clk``
+   * - ``pageN_tready``
+     - out
+     - 1
+     - South, under lane N
+     - ``core_clk``
+   * - ``out_tdata``
+     - out
+     - 192
+     - East
+     - ``dma_clk``
+   * - ``out_tdest``
+     - out
+     - 3
+     - East
+     - ``dma_clk``
+   * - ``out_tlast``
+     - out
+     - 1
+     - East
+     - ``dma_clk``
+   * - ``out_tvalid``
+     - out
+     - 1
+     - East
+     - ``dma_clk``
+   * - ``out_tready``
+     - in
+     - 1
+     - East
+     - ``dma_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - North, east of x = 40 um
+     - static in each mode, changed only while the clocks are stopped
+   * - ``test_mode``
+     - in
+     - 1
+     - North, east of x = 40 um
+     - static
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, out
+     - 3
+     - North, east of x = 40 um
+     - ``core_clk``
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - in, out
+     - 1
+     - North, east of x = 40 um
+     - ``dma_clk``
+   * - ``scan_in[27:4]``, ``scan_out[27:4]``
+     - in, out
+     - 24
+     - North, east of x = 40 um
+     - ``core_clk``
+   * - ``VDD``, ``VSS``
+     - inout
+     -
+     - M9 straps over the whole block
+     - supply
+
+The LEF obstructs M1 to M9 over the whole outline, so nothing of the chip can be routed across the
+block. The supplies connect only at the M9 straps, as described under Power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
      - Period in ``func``
      - Period in ``shift`` and ``capture``
+     - Setup uncertainty
+     - Hold uncertainty
    * - ``core_clk``
      - Northwest corner
      - 937 ps
      - 10 ns
+     - 28 ps
+     - 10 ps
    * - ``dma_clk``
      - East edge
      - 1,250 ps, asynchronous to ``core_clk``
      - 10 ns
+     - 38 ps
+     - 10 ps
 
-The insertion delay of ``core_clk`` from its pin to the registers is at most 595 ps, with at most 100 ps
-of skew, and the chip's clock tree is balanced against it. The clock tree run of the top gives the
-measured figure.
-
-``core_rst_n`` and ``dma_rst_n`` are active low and may be asserted and released at any time relative to
-the clocks. Each must be held low for at least 20 ns, and both clocks must run during a reset. After a core
-reset each lane clears its version table for 256 cycles, and ``pageN_tready`` stays 0 until the clear is
-done. The outcome of each reset, alone and together, is given in the Shufflet-KVS interface
-specification, section Resets.
+The insertion delay of ``core_clk`` from its pin to any register must stay within 595 ps, with at most
+100 ps of skew over every core register of the lanes and the top. The chip's clock tree is balanced
+against the block's pins as described below. Paths between the two clocks exist only in the output FIFO
+and its reset handshake, and the constraints bound each crossing wire to the shorter of the two periods,
+with no hold check.
 
 Port budgets
-------------
+~~~~~~~~~~~~
+
+The budgets below are fixed by the block's constraints in every mode, with a ``BUFx2_ASAP7_75t_R``
+driving every input and 4 fF on every output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 25 45
 
    * - Ports
      - Budget
+     - Reference
    * - ``pageN_tdata``, ``pageN_tuser``, ``pageN_tlast``, ``pageN_tvalid``
      - 375 ps input delay on ``core_clk``, minimum 0 ps
+     - Mean clock arrival at the block's port registers
    * - ``pageN_tready``
      - 375 ps output delay on ``core_clk``, minimum 0 ps
+     - Clock edge at the ``core_clk`` pin
    * - ``out_tdata``, ``out_tdest``, ``out_tlast``, ``out_tvalid``
      - 560 ps output delay on ``dma_clk``, minimum 0 ps
+     - Mean clock arrival at the block's port registers
    * - ``out_tready``
      - 560 ps input delay on ``dma_clk``, minimum 0 ps
-   * - Every input
-     - Driven by ``BUFx2_ASAP7_75t_R``
-   * - Every output
-     - Load of 4 fF
+     - Mean clock arrival at the block's port registers
+   * - ``core_rst_n``, ``dma_rst_n``
+     - At most one period of the reset's own clock from the pin to the registers, no hold check
+     - None (the clock latency is ignored)
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period of the chain's clock (4 ns in ``shift`` and ``capture``), minimum 0 ps
+     - Mean clock arrival at the block's port registers
+   * - ``scan_en``, ``test_mode``
+     - 40% of the ``core_clk`` period, minimum 0 ps
+     - Mean clock arrival at the block's port registers
 
-Budgets count from the mean clock arrival at the block's port registers. ``pageN_tready`` is also
-budgeted from the clock edge at the pin, as the design specification derives in section Budget of
-page_tready.
+A budget counted from the mean clock arrival assumes that the register on the other side of the port is
+clocked at that arrival, so the chip's tree must balance the page-buffer read engine's and the DMA
+engine's port registers with the block's. The measured arrivals are given in the next section.
 
-Power
------
+``pageN_tready`` is counted from the clock edge at the ``core_clk`` pin instead. The read engine's
+register that takes it is assumed to be clocked at the edge that reaches the block's pin, and
+``pageN_tready`` must reach its port within 937 - 28 - 375 = 534 ps of that edge, which leaves 375 ps from
+the port to that register. To meet this, each lane drives ``page_tready`` from a port copy of its
+``page_tready`` register, placed beside the lane's page pins and clocked from the lane's clock pin by a
+short branch of the lane's tree. The design specification derives the budget (Clock tree, Budget of
+page_tready). Flat timing across the hierarchy checks the arrival at the port.
 
-The top's supplies are ``VDD`` and ``VSS`` on M8 and M9 meshes. The design is analysed with a source every
-50 um on each rail, each feeding the M9 straps under a 16 um bump footprint, and the controller's grid
-must reach the block at those points. The bumps stand in rows 50 um apart, centred on the block's height,
-with ``VDD`` and ``VSS`` alternating every 25 um from x = 25 um, and each row starts with the other rail
-(the south row with ``VSS``). ``signoff/kvs_top_bumps.toml`` lists the feed points. The block takes 2%
-static drop of each rail, 1.5% from the sources to the lanes' power pins and 0.5% inside each lane. The
-drop in the controller's grid above the sources comes on top of it. The plan estimated 68 mW for the
-block (15 mW for each lane and 8 mW for the top); sign-off measures 133.7 mW at the typical corner on the
-workload (top sign-off 16), with each lane at 27.6 mW and each register file at 5.2 mW.
+Measured clock figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of top route 14, the layout of record, rebuilt by ``make signoff`` from a clean
+checkout of commit fbc045c. The insertion, skew and port arrival come from flat timing of its netlists
+and sign-off SPEF, and the mean arrivals, port-register skew and slew from the clocks check of top
+sign-off 26 on the same layout. In top route 14 each lane clocks its ``page_tready`` register with the
+rest of its tree, at about 529 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Run
+   * - ``core_clk`` insertion, latest lane register
+     - 541.6 ps
+     - 354.7 ps
+     - 595 ps
+     - top route 14
+   * - ``core_clk`` insertion, latest register of the top
+     - 506.8 ps
+     - 315.2 ps
+     - 595 ps
+     - top route 14
+   * - ``core_clk`` insertion, earliest core register
+     - 397.5 ps
+     - 251.8 ps
+     -
+     - top route 14
+   * - ``core_clk`` skew over the lanes and the top
+     - 84.5 ps
+     - 67.1 ps
+     - 100 ps
+     - top route 14
+   * - ``core_clk`` mean arrival at the port registers
+     - 447.3 ps
+     - 283.7 ps
+     -
+     - top sign-off 26
+   * - ``dma_clk`` mean arrival at the port registers
+     - 220.3 ps
+     - 121.2 ps
+     -
+     - top sign-off 26
+   * - Port-register skew, ``core_clk``
+     - 8.3 ps
+     - 4.9 ps
+     - 46.9 ps
+     - top sign-off 26
+   * - Port-register skew, ``dma_clk``
+     - 14.7 ps
+     - 9.5 ps
+     - 62.5 ps
+     - top sign-off 26
+   * - Clock-pin slew at TT
+     - 35.2 ps
+     -
+     - 60 ps
+     - top sign-off 26
+   * - ``pageN_tready`` at its port from the edge at the pin
+     - 733.9 to 739.5 ps
+     - not measured
+     - 534 ps
+     - top route 14
+
+Resets
+------
+
+``core_rst_n`` and ``dma_rst_n`` are active low and may be asserted and released at any time relative to
+the clocks. Each passes a two-flop synchronizer of its own clock and is then a synchronous reset. Both
+clocks must run during either reset, because the FIFO's clear handshake needs both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Ports
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 20 ns (21 ``core_clk`` cycles)
+     - ``pageN_tready`` is 0 from the fifth ``core_clk`` edge after the pin falls and stays 0 until the
+       lane has cleared its version table, 256 cycles after its reset ends
+   * - ``dma_rst_n``
+     - ``dma_clk``
+     - 20 ns (16 ``dma_clk`` cycles)
+     - ``out_tvalid`` is 0 from the third ``dma_clk`` edge after the pin falls until the reset ends, and
+       can stay 0 for a few ``dma_clk`` cycles after that
+
+The minimum length covers both synchronizers, the lanes' registered resets and the FIFO's clear
+handshake, 14.4 ns in all (design specification, Resets). After a core reset the version tables hold no
+entries, and the host loads them again before the next scan. The outcome of each reset alone, of both
+together and of overlapping resets is given in the interface specification, Resets. In ``test_mode`` the
+reset pins drive the registers directly, and the tester must hold them static through capture.
 
 Scan
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
 
-   * - Port
-     - Function
-   * - ``scan_en``
-     - 1 in ``shift``, 0 in ``func`` and ``capture``. Also enables every clock gate.
-   * - ``test_mode``
-     - 1 in ``shift`` and ``capture``, 0 in ``func``. The reset pins drive the resets directly.
-   * - ``scan_in[27:0]``, ``scan_out[27:0]``
-     - 28 chains of at most 800 flops, in the order below
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+   * - ``capture``
+     - 0
+     - 1
+
+``scan_en`` also enables every clock gate. Both clocks run at 10 ns (100 MHz) in ``shift`` and
+``capture``. The top takes every lane chain to its own ports, so there are 28 chains, none of which
+crosses a partition or a clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
-     - Chains
+   * - ``scan_in`` and ``scan_out`` bit
+     - Partition
      - Clock
-   * - 0 to 2
-     - The top's own chains
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - top
      - ``core_clk``
+     - 550
+     - in phase
+   * - 1
+     - top
+     - ``core_clk``
+     - 550
+     - in phase
+   * - 2
+     - top
+     - ``core_clk``
+     - 548
+     - in phase
    * - 3
-     - The top's own chain
+     - top
      - ``dma_clk``
-   * - 4 + 6N to 9 + 6N
-     - Lane N, six chains
+     - 449
+     - inverted
+   * - 4 + 6N to 8 + 6N
+     - lane N
      - ``core_clk``
+     - 721 each
+     - inverted
+   * - 9 + 6N
+     - lane N
+     - ``core_clk``
+     - 719
+     - inverted
 
-The split of the top's four chains between the clocks is planned and is fixed by the scan insertion. The
-scan insertion report, delivered with the netlist, gives the length, the flop order and the inversion
-parity of every chain. Both clocks run at 10 ns in ``shift`` and ``capture``.
+The lengths and parities are traced from the final netlists of top route 14 by the scan shift
+simulation (``make scan-sim-top``), which shifted a pattern through all 28 chains at 10 ns on both clocks,
+with their rising edges aligned, for 977 cycles, and every chain passed. A full load takes 721 shift
+cycles, 7.21 us at 100 MHz. The scan insertion report, delivered with the netlist, gives each chain's
+flop order.
 
-Host duties
------------
+Power
+-----
 
-The block relies on the host and the page-buffer read engine for the following.
+The supplies are ``VDD`` and ``VSS``, and the LEF's power pins are the block's M9 straps. The analysis
+feeds the block through bumps in five rows 50 um apart, centred on the block's height (the south row at
+y = 9.08 um). Along a row ``VDD`` and ``VSS`` alternate every 25 um from x = 25 um, and each row starts
+with the other rail, the south row with ``VSS``. That gives 42 ``VDD`` and 43 ``VSS`` bumps. Each bump
+feeds the straps of its net under its 16 um footprint, and those points are the ideal sources of the drop
+analysis. The controller's grid must reach the block at the same points.
 
-* Every lane receives SCAN_BEGIN and SCAN_END for each scan, in the same order of scans on every lane. A
-  lane that misses SCAN_END keeps the scan from ending on every partition.
-* The records of each lane's scan arrive in ascending key order, as keys are ordered in the interface
-  specification.
-* A table entry is loaded with TABLE_WRITE only where no other live key of the scan shares its bucket and
-  tag.
-* After a core reset the lanes clear their tables for 256 cycles and the tables hold no entries. The host
-  loads its entries again before the next scan.
-* ``out_tready`` may be held low for any time, and the block stops without loss.
+.. list-table::
+   :header-rows: 1
 
-The end-of-scan beat and its status are described in the interface specification, section Output stream
-and end of scan.
+   * - Layer
+     - Direction
+     - Straps
+     - One ``VDD`` and one ``VSS`` strap every
+   * - M9
+     - vertical
+     - 2 um wide, 1 um apart
+     - 6.25 um over the whole block
+   * - M8
+     - horizontal
+     - 2 um wide, 1 um apart
+     - 12.5 um over the lanes, 6.25 um over the top's strip
 
-Sign-off
---------
+Via stacks join the lanes' M5 power pins to the M8 straps. M8 and M9 carry no signals.
 
-Each level (``kvs_lane`` and ``kvs_top``) is signed off on its own by the sign-off command. It covers the
-testbench on RTL and netlists, equivalence, crossings between the clocks, setup and hold in every mode at
-the slow and fast corners with extracted parasitics and 5% OCV, port budgets, electrical limits, placement,
-routing, the power grid, static IR drop, DRC and LVS. The project's own checks add the scan shift
-simulation through every chain, the four-state reset simulation, flat timing across the hierarchy, the cell
-list and the Vt mix.
+The currents below are those of the power check of top sign-off 26 (TT, the testbench's workload run) at
+0.70 V. They are estimates, because the macros have only typical views and the register files are
+counted at 5.16 mW each (their Liberty view's 4.16 mW and the 1 mW for each 64x64 macro that the
+sign-off configuration adds). The activity comes from a run without cell delays, so glitch power is left out.
 
-The sign-off status of each level, and the measured figure of each target, are given in the README.
+.. list-table::
+   :header-rows: 1
 
-The sign-off leaves the following to integration.
+   * - Part
+     - Power
+     - Current on each rail
+   * - Each lane
+     - 27.55 mW
+     - 39.35 mA
+   * - The top's own cells and register files
+     - 23.6 mW
+     - 33.7 mA
+   * - Block
+     - 133.8 mW
+     - 191.1 mA
 
-* The controller's grid above the bump sources and its share of the IR drop.
-* The chip's clock tree up to ``core_clk`` and ``dma_clk`` and the jitter that it adds beyond the stated
-  uncertainty.
-* Silicon behaviour of the SRAM macros, whose views are typical only.
+The static drop limit of 2% of each rail is split between the levels: 0.5% inside each lane, measured
+from its M5 power pins, and 1.5% from the bump sources to the lanes' pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 10 22
+
+   * - Where
+     - ``VDD``
+     - ``VSS``
+     - Share
+     - Run
+   * - Inside each lane
+     - 0.36%
+     - 0.41%
+     - 0.5%
+     - lane sign-off 8
+   * - Top, at the lanes' pins, with each lane's current spread along its stripes
+     - 0.55%
+     - 0.92%
+     - 1.5%
+     - ``make lane-feed-drop`` on top sign-off 26's layout
+   * - Top, every other node
+     - 1.25% (east register file)
+     - 0.97% (a ``dma_clk`` buffer)
+     - 1.5%
+     - top sign-off 26
+   * - Top, the rows where the analysis lumps each lane's current
+     - 5.02%
+     - 2.96%
+     - 1.5%
+     - top sign-off 26
+
+The last row is a known fault of the sign-off analysis. It loads each lane's whole current (39.35 mA) on
+one row of the lane's M5 pin stripes at the lane's centre height (y = 79.92 um), which no real lane
+draws. Those rows keep the drop check open, and they stand in the pending list as a fault of the tool.
+The project's own check ``make lane-feed-drop`` spreads each lane's current along its stripes instead and
+stands in for them. The drop in the controller's grid above the bumps comes on top of these figures.
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - View
+     - Content
+   * - GDS
+     - Final layout after fill and the last ECO
+   * - LEF
+     - Abstract with pins, obstructions and power pins
+   * - Liberty
+     - One file for each corner: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF,
+       0.77 V, 0 C)
+   * - Netlist
+     - Routed and simulation netlists after scan insertion and the last ECO
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - One file for each mode: ``func``, ``shift`` and ``capture``
+
+``make handoff`` collects the views of the layout of record into ``build/handoff`` with a manifest of
+SHA-256 sums. The lane's views are delivered for reference only.
+
+The Liberty arcs include the clock insertion to the port registers. They carry no input driver and no
+output load, so the chip adds its own. The inputs' setup and hold constraints already carry the block's
+5% derates, which ``write_timing_model`` leaves out and the flow puts back, so the chip must not derate
+them again. The clock-to-output arcs carry no derate, and the chip derates them as cell delays.
+
+Every output has two ``rising_edge`` arcs from its clock. The first holds the latest arrival and serves
+setup. The second is a copy lowered to the earliest arrival, with ``sdf_cond : "EARLIEST"``, and serves
+hold. The copy is needed because this OpenROAD's ``write_timing_model`` writes only the latest arrival,
+which made hold through the top's views up to 18.3 ps optimistic at SS. OpenSTA keeps two arcs between
+the same pins apart only if their conditions differ, so the copy carries the label. It gates nothing,
+and no SDF is written from the views.
+
+OpenSTA reads the views as intended: it takes the later arc for setup and the earlier for hold. ``make
+views-lane-check views-top-check`` time each level's views against its routed layout port by port, and
+in the clean build of commit fbc045c they agree within 0.69 ps (lane) and 0.88 ps (top) at SS, and
+0.60 ps and 0.79 ps at FF. Before another tool takes the views, it must be shown to do each of the
+following.
+
+* It keeps both arcs between the same pins, rather than merging them or keeping one.
+* It takes the later arc for maximum delay and the earlier for minimum delay.
+* It reads ``sdf_cond`` as a label, and neither disables the arc for a condition that never holds nor drops
+  it for lacking a ``when``.
+* It gives every port's worst setup and hold slack within 2 ps of the routed block with its SPEF, as the
+  views check does for OpenSTA.
+
+The two reset inputs, which the constraints bound only by a maximum delay, keep their constraints as
+written and are left out of the views check. The SRAM macros have only typical Liberty views, so every
+timing figure through a macro, in the delivered views too, is an estimate with a 10% derate.
+
+What was not checked
+--------------------
+
+* The controller's grid above the bump sources and its share of the drop.
+* The chip's clock tree up to ``core_clk`` and ``dma_clk``, and any jitter beyond the stated uncertainty.
+* The early ``page_tready`` branch on a routed layout. The measured figures above are those of top
+  route 14, which has none.
+* The SRAM macros beyond their typical views. The register files are black boxes, taken as their LEF
+  pins, in DRC and LVS.
+* LVS with devices. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells'
+  pins and extracts no device, and at the top the lanes are traced to their pins only.
+* Antennas, since the kit has no antenna rules.
+* DRC outside the sampled windows. Sign-off runs the deck on 194 of the die's 968 windows. Further draws
+  were run on earlier layouts of the top, not on top route 14.
+* Electromigration.
+* Equivalence with ``scan_en`` at 1. The scan chains are covered by the shift simulation only, and no
+  test patterns or fault coverage were generated.
+* The clock crossings beyond their structure. Gray coding and data stability are left to the testbench,
+  and the ``shift`` mode was not searched.
+* The scan outputs after reset in the four-state simulation, which checks them only while ``scan_en``
+  is 1.
+* Timing views in any tool other than OpenSTA.
