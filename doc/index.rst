@@ -12,3 +12,4 @@ host DMA engine.
    interface
    design_review
    integration
+   flow

@@ -5,7 +5,12 @@ Every run is at the slow corner (SS) with 5% derates, 28 ps of setup uncertainty
 38 ps on ``dma_clk``. Runs up to placement have ideal clocks and no hold figure. Runs after the clock
 tree give the flow's own figures with placement parasitics, and sign-off runs the sign-off command's,
 with extracted parasitics and hold at the worst corner. Area is the standard-cell area of the level
-without its macros or lanes. The RTL is frozen at commit 8fe0e84.
+without its macros or lanes.
+
+The RTL is frozen at commit 8fe0e84, the last commit that changed ``rtl/``. The clock trees, routing and
+sign-off runs since then called for no RTL change. The top's congestion was closed by the floorplan and
+the router's layer settings (0 overflows after the tree), not by the lanes' interface. An RTL change
+needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +413,4 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
    top_place
    lane_route
    top_route
+   bench

@@ -1,0 +1,84 @@
+Testbench, coverage and mutants
+===============================
+
+Sign-off runs the self-checking testbench on the RTL and on both netlists of each level, measures its
+line and branch coverage, and draws mutants of the RTL that the testbench must catch. The top's figures
+are those of top sign-off 26 and the lane's those of lane sign-off 8, both from ``make signoff`` on a
+clean checkout of commit fbc045c, with the testbench of commit ee89493.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Lane
+     - Top
+     - Runs
+   * - Line coverage
+     - 90%
+     - 100%
+     - 100%
+     - lane sign-off 8, top sign-off 26
+   * - Branch coverage
+     - 90%
+     - 99.4%
+     - 98.5%
+     - lane sign-off 8, top sign-off 26
+   * - Mutants caught, whole design
+     - 85%
+     - 27 of 30
+     - 30 of 30
+     - lane sign-offs 7 and 8, top sign-offs 13 and 15 to 26
+   * - Mutants caught, control logic
+     - 70%
+     - 19 of 20
+     - 19 of 20
+     - lane sign-offs 7 and 8, top sign-offs 13 and 15 to 26
+
+Each level keeps its first draw of mutants.
+
+Tests added for survivors
+-------------------------
+
+Tests added for earlier survivors check that a head below a held lane's low bound leaves without it,
+that an end beat waiting on the port at a DMA reset is sent again for every partition, that a skipped
+page running past 16 KiB counts one error, and that pages with one to four good records ahead of a cut
+value send exactly the good ones. The refill run checks that a partition whose entries are all queued is
+passed by at most 12 (P - 1) beats of other partitions while match writes compete for the queue memory.
+It catches ``last_read`` updated without a read (241 to 283 beats against 5).
+
+Survivors
+---------
+
+These survivors remain, each with the reason that no test was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no test
+   * - Lane 3's ``page_tready`` register without its reset, and lane 3's reset register stuck at 1 where
+       the unpacker clears ``page_ready``
+     - ``page_tready`` then falls at the fifth edge of reset, which the interface specification allows
+   * - ``token_config`` without its reset
+     - Every reader qualifies it with ``token_valid``, which keeps its reset. The ports were identical in
+       all 20 bench runs
+   * - ``dma_released`` ignoring ``dma_reset``
+     - Every consumer in the one ``dma_clk`` cycle of difference is held by ``dma_reset`` itself. The
+       ports were identical
+   * - Lane 3's ``next_valid[0]`` stuck at 1 in the head load
+     - It changes ``head_entry`` only while ``head_valid`` is 0, which the interface leaves undefined
+   * - The locator memory's write enable stuck at 1 (lane draw)
+     - It writes the match bus into the word being read, which is freed and rewritten before any read
+   * - ``s1_bucket[3]`` inverted at its register (lane draw)
+     - Every user of the bucket passes that register, so the table is consistently renamed
+   * - Bit 1 of the queue's grant index inverted (lane draw)
+     - It acts only when the two partitions after ``last_read`` request no refill, and then changes which
+       requester is read first. Every requester still waits at most P - 1 reads, and the order of beats
+       between partitions is free (interface specification, Merge). The refill run reads 5 beats on it,
+       as on the design
+   * - The unpacker's token wait in every state (lane draw)
+     - Equivalent. Outside ``RECORDS`` the token is always free, so the added term never holds a pop. A
+       k-induction proof of that (SymbiYosys with yices, on a copy of the unpacker with the assertion
+       added) passed once. The proof is not in the repository
