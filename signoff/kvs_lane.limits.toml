@@ -29,3 +29,7 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram_256x128 = 3.5 }
 [[goal]]
 figure = "bench_lane_beats_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 12564

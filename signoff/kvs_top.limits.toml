@@ -29,6 +29,12 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.038]
 
 [[timing.port]]
+name = "page*_tready"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+against = "pin"
+
+[[timing.port]]
 name = "page*"
 modes = ["func"]
 input_ns = [0.0, 0.375]
@@ -57,3 +63,7 @@ min = 1.0
 [[goal]]
 figure = "bench_merge_cycles_per_entry"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 95188

@@ -44,23 +44,12 @@ if {[llength $macros] != 4} {
 }
 
 # lane outline
-# utilization counts cells and macros over the core and starts at 53%. The top is 2:1 with the
-# four lanes in a row: 8 um channels, 5 um at the west and east ends, a 5 um page margin to the
-# south and a 37 um strip to the north, so 4 W + 3 x 8 + 2 x 5 = 2 (5 + H + 37), or H = 2 W - 25.
-# W then solves (W - 2 margin) (2 W - 25 - 2 margin) = core area.
-set utilization 0.53
+# the outline is fixed at RTL freeze (design specification, Floorplan). It is a whole number of sites
+# and M5 tracks across (0.432 um) and of rows and M4 tracks up (2.16 um), so copies of the lane keep
+# every grid in the top.
+set width 85.536
+set height 146.880
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a 2.0
-set b [expr {-(25.0 + 2 * $margin) - 2 * 2 * $margin}]
-set c [expr {2 * $margin * (25.0 + 2 * $margin) - $core_area}]
-set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set height [expr {2 * $width - 25.0}]
-
-# the outline is a whole number of sites and M5 tracks across (0.432 um) and of rows and M4
-# tracks up (2.16 um), so copies of the lane keep every grid in the top.
-set width [snap_up $width 0.432]
-set height [snap_up $height 2.16]
 initialize_floorplan \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \

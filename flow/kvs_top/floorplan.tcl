@@ -46,14 +46,14 @@ set grid_y 2.16
 set margin 1.08
 set south_margin 6.48
 set channel [snap_up 8.0 $grid_x]
-# the strip was 37 um in the plan; at that height the head buses overflowed the horizontal tracks
-# (94,115 after ten rounds) and 60 um left 2,223 (top global route 4 and 5). Every head bus and the
-# merges' outputs cross the strip's middle, and that cut sets the height: with 0.15 of adjustment on
-# M4 to M7, 58.32 um left 627 overflows and 64.8 um left 20 (top global route 7 and 8). The height
-# is rounded down to the 2.16 um grid. STRIP_UM overrides it.
-set strip [expr {[info exists ::env(STRIP_UM)] ? $::env(STRIP_UM) : 66.0}]
-set height [snap_down [expr {$south_margin + $lane_height + $strip}] $grid_y]
-set width [expr {2 * $height}]
+# the outline is fixed at RTL freeze (design specification, Floorplan): the south margin, the lane
+# and a strip of about 66 um for the top's own logic, rounded down to the 2.16 um grid, and 2:1.
+set height 218.160
+set width 436.320
+set strip [expr {$height - $south_margin - $lane_height}]
+if {$strip < 60.0} {
+  error "floorplan: the lane leaves a strip of only $strip um under the fixed outline"
+}
 set row_width [expr {4 * $lane_width + 3 * $channel}]
 set west_margin [snap_down [expr {($width - $row_width) / 2}] $grid_x]
 initialize_floorplan \
