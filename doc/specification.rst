@@ -445,8 +445,28 @@ die).
      - 100 x 126
      - 431 x 215
 
-These sizes are replaced by those from the synthesized cell area before the floorplan is frozen, and the
-shape is fixed once ``PARTITIONS`` is set.
+The outlines were frozen with the RTL and are written as fixed figures in the floorplan scripts, so that a
+few cells more or less after the freeze cannot move them.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Derivation
+   * - ``kvs_lane``
+     - 85.536 x 146.880
+     - 12,564
+     - The core for 53% utilization of the frozen netlist (2,781 um2 of cells and 3,511 um2 of macros),
+       with h = 2w - 25, rounded up to 0.432 um across and 2.16 um up.
+   * - ``kvs_top``
+     - 436.320 x 218.160
+     - 95,188
+     - A 6.48 um south margin, the lane and a 66 um strip, rounded down to 2.16 um, and twice as wide.
+
+The cell limits of the sign-off configuration (48,000 for a lane and 32,000 at the top) are ceilings at
+twice each level's planned size, since synthesis settings alone move a count by about half.
 
 Clock tree
 ----------
@@ -506,27 +526,30 @@ Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Counted from the clock edge at the pin, ``page_tready`` must reach its port within
-937 - 28 - 375 = 534 ps of the period. The path holds the clock insertion to the flop, the flop's clock to
-output and the port buffer with its wire. An SDFHx2 (LVT) at the slow corner needs about 100 ps from clock
-to output with a 10 fF load, and a BUFx4 with the wire through the south margin about 50 ps. With 5% OCV on
-these, the flop's insertion may be at most about 380 ps.
+937 - 28 - 375 = 534 ps of the period. The path holds the trunk to the lane's clock pin, the lane's
+insertion to the flop, the flop's clock to output, the lane's output buffer and the top's port buffer with
+their wires. With the rest of the lane's tree the flop is clocked at about 529 ps, so the budget cannot be
+met from a balanced register.
 
-``page_tready`` is therefore driven straight from a flop placed beside the lane's south pins, with no logic
-after it. The lane's page port registers (the unpacker's skid register and the ``page_tready`` flop) hang on
-one early branch of the lane tree, so their arrivals stay together. Sign-off counts port budgets from the
-mean clock arrival at the port registers. The pin-referenced budget of ``page_tready`` is held in addition,
-and flat timing checks it. As built, the lane's tree has no early branch for the page port registers:
-they are clocked with the rest at about 522 ps, and ``page_tready`` reaches its port 730 to 732 ps after
-the clock edge at the pin (top route 9, top sign-off 16; 529 ps and 733.9 to 739.5 ps in top route 14, top
-sign-off 26), so this budget is missed. The early branch is not a way out.
-Sign-off's clock check holds every register on a port path within 5% of the period of the mean clock
-arrival (35.3 ps against 46.9 ps in the lane), which a branch about 130 ps ahead of the rest would break.
-The path from the flop to the port also takes 209 ps in flat timing, not about 150 ps: the flop's
-inverted output (92 ps), the inverter that restores the polarity (44 ps), the lane's output buffer
-(39 ps) and the top's port buffer (34 ps). Even at 380 ps of insertion the port would be reached at
-about 590 ps. Meeting 534 ps from the pin takes about 325 ps of insertion across the whole core clock
-tree, or a clock to the page buffer's read engine that is balanced with the lanes' registers, which is
-what sign-off's budgets assume.
+Each lane therefore holds a port copy of its ``page_ready`` register. The copy (``page_tready_n``) takes
+the same next state and reset as ``page_ready`` and stores the inverted value, so that the flop's own
+inverting output is the port and no inverter follows it. It drives ``page_tready`` and nothing else. The
+handshake inside the lane stays on ``page_ready`` and the balanced tree. Because both registers take the
+same next state from the same reset, they hold complementary values in every cycle.
+
+The lane's flow places the copy two rows above the core's south edge beside the ``page_tready`` pin and
+holds it there through global placement. After the tree is built it leaves its leaf and is clocked by an
+early branch of three BUFx8 (LVT) buffers straight from the lane's clock pin down the lane. The lane's
+budget for the port is then referenced to its own clock pin: the top's 375 ps, plus about 240 ps from
+the top's pin to the lane's pin and about 45 ps from the lane's pin to the top's, gives an output delay of
+660 ps (the port within 249 ps of the lane's clock edge). Sign-off lists the copy as a register clocked
+apart for pin timing, and flat timing counts it in the insertion and lists it apart from the skew.
+
+The early clock costs the copy's next-state logic the difference between the branch and the tree, which
+is launched from balanced registers (168 ps of setup slack at the slow corner on ``page_ready`` before the
+change). Hold into the copy gains the same amount. The copy ends a scan chain, so that its early clock
+launches into no other register in shift mode; the lane's scan output after it takes hold buffers up to
+the mean arrival.
 
 Power
 -----
