@@ -1,5 +1,6 @@
 # ECO on the routed top, as a stage of its own: flow/kvs_top/eco.tcl swaps the cells
-# of the failing setup paths to SLVT on the route stage's database, timed on its final extraction;
+# of the failing setup paths to SLVT on the route stage's database, timed on its final extraction
+# and in flat rounds;
 # flow/kvs_top/rail_eco.tcl moves the register files' clock buffer onto an M5 strap pair and routes
 # its nets again; flow/kvs_top/grid_eco.tcl adds M8 and M9 straps between the floorplan's (M8 and
 # M9 carry no signals); and an ORFS variant (eco) makes the final report, SPEF, netlist and GDS from
@@ -10,16 +11,46 @@ TOP_FINAL := $(TOP)/eco/final
 .PHONY: eco-top
 eco-top: $(TOP_FINAL).gds
 
-# flat timing's list names the cells of one routed top: a new route starts its first ECO with
-# ECO_FLAT_LIST= (empty), and make flat-eco-cells then writes the list for it
-ECO_FLAT_LIST ?= $(wildcard flow/kvs_top/eco_flat_cells.txt)
+# flat rounds
+# each round swaps from the routed database with the list so far, writes the top's netlist, and times
+# it flat with the lanes' routed netlist and parasitics and the top's own extraction (the swaps keep
+# every wire). The top's cells on the paths that still fail join the list, and the rounds stop once
+# flat setup is met, no new cell is found, or after ECO_ROUNDS rounds. flat_rounds.txt gives each
+# round's figures and the flat hold of the last netlist.
+ECO_ROUNDS := 6
+ECO_FLAT := $(TOP)/eco/flat
+ECO_FLAT_SESSION = FLAT_MODE=func FLAT_SDC=constraints/kvs_top/func.sdc \
+  LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(LANE)/final.spef TOP_NETLIST=$(ECO_FLAT)/kvs_top.v TOP_SPEF=$(TOP)/final.spef \
+  NO_SPEF= timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl
 
-$(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tcl flow/kvs_top/grid_eco.tcl $(ECO_FLAT_LIST)
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/eco
-	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb ECO_SPEF=$(TOP)/final.spef \
-	  ECO_FLAT_CELLS=$(addprefix $(PROJECT_HOME)/,$(ECO_FLAT_LIST)) \
-	  ECO_OUTPUT=$(TOP_ECO_RESULTS) $(OPENROAD) flow/kvs_top/eco.tcl 2>&1 | tee $(TOP)/eco/eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+$(TOP_FINAL).gds: $(TOP)/final.gds $(LANE)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tcl flow/kvs_top/grid_eco.tcl \
+  scripts/flat_timing.tcl scripts/eco_list_merge.py constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
+	rm -rf $(ECO_FLAT)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/eco $(ECO_FLAT)
+	: > $(ECO_FLAT)/list.txt
+	echo "flat rounds of the top's ECO (func, slow corner; hold at the fast corner)" > $(ECO_FLAT)/flat_rounds.txt
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(TOP_ENV) CORNERS="slow fast" ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb ECO_SPEF=$(TOP)/final.spef \
+	    ECO_FLAT_CELLS=$(ECO_FLAT)/list.txt ECO_NETLIST=$(ECO_FLAT)/kvs_top.v \
+	    ECO_OUTPUT=$(TOP_ECO_RESULTS) $(OPENROAD) flow/kvs_top/eco.tcl > $(ECO_FLAT)/eco_$$round.log 2>&1 \
+	    || { tail -20 $(ECO_FLAT)/eco_$$round.log; exit 1; }; \
+	  FLAT_CORNER=slow FLAT_RESULTS=$(ECO_FLAT)/func_slow_$$round.txt FLAT_ECO_CELLS=$(ECO_FLAT)/round_$$round.txt \
+	    $(ECO_FLAT_SESSION) > $(ECO_FLAT)/func_slow_$$round.log 2>&1 || { tail -20 $(ECO_FLAT)/func_slow_$$round.log; exit 1; }; \
+	  total=$$(grep '^total setup' $(ECO_FLAT)/func_slow_$$round.txt); \
+	  test -n "$$total" || { echo "eco: round $$round: no setup total in flat timing"; exit 1; }; \
+	  echo "round $$round: $$(grep -vc '^#' $(ECO_FLAT)/list.txt) entries in the list, flat $$total" | tee -a $(ECO_FLAT)/flat_rounds.txt; \
+	  case "$$total" in *" violations 0") break;; esac; \
+	  test $$round -lt $(ECO_ROUNDS) || { echo "round limit reached with setup still failing" | tee -a $(ECO_FLAT)/flat_rounds.txt; break; }; \
+	  $(PYTHON) scripts/eco_list_merge.py $$(test $$round -eq 1 && echo --first) --round $(ECO_FLAT)/round_$$round.txt \
+	    --list $(ECO_FLAT)/list.txt | tee -a $(ECO_FLAT)/flat_rounds.txt; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  if tail -1 $(ECO_FLAT)/flat_rounds.txt | grep -q ', 0 new,'; then \
+	    echo "no new cell on the failing paths: rounds end" | tee -a $(ECO_FLAT)/flat_rounds.txt; break; \
+	  fi; \
+	done
+	FLAT_CORNER=fast FLAT_RESULTS=$(ECO_FLAT)/func_fast.txt $(ECO_FLAT_SESSION) > $(ECO_FLAT)/func_fast.log 2>&1 \
+	  || { tail -20 $(ECO_FLAT)/func_fast.log; exit 1; }
+	echo "last netlist: flat $$(grep '^total hold' $(ECO_FLAT)/func_fast.txt) at the fast corner" | tee -a $(ECO_FLAT)/flat_rounds.txt
+	cp $(ECO_FLAT)/eco_$$(ls $(ECO_FLAT) | grep -c '^eco_.*\.log$$').log $(TOP)/eco/eco.log
 	$(TOP_ENV) RAIL_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb RAIL_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
 	  RAIL_ECO_REPORTS=$(TOP)/eco $(OPENROAD) flow/kvs_top/rail_eco.tcl 2>&1 | tee $(TOP)/eco/rail_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0

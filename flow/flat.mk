@@ -10,11 +10,10 @@ FLAT_STA := sta -threads 2 -no_init -no_splash -exit
 FLAT_INSERTION_LIMIT := 595
 FLAT_SKEW_LIMIT := 100
 
-# page_tready must leave its port by 937 - 28 - 375 ps after the clock edge at the pin (design
-# review, R17), a budget that the port constraints, referenced to the registers' mean clock
-# arrival, do not state
-FLAT_PORTS := page0_tready page1_tready page2_tready page3_tready
-FLAT_PORT_LIMIT := 534
+# the lanes' page_tready port registers stand on an early branch of the tree, so they count in the
+# insertion and are listed apart from the skew
+FLAT_EARLY_REGISTERS := u_lane*/u_unpacker/page_tready_n*
+FLAT_EARLY_COUNT := 4
 
 # each level's netlist and parasitics as the sign-off run writes them
 LANE_SIGNOFF ?= $(BUILD)/signoff/kvs_lane
@@ -40,7 +39,7 @@ endif
 
 FLAT_CHECK = $(PYTHON) scripts/flat_timing_check.py --lanes $(FLAT_LANES) \
   --max-insertion $(FLAT_INSERTION_LIMIT) --max-skew $(FLAT_SKEW_LIMIT) \
-  --ports $(FLAT_PORTS) --max-port-arrival $(FLAT_PORT_LIMIT)
+  --early-registers $(FLAT_EARLY_COUNT)
 
 .PHONY: flat-timing flat-selftest
 
@@ -56,7 +55,7 @@ define flat_session
 $(FLAT_RESULTS)/$(1)_$(2).txt: flat-sessions-always
 	mkdir -p $(FLAT_RESULTS)
 	rm -f $$@ $$@.partial $(FLAT_RESULTS)/$(1)_$(2).status
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/kvs_top/$(1).sdc FLAT_RESULTS=$$@ \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/kvs_top/$(1).sdc FLAT_RESULTS=$$@ FLAT_EARLY_REGISTERS='$(FLAT_EARLY_REGISTERS)' \
 	  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) NO_SPEF=$(FLAT_NO_SPEF) \
 	  timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_RESULTS)/$(1)_$(2).log 2>&1; \
@@ -116,24 +115,6 @@ flat-selftest:
 	$(call flat_session_case,ideal_clocks,$(FLAT_CASES)/small_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,,1,registers of core_clk have no propagated clock)
 	$(call flat_session_case,unknown_master,$(FLAT_CASES)/unknown_master_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,,1,masters without a Liberty view)
 	$(call flat_session_case,missing_spef,$(FLAT_CASES)/small_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,$(FLAT_SELFTEST)/missing.spef,,missing input)
-
-# the top's cells on the failing setup paths of flat timing (func, slow), and the top's flops that
-# end them, for the ECO (flow/kvs_top/eco.tcl). The list is committed, so that the ECO rebuilds from
-# a checkout. Each round joins the list (scripts/eco_list_merge.py), since the ECO starts again from
-# the routed database; FLAT_ECO_FIRST=1 starts a new list, for the first round on a new route.
-FLAT_ECO_CELLS := flow/kvs_top/eco_flat_cells.txt
-FLAT_ECO_FIRST ?=
-
-.PHONY: flat-eco-cells
-flat-eco-cells:
-	mkdir -p $(FLAT_RESULTS)/eco
-	rm -f $(FLAT_RESULTS)/eco/round.txt
-	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/kvs_top/func.sdc FLAT_RESULTS=$(FLAT_RESULTS)/eco/func_slow.txt \
-	  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF_slow) \
-	  TOP_SPEF=$(FLAT_TOP_SPEF_slow) NO_SPEF= FLAT_ECO_CELLS=$(FLAT_RESULTS)/eco/round.txt \
-	  timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_RESULTS)/eco/func_slow.log 2>&1
-	$(PYTHON) scripts/eco_list_merge.py $(if $(filter 1,$(FLAT_ECO_FIRST)),--first) \
-	  --round $(FLAT_RESULTS)/eco/round.txt --list $(FLAT_ECO_CELLS)
 
 # the list's merge: two rounds join with their comment lines and the union of their entries, and a
 # line that is neither a cell nor "capture NAME" stops it

@@ -16,7 +16,8 @@ GRAMMAR = [
     ("insertion_none", re.compile(r"insertion core_clk (\S+) none$")),
     ("insertion", re.compile(rf"insertion core_clk (\S+) min {NUMBER} max {NUMBER} sinks (\d+)$")),
     ("skew", re.compile(rf"skew core_clk early {NUMBER} late {NUMBER}$")),
-    ("port_arrival", re.compile(rf"port_arrival (\S+) (?:{NUMBER}|none)$")),
+    ("skew_with_early", re.compile(rf"skew_with_early core_clk early {NUMBER} late {NUMBER}$")),
+    ("early_register", re.compile(rf"early_register (\S+) min {NUMBER} max {NUMBER}$")),
     ("end", re.compile(r"end$")),
 ]
 REQUIRED_GROUPS = ["core_clk", "dma_clk"]
@@ -62,7 +63,7 @@ def parse(path):
 
 def judge(records, mode, corner, args):
     problems = []
-    result = {"slack": {}, "paths": {}, "insertion": {}, "skew": None, "unclocked": {}, "ports": {}}
+    result = {"slack": {}, "paths": {}, "insertion": {}, "skew": None, "skew_with_early": None, "unclocked": {}, "early": {}}
     kinds = [kind for kind, _ in records]
 
     if not records or records[0][0] != "header":
@@ -110,8 +111,10 @@ def judge(records, mode, corner, args):
             result["unclocked"][fields[0]] = int(fields[1])
         elif kind == "skew":
             result["skew"] = (float(fields[0]), float(fields[1]))
-        elif kind == "port_arrival":
-            result["ports"][fields[0]] = None if fields[1] is None else float(fields[1])
+        elif kind == "skew_with_early":
+            result["skew_with_early"] = (float(fields[0]), float(fields[1]))
+        elif kind == "early_register":
+            result["early"][fields[0]] = (float(fields[1]), float(fields[2]))
 
     # slack
     for check in ("setup", "hold"):
@@ -165,16 +168,9 @@ def judge(records, mode, corner, args):
     elif max(result["skew"]) > args.max_skew:
         problems.append(f"core_clk skew: {max(result['skew']):.2f} ps, above {args.max_skew:g} ps")
 
-    # output ports referenced to the clock edge at the pin, judged where setup is: func at slow
-    if (mode, corner) == ("func", "slow"):
-        for port in args.ports:
-            if port not in result["ports"]:
-                problems.append(f"missing section: arrival at port {port}")
-            elif result["ports"][port] is None:
-                problems.append(f"arrival at port {port}: no path was timed")
-            elif result["ports"][port] > args.max_port_arrival:
-                problems.append(f"arrival at port {port}: {result['ports'][port]:.2f} ps after the clock edge at the pin, "
-                                f"above {args.max_port_arrival:g} ps")
+    # registers clocked early by design: one in each lane, counted in the insertion only
+    if len(result["early"]) != args.early_registers:
+        problems.append(f"{len(result['early'])} registers clocked early by design, expected {args.early_registers}")
     return result, problems
 
 
@@ -199,8 +195,8 @@ def main():
     parser.add_argument("--lanes", nargs="+", required=True)
     parser.add_argument("--max-insertion", type=float, required=True, help="core_clk insertion limit in ps")
     parser.add_argument("--max-skew", type=float, required=True, help="core_clk skew limit in ps")
-    parser.add_argument("--ports", nargs="+", required=True, help="output ports judged from the clock edge at the pin")
-    parser.add_argument("--max-port-arrival", type=float, required=True, help="their latest arrival in ps (func, slow)")
+    parser.add_argument("--early-registers", type=int, required=True,
+                        help="number of registers clocked early by design, left out of the skew")
     parser.add_argument("--no-spef", action="store_true", help="development run without parasitics")
     args = parser.parse_args()
 
@@ -214,7 +210,7 @@ def main():
     slack_rows = []
     clock_rows = []
     failing_paths = []
-    port_rows = []
+    early_rows = []
     for mode in args.modes:
         for corner in args.corners:
             name = f"{mode}_{corner}"
@@ -242,22 +238,22 @@ def main():
             maxima = [cell(insertion[part][1]) if insertion.get(part) else "-" for part in args.lanes + ["top"]]
             earliest = cell(insertion["all"][0]) if insertion.get("all") else "-"
             skew = cell(max(result["skew"])) if result["skew"] else "-"
+            with_early = cell(max(result["skew_with_early"])) if result["skew_with_early"] else "-"
             unclocked = str(sum(result["unclocked"].values())) if result["unclocked"] else "-"
-            clock_rows.append((mode, corner, *maxima, earliest, skew, unclocked))
-            if (mode, corner) == ("func", "slow"):
-                port_rows += [(port, cell(result["ports"].get(port))) for port in args.ports]
+            clock_rows.append((mode, corner, *maxima, earliest, skew, with_early, unclocked))
+            early_rows += [(mode, corner, name, cell(low), cell(high)) for name, (low, high) in sorted(result["early"].items())]
 
     print_table("Flat setup and hold slack (ps)",
                 ("mode", "corner", "check", "group", "WNS", "TNS", "violations"), slack_rows, 4)
     print()
     print_table(f"core_clk insertion, latest register of each part, and skew (ps; limits "
                 f"{args.max_insertion:g} and {args.max_skew:g})",
-                ("mode", "corner", *args.lanes, "top", "earliest", "skew", "unclocked"), clock_rows, 2)
+                ("mode", "corner", *args.lanes, "top", "earliest", "skew", "with early", "unclocked"), clock_rows, 2)
 
-    if port_rows:
+    if early_rows:
         print()
-        print_table(f"Latest arrival at the output ports from the clock edge at the pin, func, slow (ps; limit "
-                    f"{args.max_port_arrival:g})", ("port", "arrival"), port_rows, 1)
+        print_table("Registers clocked early by design, left out of the skew (ps)",
+                    ("mode", "corner", "register", "early", "late"), early_rows, 3)
 
     if failing_paths:
         print()

@@ -69,7 +69,9 @@ set skewed [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+    set endpoint_pin [get_property $path endpoint]
+    if {[$endpoint_pin is_top_level_port]} continue
+    lappend endpoints [get_full_name $endpoint_pin]
   }
   set count 0
   foreach endpoint_name $endpoints {
@@ -115,15 +117,11 @@ dict for {name change} $skewed {
   dict set swapped $name $change
 }
 
-# paths that only flat timing sees: the top's cells on the failing setup paths of flat timing (into
-# the lanes' clock-gate enables, which the lane's view does not carry, and from the page inputs,
-# whose setup arcs in the view read about 10 ps shorter than the lane's own paths), listed by make
-# flat-eco-cells. The list holds the data part of each path only: on top route 9 it also held the
-# launch clock's buffers, which took 15 buffers of the main branch to SLVT and raised the top's
-# registers' skew against the lanes from 80.6 to 87.6 ps in flat timing, and on the grid trial of
-# top route 11 the same took the top's own worst setup path from +5.1 to -28.9 ps, since an
-# earlier branch also captures earlier. The list holds hold buffers too, so a swap stays only if
-# the worst hold slack does not fall.
+# paths that only flat timing sees
+# the list comes from the flat rounds of the ECO stage (flow/eco.mk): the top's cells on the data
+# part of each failing flat setup path, and the top's flops that end them. A launch clock's buffers
+# are never listed, since an earlier branch also captures earlier. The list can hold hold buffers
+# too, so a swap stays only if the worst hold slack does not fall.
 if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   set file [open $::env(ECO_FLAT_CELLS)]
   set listed 0
@@ -164,13 +162,11 @@ if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   close $file
   puts "eco: flat timing's list: $listed cells, $count swapped, $undone undone for hold"
 
-  # the top's flops that end flat timing's failing paths: where the data part has no cell left to
-  # swap (top route 14: lane 2's head_valid[2] into merge 2's lower_first[1], -1.43 ps after two
-  # rounds, whose top cells were all SLVT), the flop's leaf clock buffer takes the next slower
-  # flavor, as in the useful skew above. It delays every register of that leaf (about 11 ps from
-  # BUFx8 LVT to RVT in flat timing), so the swap stays only if the worst setup slack does not fall
-  # below the lesser of its value and zero, the worst hold slack does not fall, and the flop's own
-  # setup slack improves. Flat timing then judges the result again.
+  # the top's flops that end flat timing's failing paths
+  # where the data part has no cell left to swap, the flop's leaf clock buffer takes the next slower
+  # flavor. That delays every register of the leaf, so the swap stays only if the worst setup slack
+  # stays at or above the lesser of its value and zero, the worst hold slack does not fall, and the
+  # flop's own setup slack improves.
   set kept 0
   foreach name $captures {
     set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
@@ -278,5 +274,8 @@ dict for {name change} $swapped {
   puts "eco: swap $name $change"
 }
 
+if {[info exists ::env(ECO_NETLIST)]} {
+  write_verilog $::env(ECO_NETLIST)
+}
 write_db $::env(ECO_OUTPUT)/5_route.odb
 write_sdc -no_timestamp $::env(ECO_OUTPUT)/5_route.sdc
