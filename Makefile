@@ -89,7 +89,7 @@ $(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/kvs_lane/pdn.tcl flow/common/che
 $(LANE)/4_scan.odb: $(LANE)/3_pdn.odb flow/common/scan_swap.tcl
 	$(LANE_ENV) $(OPENROAD) flow/common/scan_swap.tcl 2>&1 | tee $(LANE)/4_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/kvs_lane/regions.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl constraints/kvs_lane/flow.sdc constraints/kvs_lane/interface.sdc
+$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/kvs_lane/pins.tcl flow/kvs_lane/port_registers.tcl flow/kvs_lane/regions.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl constraints/kvs_lane/flow.sdc constraints/kvs_lane/interface.sdc
 	$(LANE_ENV) $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(LANE)/5_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # the views come from the placed lane until the routed one exists, one session for each corner,

@@ -413,7 +413,7 @@ Lane and die size
 Lane utilization counts standard cells and macros over the lane's core, as OpenROAD's floorplan does, and
 starts at 53%. The lane's core area is therefore (cell area + 3,511 um2) / 0.53, where 3,511 um2 is the area
 of the four macros. The cell area comes from the synthesized netlist. The synthesized lane has 2,781 um2
-of cells at four partitions, which gives a core of 12,000 um2. The floorplan rounds the lane to whole rows
+of cells at four partitions, which gives a core of 11,872 um2. The floorplan rounds the lane to whole rows
 and tracks that line up with the top's, 85.536 x 146.880 um with a core of 12,066 um2 (52.1% at the
 floorplan stage, 52.5% with the taps).
 
@@ -422,7 +422,7 @@ three 8 um channels and the border) and h + s + 9 um high, and its width is twic
 w h equal to the core area A this gives h\ :sup:`2` + (s - 7) h - 2A = 0.
 
 The table gives the plan's estimates. At four partitions the built die is 436.320 x 218.160 um with
-8.208 um channels, a 6.48 um south margin, a 64.8 um strip and 34.56 um west and east margins (earlier
+8.208 um channels, a 6.48 um south margin, a 64.8 um strip, and margins of 34.56 um at the west and 34.992 um at the east (earlier
 builds had a 36.72 um strip in a 380.160 x 190.080 um die and a 58.32 um strip in a 423.360 x 211.680 um
 die).
 
@@ -458,12 +458,15 @@ few cells more or less after the freeze cannot move them.
    * - ``kvs_lane``
      - 85.536 x 146.880
      - 12,564
-     - The core for 53% utilization of the frozen netlist (2,781 um2 of cells and 3,511 um2 of macros),
-       with h = 2w - 25, rounded up to 0.432 um across and 2.16 um up.
+     - The core for 53% utilization of the frozen netlist ((2,781 + 3,511) / 0.53 = 11,872 um2), with
+       1.08 um core margins and h = 2w - 25 (w = 85.13, h = 145.26 um), rounded up to 0.432 um across
+       and 2.16 um up. The floorplan then reads 52.1%.
    * - ``kvs_top``
      - 436.320 x 218.160
      - 95,188
      - A 6.48 um south margin, the lane and a 66 um strip, rounded down to 2.16 um, and twice as wide.
+       Four lanes and three 8.208 um channels take 366.768 um, which leaves 34.56 um at the west and
+       34.992 um at the east.
 
 The cell limits of the sign-off configuration (48,000 for a lane and 32,000 at the top) are ceilings at
 twice each level's planned size, since synthesis settings alone move a count by about half.
@@ -533,16 +536,17 @@ met from a balanced register.
 
 Each lane therefore holds a port copy of its ``page_ready`` register. The copy (``page_tready_n``) takes
 the same next state and reset as ``page_ready`` and stores the inverted value, so that the flop's own
-inverting output is the port and no inverter follows it. It drives ``page_tready`` and nothing else. The
-handshake inside the lane stays on ``page_ready`` and the balanced tree. Because both registers take the
+inverting output is the port and no inverter follows it. It drives ``page_tready`` and, in test, the end
+of its scan chain, and no logic of the lane. The handshake inside the lane stays on ``page_ready`` and the balanced tree. Because both registers take the
 same next state from the same reset, they hold complementary values in every cycle.
 
 The lane's flow places the copy two rows above the core's south edge beside the ``page_tready`` pin and
 holds it there through global placement. After the tree is built it leaves its leaf and is clocked by an
 early branch of three BUFx8 (LVT) buffers straight from the lane's clock pin down the lane. The lane's
 budget for the port is then referenced to its own clock pin: the top's 375 ps, plus about 240 ps from
-the top's pin to the lane's pin and about 45 ps from the lane's pin to the top's, gives an output delay of
-660 ps (the port within 249 ps of the lane's clock edge). Sign-off lists the copy as a register clocked
+the top's pin to the lane's pin and about 45 ps from the lane's pin to the top's, less the 50 ps of the
+BUFx2 that drives the clock pin in the lane's own analysis (at the top that is the trunk's last buffer,
+already in the 240 ps), gives an output delay of 610 ps (the port within 299 ps of the lane's clock edge). Sign-off lists the copy as a register clocked
 apart for pin timing, and flat timing counts it in the insertion and lists it apart from the skew.
 
 The early clock costs the copy's next-state logic the difference between the branch and the tree, which

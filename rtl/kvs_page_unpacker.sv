@@ -116,8 +116,7 @@ module kvs_page_unpacker (
     reset_n <= rst_n;
   end
 
-  assign page_tready = page_ready;
-  assign accept = page_tready & page_tvalid;
+  assign accept = page_ready & page_tvalid;
   assign push_valid = skid_valid | accept;
   assign push_data = skid_valid ? skid_data : page_tdata;
   assign push_user = skid_valid ? skid_user : page_tuser;
@@ -133,6 +132,22 @@ module kvs_page_unpacker (
       page_ready <= ~hold & ~skid_next & reset_n;
     end
   end
+
+  // port copy of page_ready
+  // It drives page_tready alone and holds the inverted value, so that the flop's own inverting output
+  // is the port. The back end clocks it from an early branch beside the page pins, for the port's
+  // pin-referenced budget.
+  logic page_tready_n;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      page_tready_n <= 1'b1;
+    end else begin
+      page_tready_n <= ~(~hold & ~skid_next & reset_n);
+    end
+  end
+
+  assign page_tready = ~page_tready_n;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin

@@ -55,6 +55,12 @@ output_ns = [0.0, 0.374]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# page_tready counts from the clock at the lane's pin (constraints, page stream)
+[[timing.port]]
+name = "page_tready"
+output_ns = [0.0, 0.610]
+against = "pin"
+
 [[timing.port]]
 name = "page*"
 modes = ["func"]
@@ -70,3 +76,7 @@ input_ns = [0.0, 0.562]
 name = "drain_done"
 modes = ["func"]
 input_ns = [0.0, 0.468]
+
+[[timing.offset]]
+name = ["u_unpacker/page_tready_n*"]
+reason = "the port copy of page_ready drives page_tready alone and is clocked from an early branch beside the page pins, so that the port meets its budget from the clock at the pin (design review, R17); the handshake inside the lane stays on page_ready and the balanced tree"

@@ -26,8 +26,15 @@ set period [get_property [get_clocks core_clk] period]
 set page_inputs [get_ports {page_tdata[*] page_tuser page_tlast page_tvalid}]
 set_input_delay {*}$core -max 405 $page_inputs
 set_input_delay {*}$core -min 0 $page_inputs
-set_output_delay {*}$core -max 405 [get_ports page_tready]
-set_output_delay {*}$core -min 0 [get_ports page_tready]
+
+# page_tready leaves a port copy of its register on an early branch of the tree, so its budget is
+# taken from the clock at the lane's pin. The top allows 375 ps from the clock at its own pin, its
+# trunk reaches the lane's pin at about 240 ps, and the port buffer and wire after the lane's pin take
+# about 45 ps. The lane's own analysis drives its clock pin from a BUFx2 (about 50 ps at SS), which at
+# the top is the trunk's last buffer and already in the 240 ps, so the lane sees 375 + 240 + 45 - 50 =
+# 610 ps.
+set_output_delay -clock core_clk -max 610 [get_ports page_tready]
+set_output_delay -clock core_clk -min 0 [get_ports page_tready]
 
 # merge loop, first cycle
 # heads and progress keys leave straight from registers. The top's wire to the strip, its

@@ -27,3 +27,10 @@ set_max_fanout 32 [current_design]
 # it constant by case analysis, so its own paths to the SE pins are not timed here: they would ask
 # for a functional-period tree across every flop. Repair still keeps its slew and load legal.
 set_false_path -from [get_ports scan_en]
+
+# scan inputs into the lanes
+# the lanes' first scan flops are clocked well after the top's mean arrival, and sign-off read
+# their hold 12 ps below the repair's estimate (2.3 ps at FF on scan_in[8]), so the repair keeps
+# 20 ps more there.
+set lane_scan_in [get_ports [lmap chain [lrange $core_chains 3 end] {format {scan_in[%d]} $chain}]]
+set_input_delay {*}$core -min -20 $lane_scan_in

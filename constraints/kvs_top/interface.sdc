@@ -26,8 +26,10 @@ set dma_period [get_property [get_clocks dma_clk] period]
 set page_inputs [get_ports {page*_tdata[*] page*_tuser page*_tlast page*_tvalid}]
 set_input_delay {*}$core -max 375 $page_inputs
 set_input_delay {*}$core -min 0 $page_inputs
-set_output_delay {*}$core -max 375 [get_ports {page*_tready}]
-set_output_delay {*}$core -min 0 [get_ports {page*_tready}]
+
+# page_tready's budget counts from the clock at the pin (design review, R17)
+set_output_delay -clock core_clk -max 375 [get_ports {page*_tready}]
+set_output_delay -clock core_clk -min 0 [get_ports {page*_tready}]
 
 # output stream
 set_output_delay {*}$dma -max 560 [get_ports {out_tdata[*] out_tdest[*] out_tlast out_tvalid}]

@@ -39,11 +39,20 @@ proc release_steering {} {
 set density [dict get {kvs_lane 0.60 kvs_top 0.40} $level]
 global_placement -skip_io -density $density
 source $::env(PROJECT_HOME)/flow/$level/pins.tcl
+set ::scan_chain_last {}
+set port_registers $::env(PROJECT_HOME)/flow/$level/port_registers.tcl
+if {[file exists $port_registers]} {
+  source $port_registers
+  place_port_registers
+}
 # the scan chains are stitched again in the order the cells landed, before the timing-driven pass
 source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
 stitch_by_location $level
 global_placement -timing_driven -routability_driven -density $density
 release_steering
+if {[file exists $port_registers]} {
+  release_port_registers
+}
 write_db $build/5_1_global_place.odb
 
 # electrical repair and legal placement

@@ -147,6 +147,15 @@ proc stitch_by_location {level {band_um 5.4}} {
         error "scan stitch: chain $chain would be empty"
       }
       set members [keep_synchronizer_off_end $members]
+      # a register on an early clock branch ends its chain, so that it launches into no other register
+      if {[info exists ::scan_chain_last]} {
+        foreach name $::scan_chain_last {
+          set position [lsearch -exact $members $name]
+          if {$position >= 0} {
+            set members [linsert [lreplace $members $position $position] end $name]
+          }
+        }
+      }
 
       set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
       if {$previous eq "NULL"} {

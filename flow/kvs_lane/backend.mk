@@ -5,3 +5,4 @@ include $(PROJECT_HOME)/flow/common/backend.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_lane/flow.sdc
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/kvs_lane/post_cts.tcl
