@@ -181,7 +181,7 @@ checks-top: $(TOP)/5_place.odb $(KIT)/dont_use.txt
 
 # continuous integration: the lane through placement with every flow check, and each level's
 # constraints held to its limits
-ci: check-selftest xprop-rtl xprop-selftest flat-selftest eco-list-selftest checks-lane abstract-lane view-derates-selftest view-min-arcs-selftest synth-top
+ci: check-selftest xprop-rtl xprop-selftest flat-selftest eco-list-selftest handoff-selftest checks-lane abstract-lane view-derates-selftest view-min-arcs-selftest synth-top
 	signoff run signoff/kvs_lane.toml --early $(LANE)/5_place.odb
 	signoff run signoff/kvs_top.toml --early $(TOP)/synth.v
 
@@ -236,3 +236,4 @@ include flow/scan_sim.mk
 include flow/xprop.mk
 include flow/flat.mk
 include flow/ir.mk
+include flow/handoff.mk
