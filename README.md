@@ -236,3 +236,32 @@ then `make eco-top`, a sign-off run and `make flat-eco-cells` again until flat t
 (flat timing reads the sign-off run's netlist and SPEF).
 `make bumps-top` writes `signoff/kvs_top_bumps.toml`, the top's bump feeds for the drop analysis, from the ECO stage's
 power grid.
+
+## Hand-off
+
+`make handoff` collects what chip integration takes of each level into `build/handoff/LEVEL/`, from the
+layouts of record: the final lane and the top after its ECO stage. The top is not signed off (Status).
+As in `make signoff`, the lane is routed first and the rest is built with `LANE_VIEW_SOURCE=final`, and
+from an empty build folder the target runs the whole flow. `build/handoff/MANIFEST.tsv` gives each file's
+view, the stage and make target that made it, the commit (`-dirty` with local changes), whether it is an
+estimate, and its SHA-256. `scripts/handoff_manifest.py` writes it and stops on a missing, empty or
+unexpected file (`make handoff-selftest`, in CI).
+
+| View | File | Made by | Estimate |
+|---|---|---|---|
+| GDS | `LEVEL.gds` | `make final-lane`, `make eco-top` | no (the memories are empty cells, since the kit has no layout for them) |
+| LEF | `LEVEL.lef` | `make abstract-lane LANE_VIEW_SOURCE=final`, `make views-top` | no |
+| Liberty at the slow, typical and fast corners | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | as the LEF | yes: typical-only memory models, and the lanes' views at the top |
+| Routed netlist, physical cells and supply pins included | `LEVEL_routed.v` | `make handoff` | no |
+| Netlist for simulation, without taps, fillers and decaps | `LEVEL.v` | the final stage (`final-lane`, `eco-top`) | no |
+| SPEF | `LEVEL.spef` | the final stage | at the top: the lanes are abstracts there |
+| SDC of `func`, `shift` and `capture` | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_capture.sdc` | `make handoff` | no |
+| Cell-list and Vt-mix reports | `LEVEL_cells.txt`, `LEVEL_vt.txt` | `make checks-final` | no |
+
+Each level has one SPEF, which serves every corner, because the kit has one extraction rule set. The committed
+constraints count port delays from the register nearest the clock's mean arrival, using procedures of the
+sign-off command. OpenROAD writes each mode out on the final layout with that register as
+`-reference_pin`, so the delivered SDC reads without them. On a copy of the build folder of top sign-off 26,
+where the flow upstream was current and did not run, `make handoff` took 3.3 minutes, and the top's written
+`func` SDC timed the layout to the same worst setup and hold slack as the committed constraints. It has not
+been run from an empty build folder.
