@@ -1,11 +1,3 @@
-# Back end: clock tree, global route, detailed route, fill, final report and GDS, in ORFS's own
-# stage scripts, from this project's placed database. Each stage saves its database under the
-# level's build folder, and a stage is redone when its input changes.
-#   6_cts.odb    tree, constraints sourced again, setup and hold repaired (flow/common/post_cts.tcl)
-#   7_grt.odb    global route, repair on its parasitics, antenna repair
-#   8_route.odb  detailed route, antenna repair, filler cells
-#   final.*      metal fill, final report, extraction (SPEF), netlist, DEF and merged GDS
-
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 define orfs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_HOME)/flow/$(1)/backend.mk \

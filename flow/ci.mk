@@ -1,4 +1,4 @@
-# floorplan and scan targets held on the placed design, and seen to fail on a bad case
+# floorplan and scan targets
 define floorplan_check
 	mkdir -p $(CHECKS)
 	STAGE=floorplan $(2) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/$(1)_floorplan.txt; test $${PIPESTATUS[0]} -eq 0

@@ -1,9 +1,3 @@
-# ECO on the routed top, as a stage of its own: flow/kvs_top/eco.tcl swaps the cells
-# of the failing setup paths to SLVT on the route stage's database, timed on its final extraction;
-# flow/kvs_top/rail_eco.tcl moves the register files' clock buffer onto an M5 strap pair and routes
-# its nets again; flow/kvs_top/grid_eco.tcl adds M8 and M9 straps between the floorplan's (M8 and
-# M9 carry no signals); and an ORFS variant (eco) makes the final report, SPEF, netlist and GDS from
-# it. The top's sign-off and the project's own checks read this layout.
 TOP_ECO_RESULTS = $(BUILD)/kvs_top/orfs/results/asap7/kvs_top/eco
 TOP_FINAL := $(TOP)/eco/final
 
@@ -28,8 +22,7 @@ $(TOP_FINAL).gds: $(TOP)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tc
 	$(call orfs,kvs_top,FLOW_VARIANT=eco do-finish do-gds,eco/final)
 	for ext in odb def v sdc spef gds; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_FINAL).$$ext; done
 
-# the top's hand-off views from the layout of record, one session a corner, with the lanes'
-# views inside
+# top hand-off views, one session a corner
 TOP_VIEWS := $(TOP)/views
 
 .PHONY: views-top
@@ -80,8 +73,8 @@ views-top-check-selftest: $(TOP_VIEWS)/kvs_top.lef
 	  echo "FAIL: the views check failed for another reason"; tail -5 $(VIEWS_SELFTEST)/check.log; exit 1; \
 	fi
 
-# the top's bump feeds for sign-off's drop analysis, from the top's final power grid (after the
-# grid ECO). The generated part is committed, so that sign-off reads it from a clean checkout.
+# bump feeds for sign-off's drop analysis, committed so that sign-off reads them from a clean
+# checkout
 .PHONY: bumps-top
 bumps-top: $(TOP_FINAL).gds flow/kvs_top/bumps.tcl
 	$(TOP_ENV) BUMPS_DATABASE=$(TOP_FINAL).odb BUMPS_OUT=$(PROJECT_HOME)/signoff/kvs_top_bumps.toml \
@@ -101,9 +94,8 @@ grid-eco-selftest:
 	  echo "FAIL: the grid ECO failed for another reason"; tail -5 $(TOP)/eco/selftest/grid_eco.log; exit 1; \
 	fi
 
-# the rail ECO must stop when logic cells stand at every position near the strap pair, when the placement
-# is not legal after the fill (that case routes first, about 20 minutes), and when the route leaves
-# violations (the router stopped after its first pass)
+# the rail ECO must stop on logic at every position, on an illegal placement after the fill (which
+# routes first, about 20 minutes) and on a route with violations
 define rail_eco_case
 	mkdir -p $(TOP)/eco/selftest
 	@if $(TOP_ENV) RAIL_ECO_INPUT=$(call ORFS_RESULTS,kvs_top)/5_route.odb RAIL_ECO_OUTPUT=$(TOP)/eco/selftest/rail.odb \

@@ -1,4 +1,4 @@
-# flat timing of the four lanes and the top linked into one design
+# flat timing
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
@@ -10,9 +10,8 @@ FLAT_STA := sta -threads 2 -no_init -no_splash -exit
 FLAT_INSERTION_LIMIT := 595
 FLAT_SKEW_LIMIT := 100
 
-# page_tready must leave its port by 937 - 28 - 375 ps after the clock edge at the pin (design
-# review, R17), a budget that the port constraints, referenced to the registers' mean clock
-# arrival, do not state
+# page_tready budget from the clock edge at the pin (937 - 28 - 375 ps), which the port
+# constraints, referenced to the mean register clock, do not state
 FLAT_PORTS := page0_tready page1_tready page2_tready page3_tready
 FLAT_PORT_LIMIT := 534
 
@@ -45,10 +44,8 @@ FLAT_CHECK = $(PYTHON) scripts/flat_timing_check.py --lanes $(FLAT_LANES) \
 .PHONY: flat-timing flat-selftest
 
 # one sta session for each mode and corner
-# A session that fails still records its exit status, so the check reports every session. Every
-# session runs each time: the inputs are the sign-off runs' folders, which a run empties first, and
-# with timestamps alone a results file from an earlier layout was once summarized again while its
-# inputs were missing.
+# every session runs each time, because with timestamps alone a result from an earlier layout was
+# summarized again while its inputs were missing
 .PHONY: flat-sessions-always
 flat-sessions-always:
 
@@ -117,10 +114,8 @@ flat-selftest:
 	$(call flat_session_case,unknown_master,$(FLAT_CASES)/unknown_master_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,,1,masters without a Liberty view)
 	$(call flat_session_case,missing_spef,$(FLAT_CASES)/small_lane.v,$(FLAT_CASES)/ideal_clocks.sdc,$(FLAT_SELFTEST)/missing.spef,,missing input)
 
-# the top's cells on the failing setup paths of flat timing (func, slow), and the top's flops that
-# end them, for the ECO (flow/kvs_top/eco.tcl). The list is committed, so that the ECO rebuilds from
-# a checkout. Each round joins the list (scripts/eco_list_merge.py), since the ECO starts again from
-# the routed database; FLAT_ECO_FIRST=1 starts a new list, for the first round on a new route.
+# ECO list from flat timing (func, slow), committed so that the ECO rebuilds from a checkout. Each
+# round joins the list, since every ECO starts again from the routed database
 FLAT_ECO_CELLS := flow/kvs_top/eco_flat_cells.txt
 FLAT_ECO_FIRST ?=
 

@@ -1,5 +1,4 @@
-# static drop from the package feeds to the lanes' pins, with each lane's current spread along
-# its supply stripes
+# drop to the lanes' pins
 LANE_FEED := $(BUILD)/lane_feed
 LANE_FEED_DATABASE ?= $(TOP_FINAL).odb
 LANE_FEED_TOP_POWER ?= $(BUILD)/signoff/kvs_top/power/instances.tsv

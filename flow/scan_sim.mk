@@ -1,4 +1,4 @@
-# scan shift simulation of the gate-level netlists
+# scan shift simulation
 SCAN_SIM := $(BUILD)/scan_sim
 LANE_NETLIST ?= $(BUILD)/kvs_lane/final.v
 TOP_NETLIST ?= $(TOP_FINAL).v

@@ -1,6 +1,3 @@
-# Whole sign-off: both levels to GDS from a clean checkout, the sign-off command at each level
-# (the lane first, since the top's levels check reads its run), then the project's own scripts.
-# Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_LOG := $(BUILD)/signoff_make
 
 .PHONY: signoff signoff-runs own-checks checks-final
@@ -10,6 +7,7 @@ signoff:
 	$(MAKE) LANE_VIEW_SOURCE=final final-top eco-top bumps-top views-top
 	$(MAKE) -k signoff-runs own-checks
 
+# the lane first, since the top's levels check reads its run
 signoff-runs:
 	mkdir -p $(SIGNOFF_LOG)
 	status=0; \

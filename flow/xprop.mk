@@ -1,4 +1,4 @@
-# four-state simulation after reset, at RTL and on the netlists
+# four-state simulation
 XPROP := $(BUILD)/xprop
 XPROP_TB := tb/xprop/kvs_xprop_tb.sv tb/xprop/kvs_xprop_probe.sv tb/xprop/kvs_xprop_lane.sv
 XPROP_RTL := kvs_pkg.sv $(filter-out kvs_pkg.sv,$(sort $(LANE_RTL) $(TOP_RTL)))

@@ -124,3 +124,10 @@ removed, the third run ("lane sign-off 3", recorded with ``--record`` in ``runs/
 The routed lane is drawn in ``doc/images/kvs_lane_route.png``, which ORFS's final report stage writes
 (``final_routing``). Hold inside the lane has 6.4 ps to spare, against the 4 to 6 ps by which flat timing
 can read worse, so the flat run is the judge of the lanes in the top.
+
+Repair margins
+--------------
+
+The repair margins of both levels (``flow/common/backend.mk``) rest on the lane's first whole
+sign-off run (lane clock tree to sign-off 1), which read setup about 3 ps worse than the flow and left
+about 4 ps of hold, and on hold inside a block reading a few ps worse in flat timing than alone.

@@ -19,7 +19,7 @@ gap = 8
 height = 2 * panel + gap
 
 
-# blue through green and yellow to red over the scale; magenta beyond it
+# blue to red over the scale, magenta beyond
 def colour(percent):
     level = percent / arguments.limit
     if level > 1:

@@ -76,9 +76,8 @@ proc capture {script} {
 }
 
 # parasitics
-# The top's SPEF goes first, because reading a top net drops the lane parts already stitched to it.
-# The SPEF is read before the SDC, as in sign-off, so that the port budgets take their reference
-# register from timing with wires. Nothing is timed in between, so the SDC's port loads still count.
+# the top's SPEF goes first, because reading a top net drops the lane parts already stitched to it.
+# The SPEF comes before the SDC, as in sign-off, so that the port budgets are referenced with wires
 if {$no_spef} {
   puts "**************************************************************"
   puts "NO_SPEF=1: no parasitics are read, so every figure below is"
@@ -98,10 +97,8 @@ if {$no_spef} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-# with scan_en held at 1 OpenSTA passes no edge through the clock gates (their SE pin), and the
-# registers behind them go untimed. In shift the constant is moved from the port to the scan
-# flops' own SE pins, and the gates see a switching test enable, so that every register keeps its
-# clock.
+# with scan_en at 1 OpenSTA passes no edge through the clock gates, so in shift the constant moves
+# to the scan flops' own SE pins
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   # pins have no ref_name in this OpenSTA: the SE pins are taken from the scan flops themselves
@@ -120,7 +117,7 @@ set out [open $results.partial w]
 puts $out "flat mode $mode corner $corner parasitics [expr {$no_spef ? "none" : "spef"}]"
 
 # annotation
-# A driver with no load (an unused output) has no net in the SPEF and is not counted.
+# a driver with no load has no net in the SPEF and is not counted
 proc load_count {pin} {
   set count 0
   set pins [$pin connected_pin_iterator]
@@ -173,8 +170,7 @@ proc ps {seconds} {
   return [format %.2f [sta::time_sta_ui $seconds]]
 }
 
-# Path ends belong to the search and are freed by the next find_timing_paths, so each list is
-# turned into text before the next call.
+# path ends are freed by the next find_timing_paths, so each list becomes text first
 set endpoint_count [sta::endpoint_count]
 foreach {check side} {setup max hold min} {
   foreach group [sta::path_group_names] {
@@ -212,12 +208,9 @@ foreach {check side} {setup max hold min} {
   puts $out "total $check wns [ps [sta::worst_slack_cmd $side]] tns [ps [sta::total_negative_slack_cmd $side]] violations [sta::endpoint_violation_count $side]"
 }
 
-# the top's own cells on the data part of every failing setup path, for the ECO, when asked for. A
-# path's pins run from its endpoint back to its startpoint and on through the launch clock's tree;
-# the clock's part is left out, since a faster launch branch also captures earlier, which took the
-# top's own worst path from +5.1 to -28.9 ps on top route 11. A failing endpoint on one of the
-# top's own flops is also listed as "capture NAME": the ECO may then delay that register's
-# leaf clock buffer, where the data part has no cell left to swap (top route 14).
+# ECO list
+# the top's cells on the data part of every failing setup path, since a faster launch branch also
+# captures earlier. Failing endpoints on the top's own flops are listed as "capture NAME"
 if {[info exists ::env(FLAT_ECO_CELLS)] && $::env(FLAT_ECO_CELLS) ne ""} {
   set eco_cells [dict create]
   set eco_captures [dict create]
@@ -291,11 +284,8 @@ report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
 
 # clock arrival at the registers
-# Each register's rising clock edge is taken early (min) and late (max) with the derates. The
-# core_clk skew is the spread of the early arrivals and that of the late ones, so the derates do
-# not count as skew. Macro clock pins are left out, as in sign-off's own clock figures. A register
-# that its clock does not reach in this mode is counted as unclocked, since none of its paths is
-# timed.
+# skew is the spread of the early arrivals and that of the late ones, so the derates do not count
+# as skew. Macro clock pins are left out, as in sign-off
 set arrivals [dict create]
 foreach clock {core_clk dma_clk} {
   set propagated "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)"

@@ -165,7 +165,7 @@ def judge(records, mode, corner, args):
     elif max(result["skew"]) > args.max_skew:
         problems.append(f"core_clk skew: {max(result['skew']):.2f} ps, above {args.max_skew:g} ps")
 
-    # output ports referenced to the clock edge at the pin, judged where setup is: func at slow
+    # port arrival from the clock pin, func at slow only
     if (mode, corner) == ("func", "slow"):
         for port in args.ports:
             if port not in result["ports"]:

@@ -106,8 +106,8 @@ set results [input LANE_FEED_RESULTS $project/build/lane_feed]
 file mkdir $results
 
 # budget and supply
-# The top's drop limit applies from the feed points to the lanes' pins, since the lane's own
-# sign-off holds the rest of the 2% below its pins.
+# the top's limit runs from the feed points to the lanes' pins, since the lane's own sign-off holds
+# the rest of the 2% below them
 set limits [contents $project/signoff/kvs_top.limits.toml]
 if {![regexp -line {^\s*ir_drop_pct\s*=\s*([.0-9]+)\s*$} $limits -> budget_pct]} {
   stop "signoff/kvs_top.limits.toml sets no ir_drop_pct"
@@ -131,8 +131,7 @@ set top_adders [macro_watts $project/signoff/kvs_top.limits.toml]
 set top_powers [read_power [input LANE_FEED_TOP_POWER $project/build/signoff/kvs_top/power/instances.tsv]]
 set feeds [read_feeds [input LANE_FEED_BUMPS $project/signoff/kvs_top_bumps.toml]]
 
-# scratch copy of the routed top
-# The database is changed in memory only and never written.
+# scratch copy of the routed top, changed in memory only
 read_db $database
 if {[info exists ::env(LANE_FEED_CASE)]} {
   source $::env(LANE_FEED_CASE)
@@ -142,10 +141,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # wire and via resistance
-# M1 to M7 and every via take the platform's parasitic settings (setRC.tcl, kohm per um of
-# minimum width and kohm per cut). M8 and M9 are missing there, so theirs are the minimum-width
-# (0.04 um) RESOVER entries of the platform's OpenRCX rules (rcx_patterns.rules). PSM reads
-# ohms per square and per cut from the technology.
+# M8 and M9 are missing from the platform's setRC.tcl, so theirs are the minimum-width RESOVER
+# entries of its OpenRCX rules
 set kohms [dict create M8 8.44656E-03 M9 8.89465E-03]
 set settings [contents [input FLOW_HOME ""]/platforms/asap7/setRC.tcl]
 set pattern {^\s*set_layer_rc\s+-(?:layer|via)\s+(\w+)\s+-resistance\s+(\S+)}
@@ -206,9 +203,8 @@ if {![llength $lanes]} {
 }
 
 # lane loads
-# PSM puts an instance's whole current on one node at the centre of each pin shape, so each lane
-# is cut from its supplies and loaded instead by small loads spread evenly along every M5 pin
-# stripe. The stripes are copied into the nets' wiring to keep them as conductors.
+# PSM puts an instance's whole current on one node for each pin shape, so each lane is cut from its
+# supplies and loaded by small loads along its M5 pin stripes, which stay as wiring
 set stripes {}
 set masters [dict create]
 foreach lane $lanes {
@@ -236,8 +232,7 @@ foreach lane $lanes {
   }
 }
 
-# The load masters are read from LEF because the timing network knows no master that is made
-# with odb alone, and PSM's power query then crashes on their instances.
+# load masters come from LEF, because PSM's power query crashes on masters made with odb alone
 set lef [open $results/lane_loads.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
 dict for {name master} $masters {
@@ -350,8 +345,7 @@ foreach rail $rails {
 }
 
 # results
-# The lane's current must enter its stripes through the stacks' M5 to M6 vias alone, because
-# the stripes have no other connection once the lane is cut from its supplies.
+# the lane's current must enter its stripes through the stacks' M5 to M6 vias alone
 set failures {}
 foreach rail $rails {
   # PSM joins a load that falls on a stack's via array to the array's own nodes, up to about 0.3 um

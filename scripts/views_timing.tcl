@@ -1,10 +1,6 @@
-# Port timing of a level for the check of its own views (scripts/check_views.py): either the routed
-# level with its extraction (at the top, with the lanes' views inside; VIEWS_CHECK_MODE=layout) or
-# the level's own Liberty view in a wrapper (VIEWS_CHECK_MODE=view), under the same port constraints. For every port,
-# the worst setup and hold slack of the paths that start or end there is written, one line a port.
 set mode $::env(VIEWS_CHECK_MODE)
 if {$mode eq "layout"} {
-  # the same libraries as the session that wrote the views (flow/kvs_top/views.tcl, flow/kvs_lane/abstract.tcl)
+  # the libraries of the sessions that wrote the views
   source $::env(PROJECT_HOME)/flow/common/libraries.tcl
   read_db $::env(VIEWS_CHECK_DATABASE).odb
   read_spef $::env(VIEWS_CHECK_DATABASE).spef
@@ -18,6 +14,7 @@ if {$mode eq "layout"} {
 }
 read_sdc $::env(VIEWS_CHECK_SDC)
 
+# worst setup and hold slack at each port
 set out [open $::env(VIEWS_CHECK_OUT) w]
 foreach {direction ports option} [list input [all_inputs] -from output [all_outputs] -to] {
   foreach port $ports {

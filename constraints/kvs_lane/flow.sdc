@@ -1,15 +1,9 @@
-# Implementation constraints for clock tree, repair and routing: the functional clock with scan_en
-# and test_mode left free, so that repair sees the functional paths and the scan shift paths in
-# one mode (shift paths need hold repair). Sign-off judges func, shift and capture each with its
-# own case analysis.
 create_clock -name core_clk -period 937 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 source [file join [file dirname [info script]] interface.sdc]
 
-# scan_en is left free only so that the scan multiplexers' shift paths are timed and repaired. It
-# changes only while the clock is stopped between shift and capture, and every sign-off mode holds
-# it constant by case analysis, so its own paths to the SE pins are not timed here: they would ask
-# for a functional-period tree across every flop. Repair still keeps its slew and load legal.
+# scan_en switches only while the clock is stopped, and every sign-off mode holds it constant, so
+# its paths to the SE pins are not timed. It stays free so that repair times the shift paths
 set_false_path -from [get_ports scan_en]

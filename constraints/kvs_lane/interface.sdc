@@ -8,7 +8,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the queue and table memories have only a typical view, so they carry 10% instead of 5%.
+# the memories have only a typical view, so they carry 10%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
@@ -21,8 +21,7 @@ set core [at_mean_arrival core_clk]
 set period [get_property [get_clocks core_clk] period]
 
 # page stream
-# the top's own page budget is 375 ps at its pins. Its port buffer (about 20 ps at SS) and the
-# 5 um margin up to the lane's south edge (about 10 ps) come on top, so the lane sees 405 ps.
+# the top's 375 ps plus its port buffer (about 20 ps) and 5 um of wire (about 10 ps)
 set page_inputs [get_ports {page_tdata[*] page_tuser page_tlast page_tvalid}]
 set_input_delay {*}$core -max 405 $page_inputs
 set_input_delay {*}$core -min 0 $page_inputs
@@ -30,30 +29,26 @@ set_output_delay {*}$core -max 405 [get_ports page_tready]
 set_output_delay {*}$core -min 0 [get_ports page_tready]
 
 # merge loop, first cycle
-# heads and progress keys leave straight from registers. The top's wire to the strip, its
-# 132-bit compares and its setup take 40% of the period (375 ps in func).
+# the top's wire, 132-bit compares and setup take 40% of the period
 set merge_outputs [get_ports {head_entry[*] head_valid[*] queue_empty[*] progress_key[*] progress_length[*] progress_done}]
 set_output_delay {*}$core -max [expr {0.40 * $period}] $merge_outputs
 set_output_delay {*}$core -min 0 $merge_outputs
 
 # merge loop, second cycle
-# head_pop comes from the merge decision late in the cycle and loads the head register at the
-# same edge. The top's decision flops, winner select and the wire back take 60% (562 ps in func),
-# leaving the lane its fanout to the head registers.
+# the top's decision, winner select and wire back take 60%
 set_input_delay {*}$core -max [expr {0.60 * $period}] [get_ports {head_pop[*]}]
 set_input_delay {*}$core -min 0 [get_ports {head_pop[*]}]
 
 # end of scan
-# scan_id and error_count feed the writer's end beats. drain_done leaves a writer flop at the
-# east end of the strip and crosses up to 350 um of the die to lane 0 (50%, 469 ps in func).
+# drain_done crosses up to 350 um of the die to lane 0, so it takes 50%
 set_output_delay {*}$core -max [expr {0.40 * $period}] [get_ports {scan_id[*] error_count[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_id[*] error_count[*]}]
 set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports drain_done]
 set_input_delay {*}$core -min 0 [get_ports drain_done]
 
 # reset
-# rst_n is synchronous, from a register of the top above the lane, and fans out to every
-# register of the lane, so it arrives early (20%, 187 ps in func).
+# rst_n comes from a register of the top and fans out to every register here, so it must arrive
+# early, at 20%
 set_input_delay {*}$core -max [expr {0.20 * $period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 

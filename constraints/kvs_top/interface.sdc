@@ -8,7 +8,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the FIFO register files have only a typical view, so they carry 10% instead of 5%.
+# the register files have only a typical view, so they carry 10%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
@@ -36,38 +36,33 @@ set_input_delay {*}$dma -max 560 [get_ports out_tready]
 set_input_delay {*}$dma -min 0 [get_ports out_tready]
 
 # resets
-# both reset pins are asynchronous. In functional mode each enters a two-flop synchronizer of its
-# own clock, and in test mode it drives the registers directly, so its wire is bounded by one
-# period of that clock in the mode and has no hold check.
+# both are asynchronous, through a two-flop synchronizer of their own clock in functional mode
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$dma 0 [get_ports dma_rst_n]
-# core_rst_n is asynchronous: bounded by one core_clk period, no hold check
+# core_rst_n asynchronous, bounded by one core_clk period
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n is asynchronous: bounded by one core_clk period, no hold check
+# core_rst_n asynchronous, no hold check
 set_false_path -hold -from [get_ports core_rst_n]
-# dma_rst_n is asynchronous: bounded by one dma_clk period, no hold check
+# dma_rst_n asynchronous, bounded by one dma_clk period
 set_max_delay $dma_period -ignore_clock_latency -from [get_ports dma_rst_n]
-# dma_rst_n is asynchronous: bounded by one dma_clk period, no hold check
+# dma_rst_n asynchronous, no hold check
 set_false_path -hold -from [get_ports dma_rst_n]
 
 # clock crossings
-# core_clk and dma_clk are asynchronous. Data crosses only through the FIFO, whose Gray pointers,
-# reset requests and acknowledges pass two-flop synchronizers and whose entries are read only
-# after their pointer has arrived. Each crossing wire is bounded by the shorter period so that a
-# pointer's bits arrive within one cycle of each other, and has no hold check.
+# data crosses only through the FIFO's two-flop synchronizers. Each crossing is bounded by the
+# shorter period, so that a Gray pointer's bits arrive within one cycle of each other
 set crossing_bound [expr {min($core_period, $dma_period)}]
-# crossing core_clk to dma_clk through synchronizers, bounded to the shorter period
+# core_clk to dma_clk through synchronizers, shorter period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dma_clk]
-# crossing dma_clk to core_clk through synchronizers, bounded to the shorter period
+# dma_clk to core_clk through synchronizers, shorter period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks core_clk]
-# crossing between asynchronous clocks: no hold relation
+# asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dma_clk]
-# crossing between asynchronous clocks: no hold relation
+# asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks core_clk]
 
 # test
-# scan chain 3 holds the DMA-side flops and runs on dma_clk. The top's chains 0 to 2 and the
-# lanes' chains 4 to 27 run on core_clk.
+# chain 3 on dma_clk, all others on core_clk
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs

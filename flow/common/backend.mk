@@ -1,20 +1,17 @@
-# Settings shared by both levels from the clock tree to GDS (ORFS stages 4 to 6). Each level's
-# backend.mk includes its synthesis config.mk and then this file.
-
-# the slow and fast corners are repaired together; the memories have one typical view, read at both
+# corners
+# the memories have one typical view, read at both
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# clock tree of LVT buffers; port budgets and repair follow in the post-tree hook
+# clock tree of LVT buffers
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_HOME)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/common/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_HOME)/flow/common/pre_final_report.tcl
 
-# repair margins (ps): the lane's first whole sign-off run read 3 ps worse in setup and left 4 ps
-# of hold, and hold inside a block reads a few ps worse in flat timing than alone
+# repair margins (ps), to cover the sign-off extraction and flat timing
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100

@@ -1,6 +1,4 @@
 # macro legality
-# every macro must be placed and locked, lie inside the core on the site grid, and overlap no
-# other macro.
 proc check_macros {macros} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -52,7 +50,6 @@ proc block_macros {} {
 }
 
 # supplies
-# every supply pin of every instance must sit on a supply net of its own kind.
 proc check_supplies {} {
   set errors 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -75,8 +72,7 @@ proc check_supplies {} {
 }
 
 # constraints
-# the SDC is read with getters that stop on an empty match, so a constraint that names a port,
-# pin, cell, net, clock or library cell that is not in the design fails the stage.
+# the getters stop on an empty match, so a constraint that matches nothing fails the stage
 proc read_checked_sdc {file} {
   set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach getter $getters {
@@ -99,11 +95,10 @@ proc read_checked_sdc {file} {
   }
 }
 
-# every timing endpoint must have a required time.
+# unconstrained endpoints
 proc check_constrained {} {
-  # the scan enable pins (*/SE) are reached only from scan_en, whose paths the flow constraints
-  # leave untimed (sign-off holds scan_en constant in every mode); every other endpoint must be
-  # constrained.
+  # SE pins are skipped, since the flow constraints leave scan_en untimed and sign-off holds it
+  # constant in every mode
   set errors [sta::check_timing_cmd 0 0 0 0 1 0 0]
   set count 0
   set skipped 0

@@ -5,13 +5,12 @@ source $platform/setRC.tcl
 read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/flow.sdc
 
 # layers
-# Lanes route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power.
 set top_layer [dict get [dict create kvs_lane M5 kvs_top M7] $level]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.15}]
 set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 3}]
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
-# GRT_UPPER_ADJUSTMENT, where given, sets M4 and up apart from M2 and M3, which carry the pin access
+# M4 and up apart from the pin access layers
 if {[info exists ::env(GRT_UPPER_ADJUSTMENT)]} {
   set_global_routing_layer_adjustment M4-$top_layer $::env(GRT_UPPER_ADJUSTMENT)
 }

@@ -15,9 +15,8 @@ set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
 set_dont_use [read $dont_use_file]
 close $dont_use_file
 
-# level-specific blockages
-# they steer global placement only, and are removed before legalization, whose row check takes a
-# partial blockage for a full one.
+# placement blockages
+# removed before legalization, whose row check takes a partial blockage for a full one
 set ::placement_steering {}
 set regions $::env(PROJECT_HOME)/flow/$level/regions.tcl
 if {[file exists $regions]} {
@@ -32,14 +31,12 @@ proc release_steering {} {
 }
 
 # global placement
-# a first pass without the pins lets the pins be ordered by where their cells land, then the
-# timing-driven pass places against them.
-# the top's own cells fill about a fifth of its free area, and at the lane's target density the
-# placer packed the four merges into one part of the strip, where global routing overflowed
+# a first pass without pins orders the pins by where their cells land. The top spreads at 40%,
+# since at the lane's density the placer packed the merges together and global routing overflowed
 set density [dict get {kvs_lane 0.60 kvs_top 0.40} $level]
 global_placement -skip_io -density $density
 source $::env(PROJECT_HOME)/flow/$level/pins.tcl
-# the scan chains are stitched again in the order the cells landed, before the timing-driven pass
+# chains restitched by location
 source $::env(PROJECT_HOME)/flow/common/scan_stitch.tcl
 stitch_by_location $level
 global_placement -timing_driven -routability_driven -density $density
@@ -47,8 +44,6 @@ release_steering
 write_db $build/5_1_global_place.odb
 
 # electrical repair and legal placement
-# every port that switches gets its own buffer beside the pin, so that no port meets logic or a
-# long wire directly
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -1,12 +1,12 @@
-# After the clock tree (ORFS hook, sourced inside a procedure)
-# The port budgets count from the mean clock arrival, so the constraints are sourced again once the
-# tree stands (the flow's SDC_FILE is unset by now: the path comes as FLOW_SDC), and then setup
-# and hold are repaired at the slow and fast corners together, shift paths included.
+# the port budgets count from the mean clock arrival, so the constraints are read again once the
+# tree stands. ORFS has unset SDC_FILE by now, so the path comes in FLOW_SDC
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew
+
+# repair at both corners
 repair_design_helper
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -1,18 +1,10 @@
-# scan chains by location
-# after global placement each clock's scan flops are ordered along a serpentine of horizontal
-# bands, one clock branch (a clock gate's flops, or the ungated ones) at a time, and the order is
-# cut into that clock's chains in turn. Each chain then covers one stretch of the level, and few
-# shift paths run between branches of the tree. The chains keep their ports and clocks and the
-# limit of 800 flops, and a chain never ends on a synchronizer's first stage.
-
 proc scan_chain_clocks {level} {
   return [dict get [dict create \
     kvs_lane {core_clk core_clk core_clk core_clk core_clk core_clk} \
     kvs_top {core_clk core_clk core_clk dma_clk}] $level]
 }
 
-# a net left without loads when a scan_out port moves is removed with the buffers and tie cells
-# that drove only it, so that no stale driver keeps the port's old net
+# a scan_out net left without loads goes, with the buffers and ties that drove only it
 proc remove_dead_logic {net} {
   set block [ord::get_db_block]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
@@ -39,8 +31,7 @@ proc remove_dead_logic {net} {
   }
 }
 
-# a chain must not end on a synchronizer's first stage: the last such flop trades places with
-# the nearest ordinary one before it
+# no chain ends on a synchronizer's first stage
 proc keep_synchronizer_off_end {members} {
   set pattern {_sync[^/]*\.stage\\?\[0\\?\]}
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
@@ -63,7 +54,7 @@ proc serpentine_key {x y band name} {
   return [list $row [expr {$row % 2 ? -int($x) : int($x)}] $name]
 }
 
-# lsort is stable: along the band first, then by band
+# lsort is stable, so this sorts along each band, then by band
 proc serpentine_sort {keyed} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
@@ -103,9 +94,8 @@ proc stitch_by_location {level {band_um 5.4}} {
   set stitched 0
   dict for {clock chains} $chains_of {
     # serpentine order, one clock branch at a time
-    # flops behind one clock gate (or on the ungated branch) are kept together, and the branches
-    # follow each other by their centres, so that a shift path rarely runs between two branches
-    # of the tree, whose skew would need hold buffers.
+    # a branch's flops stay together, so that few shift paths cross branches of the tree, whose
+    # skew would need hold buffers
     set members_of [dict create]
     foreach name [dict keys [dict filter $flop_clock value $clock]] {
       set inst [$block findInst $name]
@@ -180,7 +170,7 @@ proc stitch_by_location {level {band_um 5.4}} {
     error "scan stitch: $stitched of $scan_flops scan flops stitched"
   }
 
-  # a scan net left with no load after the restitch (an old scan_out link) is removed
+  # unloaded scan nets removed
   foreach net [$block getNets] {
     if {[string match "*_scan_q" [$net getName]] && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
       set keep 0

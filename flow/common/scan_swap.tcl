@@ -6,8 +6,6 @@ source $platform/setRC.tcl
 read_checked_sdc $::env(PROJECT_HOME)/constraints/$level/func.sdc
 
 # chains by clock
-# each chain stays in one clock domain and holds at most 800 flops. The chain number is the bit of
-# scan_in and scan_out, and the constraints time the DMA chain on dma_clk.
 set chain_clocks [dict create \
   kvs_lane {core_clk core_clk core_clk core_clk core_clk core_clk} \
   kvs_top {core_clk core_clk core_clk dma_clk}]
@@ -30,8 +28,6 @@ proc port_net {block name} {
 }
 
 # flops by clock
-# all_registers finds the flops behind the clock gates too. Every DFFHQN flop must belong to
-# exactly one clock of a chain, or the stage stops.
 set flop_clock [dict create]
 foreach clock [lsort -unique $chain_clocks] {
   foreach cell [all_registers -cells -clock $clock] {
@@ -50,10 +46,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# swap
-# DFFHQN and SDFH of one size and threshold share the D, CLK and QN behaviour, and SDFH adds the
-# SE and SI pins, so each flop is rebuilt under its own name with the same nets. swapMaster
-# refuses masters with different pins, and scan_replace crashes on this kit.
+# scan swap
+# each flop is rebuilt as its SDFH twin with the same nets, because swapMaster refuses masters with
+# other pins and scan_replace crashes on this kit
 set scan_enable [port_net $block scan_en]
 set swapped 0
 dict for {name clock} $flop_clock {
@@ -79,9 +74,7 @@ dict for {name clock} $flop_clock {
 }
 puts "scan: $swapped flops swapped to SDFH"
 
-# stitch
-# flops go in name order here, and the chains of a clock are filled evenly. Placement stitches
-# them again by location (scan_stitch.tcl) once the cells have landed. The constant that drove each scan_out in the RTL is cut away.
+# stitch in name order, restitched by location in placement
 set chain 0
 set chains_of [dict create]
 foreach clock $chain_clocks {

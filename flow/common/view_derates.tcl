@@ -1,17 +1,5 @@
-# write_timing_model leaves the SDC's timing derates out: a lane view written with the 5% derates
-# and one written with none are identical. The clock-to-output arcs are cell delays, which the
-# level above derates again, but an input's setup and hold constraints are differences of the
-# level's own data and clock paths, and without the derates they came out about 5% of those paths
-# too small (page_tvalid's setup at SS: 119.9 ps in the view, 150.3 ps through the lane's own
-# paths with the derates). This procedure computes every input constraint of a written view again
-# from the session's timing, derates included, and writes it into the view.
-#
-# For each input pin, each related clock and each data edge, the input gets a delay of 0 against its
-# clock with no uncertainty, so that the worst setup slack is the period less the constraint and the
-# worst hold slack is the constraint's negative. The same is done again with the derates at 1.0, and
-# each figure must then equal the view's own to 0.5 ps, so that the procedure reads the constraints
-# as write_timing_model defined them; any other outcome stops the session. A constraint whose worst
-# path only a set_max_delay or set_min_delay bounds is left as written, and named in the log.
+# write_timing_model leaves the SDC's derates out of an input's setup and hold constraints, which
+# then come out too small, so they are computed again from the session's timing and written back
 proc view_derate_inputs {lib_file} {
   # the view's constraints: pin, timing type, related clock, data edge and value
   set file [open $lib_file]
@@ -41,6 +29,8 @@ proc view_derate_inputs {lib_file} {
     error "view derates: no setup or hold constraint found in $lib_file"
   }
 
+  # a zero input delay without uncertainty makes the setup slack the period less the constraint,
+  # and the hold slack its negative
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
   foreach entry $entries {
@@ -75,7 +65,7 @@ proc view_derate_inputs {lib_file} {
     lassign $entry pin type related edge
     lappend derated [view_constraint $pin $type $related $edge]
   }
-  # without them, which must give the view's own figures
+  # without them, which must give the view's own figures to 0.5 ps
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set worst 0.0

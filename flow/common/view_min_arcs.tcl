@@ -1,28 +1,12 @@
-# write_timing_model (this OpenROAD's) writes each output's clock-to-output arc from the latest
-# arrival at the port alone, and the level above times hold through that same arc, so hold from a
-# view's output read up to 18.3 ps optimistic at SS (the top's out_tdata[0]: 311.9 ps of hold
-# slack through the view, 294.1 ps in the routed top). Liberty gives one table for each edge of an
-# arc, so this procedure adds a second rising_edge arc to every output, which holds the earliest
-# arrival: with two arcs between the same pins, the level above takes the later one for setup and
-# the earlier one for hold. OpenSTA keeps two such arcs apart only if their conditions differ, so
-# the second carries sdf_cond "EARLIEST" (a label; it gates nothing, and no SDF is written from
-# the views).
-#
-# For each output, each related clock and each edge at the port, the latest and the earliest
-# arrival are read at the end of the worst setup and hold paths from that clock, without derates,
-# as write_timing_model timed them; the SDC's output constraints stay as they are (replacing them
-# with set_output_delay stopped this OpenROAD with a segmentation fault at the next path search).
-# The written arc's delay table, read at the port's own load (the pin capacitance that the view
-# gives: the port's wire), must equal the latest arrival to 0.5 ps, so that the procedure reads
-# the arcs as write_timing_model defined them; any other outcome stops the session. The earliest
-# arc's delay table is the written one less the difference of the two arrivals, with the same
-# slews.
+# write_timing_model writes each output's clock-to-output arc from the latest arrival alone, so hold
+# through the view is optimistic. Every output gets a second arc with the earliest arrival, which the
+# level above takes for hold
 proc view_min_output_arcs {lib_file} {
   set file [open $lib_file]
   set text [read $file]
   close $file
 
-  # each output pin's capacitance and rising_edge arcs: related clock, index, rise and fall tables
+  # output pins' capacitance and rising_edge arcs
   set pins {}
   set pin ""
   set direction ""
@@ -65,6 +49,8 @@ proc view_min_output_arcs {lib_file} {
     error "view min arcs: no clock-to-output arc found in $lib_file"
   }
 
+  # arrivals without derates, as write_timing_model timed them. The SDC's output constraints stay,
+  # because replacing them with set_output_delay crashed this OpenROAD at the next path search
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set outputs [dict create]
@@ -117,6 +103,7 @@ proc view_min_output_arcs {lib_file} {
       }
       lassign $arrivals latest first
       lassign [dict get $arc $table] index values
+      # the written arc must equal the latest arrival at the port's own load
       set written [table_at $index $values [dict get $arc capacitance]]
       set worst [expr {max($worst, abs($written - $latest))}]
       if {abs($written - $latest) > 0.5} {
@@ -133,7 +120,7 @@ proc view_min_output_arcs {lib_file} {
   puts [format "view min arcs: %d clock-to-output arcs equal the latest arrivals to %.3f ps at their own loads" \
     [dict size $arcs] $worst]
 
-  # the view with a second arc after each clock-to-output arc: a copy with the earliest delays
+  # second arc after each clock-to-output arc, same slews
   set lines {}
   set pin ""
   set direction ""
@@ -173,6 +160,8 @@ proc view_min_output_arcs {lib_file} {
     }
     set table ""
     foreach group_line $group {
+      # OpenSTA keeps two arcs between the same pins apart only if their conditions differ. The
+      # label gates nothing, and no SDF is written from the views
       if {[regexp {^(\s*)timing\(\)\s*\{\s*$} $group_line -> indent]} {
         lappend lines $group_line "$indent  sdf_cond : \"EARLIEST\";"
         continue

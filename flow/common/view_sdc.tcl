@@ -1,12 +1,6 @@
-# The SDC for writing timing views. The level above times its own drivers and loads, so a view
-# is written without the SDC's input drivers and output loads:
-# - write_timing_model adds an input's driving cell to every arc of its port. set_drive does not
-#   undo set_driving_cell, so the command is skipped while the SDC is read.
-# - write_timing_model takes each output's clock-to-output arrival at the SDC's load and then adds
-#   the output driver's delay from the port's own wire load up to the load at the level above, so
-#   the SDC's load was counted twice: 10.5 ps at SS on the top's out_tdata[105] (the arc read
-#   310.6 ps at the port's 6.92 fF against 300.1 ps in the routed top; 299.6 ps when written
-#   without the load). set_load is skipped too.
+# views leave out the SDC's input drivers and output loads, which the level above times itself.
+# write_timing_model would add the driving cell to every arc of the port and count the load twice,
+# and set_drive does not undo set_driving_cell, so both commands are skipped while the SDC is read
 proc read_view_sdc {sdc} {
   set ::skipped_drivers 0
   set ::skipped_loads 0

@@ -2,14 +2,12 @@ source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 source $platform/setRC.tcl
 
-# the views leave the SDC's input drivers and output loads out (flow/common/view_sdc.tcl): the
-# top's flow and its sign-off read the same views
+# views without the SDC's drivers and loads
 source $::env(PROJECT_HOME)/flow/common/view_sdc.tcl
 set sdc $::env(PROJECT_HOME)/constraints/kvs_lane/func.sdc
 
-# a placed lane has no clock tree, and its bare clock net would put nanoseconds of insertion
-# into the model. The session then builds a plain tree, which it does not save, so that the top
-# sees a realistic insertion delay until the routed lane gives the final views.
+# a placed lane has no clock tree, and its bare clock net would put nanoseconds of insertion into
+# the view, so a plain tree is built here and not saved
 if {[llength [get_cells -quiet -hierarchical clkbuf*]] == 0} {
   read_view_sdc $sdc
   set dont_use_file [open $::env(KIT_DIR)/dont_use.txt]
@@ -36,14 +34,14 @@ if {[file exists $spef]} {
 report_clock_latency -clock core_clk
 
 write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $build/kvs_lane_$corner.lib
-# the inputs' setup and hold constraints again, with the SDC's derates (flow/common/view_derates.tcl)
+# input constraints with the SDC's derates
 source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
-# a test case can alter the written view here (make view-derates-selftest and view-min-arcs-selftest)
+# a test case can alter the view here (make view-derates-selftest, view-min-arcs-selftest)
 if {[info exists ::env(VIEW_CASE)]} {
   source $::env(VIEW_CASE)
 }
 view_derate_inputs $build/kvs_lane_$corner.lib
-# a second clock-to-output arc on every output, with the earliest arrival (flow/common/view_min_arcs.tcl)
+# earliest clock-to-output arcs
 source $::env(PROJECT_HOME)/flow/common/view_min_arcs.tcl
 view_min_output_arcs $build/kvs_lane_$corner.lib
 if {$corner eq "slow"} {

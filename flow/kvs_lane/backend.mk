@@ -1,7 +1,7 @@
-# kvs_lane from the clock tree to GDS: the synthesis settings, the shared back-end settings, and
-# the lane's routing layers (M2 to M5 for signals; M6 and above belong to the top).
 include $(PROJECT_HOME)/flow/kvs_lane/config.mk
 include $(PROJECT_HOME)/flow/common/backend.mk
+
+# signals on M2 to M5, M6 and above belong to the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FLOW_SDC = $(PROJECT_HOME)/constraints/kvs_lane/flow.sdc

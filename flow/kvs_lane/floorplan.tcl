@@ -44,10 +44,8 @@ if {[llength $macros] != 4} {
 }
 
 # lane outline
-# utilization counts cells and macros over the core and starts at 53%. The top is 2:1 with the
-# four lanes in a row: 8 um channels, 5 um at the west and east ends, a 5 um page margin to the
-# south and a 37 um strip to the north, so 4 W + 3 x 8 + 2 x 5 = 2 (5 + H + 37), or H = 2 W - 25.
-# W then solves (W - 2 margin) (2 W - 25 - 2 margin) = core area.
+# H = 2 W - 25 um keeps a top of four lanes 2:1 with 8 um channels, 5 um margins and a 37 um
+# strip, and W solves (W - 2 margin) (2 W - 25 - 2 margin) = core area
 set utilization 0.53
 set margin 1.08
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -57,8 +55,7 @@ set c [expr {2 * $margin * (25.0 + 2 * $margin) - $core_area}]
 set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set height [expr {2 * $width - 25.0}]
 
-# the outline is a whole number of sites and M5 tracks across (0.432 um) and of rows and M4
-# tracks up (2.16 um), so copies of the lane keep every grid in the top.
+# whole sites and M5 tracks across, rows and M4 tracks up, so that every lane keeps the top's grids
 set width [snap_up $width 0.432]
 set height [snap_up $height 2.16]
 initialize_floorplan \
@@ -77,11 +74,8 @@ puts [format "lane: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.
   $cell_area $macro_area $width $height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] [expr {100 * $used}]]
 
 # memories
-# the table ways stack at the lower west edge, mirrored so that their pins face east into the
-# core. The queue memories stand at the upper east edge in R0, pins facing west, key memory on top.
-# their signal pins are M4 bars 1.5 um above each pin row's origin, so every memory stands on
-# the 2.16 um grid where the rows and the M4 tracks meet. Off that grid, half the pins fall
-# between tracks and the router reaches them only off-grid.
+# every memory stands on the 2.16 um grid where rows and M4 tracks meet, because off it half of its
+# M4 pins fall between tracks
 set ways {}
 set queue_key {}
 set queue_locator {}
@@ -101,12 +95,14 @@ if {[llength $ways] != 2 || [llength $queue_key] != 1 || [llength $queue_locator
 }
 set ways [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ways]
 
+# table ways west, pins facing east
 set y [snap_up $core_bottom 2.16]
 foreach inst $ways {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
   set y [snap_up [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}] 2.16]
 }
 
+# queue memories east, key memory on top
 set key_master [[lindex $queue_key 0] getMaster]
 set key_x [snap_down [expr {$core_right - [$key_master getWidth] / double($dbu)}] 0.054]
 set key_y [snap_down [expr {$core_top - [$key_master getHeight] / double($dbu)}] 2.16]
@@ -122,7 +118,7 @@ foreach inst $macros {
 check_macros $macros
 
 # taps and keep-outs
-# rows stop 2 um short of each memory, which leaves room for the hold buffers on its pins.
+# a 2 um halo leaves room for hold buffers on the memory pins
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

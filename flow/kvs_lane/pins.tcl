@@ -1,9 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# page pins face the top's page ports on the south edge. Everything that meets the merges, the
-# writer, the reset register or the test controller leaves on the north edge, and the clock
-# enters at the middle of the north edge under the top's tap.
+# page pins south, all others north, clock at the north middle under the top's tap
 set south {}
 set north {}
 foreach term [$block getBTerms] {
@@ -20,8 +18,8 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set clock_x [expr {floor($die_width / 2 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {[$die yMax] / double($dbu) - 0.096}]] -pin_size {0.024 0.192}
-# the queue's key memory stands against the north edge at the east side, and over it only M5
-# (upright) is free, so the north pins stop 2 um short of it to keep a horizontal escape.
+# the north pins stop 2 um short of the key memory, since only M5 is free over it and they need a
+# horizontal escape
 set north_end [expr {$die_width - 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

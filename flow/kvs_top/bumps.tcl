@@ -1,12 +1,3 @@
-# Supply feeds of the top for sign-off's drop analysis
-# the package feeds the grid through bumps, VDD and VSS alternating every 25 um along rows 50 um
-# apart, each row starting with the other rail, so each rail has a bump every 50 um along a row and
-# its bumps in the next row sit 25 um across. With every row alike, the east column held only VDD,
-# and the east register file, 31 um from the nearest VSS bump, read 1.54% of VSS drop in sign-off
-# (budget 1.5%) with the grid ECO's straps; staggered, it read 0.86% on VSS and 1.25% on VDD. A
-# bump's 16 um footprint lands on the M9 straps below it, and each strap of the bump's net is fed
-# at points 4 um apart along the part under the footprint. The result is written as a sign-off
-# configuration part.
 read_db $::env(BUMPS_DATABASE)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -37,10 +28,8 @@ foreach name {VDD VSS} {
 # feed points under each bump
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
-# as many rows as fit with each footprint inside the die, centred on its height. Four rows
-# (int(height / pitch)) left 34 um above the last one, where the register files and the dma_clk
-# logic sit: the own lane-feed check put 2.8% of VSS drop at the east register file and 2.1% at
-# the cells beside it (top route 6)
+# as many rows as fit with each footprint inside the die, centred on its height. Each row starts
+# with the other rail, so that no column holds one rail alone
 set rows [expr {int(floor(($height - $footprint) / $pitch)) + 1}]
 set first_row [expr {($height - ($rows - 1) * $pitch) / 2}]
 set row 0

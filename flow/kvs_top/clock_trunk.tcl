@@ -1,34 +1,7 @@
-# The top's own core_clk trunk (sourced before the clock tree; its procedures run on both sides)
-#
-# The plan's clock: core_clk enters at the northwest corner, and a balanced trunk runs from the pin
-# into the strip and along it to the middle, where an H splits it to four taps, one above each
-# lane's clock pin. The top's own registers hang on the same trunk in two branches, each behind a
-# chain of buffers that delays it to the lanes' inner insertion, and the FIFO's write clocks on the
-# registers' tree.
-#
-# The stock tree clocked the lanes' pins at 350 to 400 ps and the top's registers at 700 to 850 ps
-# (top clock tree at 58.32 um), against at most 595 ps from the pin to every core register and
-# 100 ps of skew across lanes and top. Giving the tree builder only the register branch's nets
-# (-clk_nets) left the clock gates' registers without a tree (192 registers on one gate, 776 ps of
-# slew), so the builder gets the whole clock with the lanes taken off instead:
-#
-# trunk::prepare before the tree: takes any buffers off both clocks, leaves the lanes' clock pins
-#                and the register files' write clocks open, and puts the top's registers behind a
-#                root buffer in the middle of the strip, those west of the dense block behind a
-#                second root; the stock tree builder then builds each branch, gated registers
-#                included, and whatever it puts between the pin and the roots
-# trunk::build   after the tree: removes what the builder put between the pin and the roots, places
-#                the trunk, the H and the lanes' taps, a delay chain from the H's middle to each
-#                branch's root, and the write clocks behind a buffer beside the nearest leaf
-# trunk::balance lengthens or shortens each chain until its registers sit, on average, at the
-#                middle of the lanes' inner insertion less a measured offset, the west branch a
-#                little later (the lane view's clock-tree path arcs, slow corner, placement
-#                parasitics)
-
 namespace eval trunk {
   variable prefix ctrunk
-  # drivers: a small buffer at the pin (the port's driver sees its input), SLVT buffers along
-  # the trunk (no flop, latch or clock gate is SLVT; buffers may be), LVT in the delay chain
+  # the pin buffer is small because the port's driver sees its input. SLVT is barred for flops,
+  # latches and clock gates only, so the trunk may use it
   variable pin_master BUFx12f_ASAP7_75t_SL
   variable trunk_master BUFx16f_ASAP7_75t_SL
   variable tap_master BUFx12f_ASAP7_75t_SL
@@ -38,29 +11,18 @@ namespace eval trunk {
   variable lane_pins {}
   variable regs_net core_clk_regs
   variable last {}
-  # Registers west of this line get a branch of their own. In top route 8 the tree builder fed 4
-  # merge registers there (which the lanes' head pins draw west) from a buffer 150 um east, and they
-  # came 75 ps after the top's median in flat timing. About 40 of the 2,100 top registers lie west
-  # of it, against the dense block from x = 255 um east.
+  # registers west of the dense block get a branch of their own, or the tree builder feeds them
+  # from a buffer far to the east
   variable west_limit 250.0
-  # The register files' write clocks stay off the tree builder's net. With them on it, the builder
-  # balanced a tree of its own for the three macros against the registers, and put two delay
-  # buffers (about 60 ps) ahead of the registers' tree in top route 8. They join the registers'
-  # tree once it stands.
+  # the register files' write clocks stay off the tree builder's net, where it balances a macro
+  # tree against the registers and delays theirs. They join the registers' tree once it stands
   variable macro_pins {}
   variable macro_master BUFx8_ASAP7_75t_L
-  # The balance's aim, against the lanes' registers as the lane view and placement parasitics give
-  # them. In top route 8 the view and placement put the lanes' registers at 478.3 to 559.7 ps (slow
-  # corner), and flat timing of the routed design at 463.6 to 536.2 ps, while the top's registers
-  # kept their estimate (mean 532.6 ps at the tree, median 533.0 ps in flat timing). The top's
-  # registers may thus sit up to about 563 ps in flat timing within the 100 ps of skew. The main
-  # branch is aimed 5 ps below the view's middle, and the west branch, whose registers capture the
-  # lanes' head outputs on the slowest paths (every lower_first register of the merges), 20 ps
-  # later for setup. A first trial that aimed both 19 ps below the middle left +6.7 ps of setup
-  # after the tree's repair, on those paths alone.
+  # balance aim against the lanes' inner insertion. The west branch captures the lanes' head
+  # outputs on the slowest paths (every lower_first register), so it lands 20 ps later for setup
   variable target_offset -5.0
   variable west_delay 20.0
-  # masters tried for the delay chain's last stage, to set the register branch within a few ps
+  # trim masters for the last chain stages
   variable trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
     BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 }
@@ -81,7 +43,7 @@ proc trunk::master {name} {
   return $master
 }
 
-# the clock's sinks behind the port, with every buffer between them removed
+# sinks behind a clock port, buffers removed
 proc trunk::strip_buffers {port {stop {}}} {
   set block [trunk::block]
   set bterm [$block findBTerm $port]
@@ -128,8 +90,7 @@ proc trunk::strip_buffers {port {stop {}}} {
   return [list $root $sinks]
 }
 
-# a placed instance on the row under (x, y), in that row's orientation; the detailed placer
-# legalizes it with the rest
+# placed on the row under (x, y), legalized later
 proc trunk::place {name master x y} {
   set block [trunk::block]
   set inst [odb::dbInst_create $block [trunk::master $master] $name]
@@ -169,9 +130,9 @@ proc trunk::buffer {name master x y in} {
   return $out
 }
 
-# before the tree: the placement's buffers come off both clocks, the lanes' clock pins are left
-# open, and the top's registers and the FIFO's write clocks move to one net behind a root buffer in
-# the middle of the strip, which the tree builder then treats as the whole core_clk tree
+# before the tree, the lanes' clock pins are left open and the registers put behind root buffers.
+# The builder gets the whole clock, because with the register nets alone (-clk_nets) it left the
+# clock gates' registers without a tree
 proc trunk::prepare {} {
   variable regs_net
   variable root_master
@@ -200,7 +161,7 @@ proc trunk::prepare {} {
   lassign [trunk::geometry] pin_x pin_y lane_x edge
   set center [expr {([lindex $lane_x 0] + [lindex $lane_x 3]) / 2.0}]
 
-  # the west registers apart, behind a root at their centre
+  # west registers behind their own root
   variable west_limit
   set dbu [$block getDbUnitsPerMicron]
   set west {}
@@ -251,7 +212,7 @@ proc trunk::location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# the pin on the clock network that drives a cell: A of a buffer, CLK of a clock gate
+# clock input of a buffer or clock gate
 proc trunk::clock_input {inst} {
   set master [[$inst getMaster] getName]
   if {[string match BUF* $master]} {
@@ -262,7 +223,7 @@ proc trunk::clock_input {inst} {
   error "trunk: [$inst getName] ($master) on the clock network is no buffer or clock gate"
 }
 
-# the register branches' roots that trunk::prepare made
+# register branch roots
 proc trunk::branch_roots {} {
   set roots {}
   foreach name {regs regs_west} {
@@ -282,7 +243,7 @@ proc trunk::prefixed {name} {
   return ${prefix}_$name
 }
 
-# the pin's centre, the lanes' clock pins (west to east) and their north edge, in um
+# pin centre, lane clock pins west to east, lanes' north edge (um)
 proc trunk::geometry {} {
   set block [trunk::block]
   set dbu [$block getDbUnitsPerMicron]
@@ -307,8 +268,7 @@ proc trunk::geometry {} {
     [tcl::mathfunc::max {*}$lane_y] [lmap i $order {lindex $lanes $i}]]
 }
 
-# after the tree: whatever the tree builder put between the pin and the register branch's root
-# comes off, and the trunk, the H, the lanes' taps and the register branch's delay chain go in
+# after the tree: trunk, H, lane taps and delay chains
 proc trunk::build {} {
   variable pin_master
   variable trunk_master
@@ -335,7 +295,7 @@ proc trunk::build {} {
   # the H runs 12 um above the lanes' north edge, clear of the pin band
   set h_y [expr {$edge + 12.0}]
 
-  # from the pin down to the H's row and east to its middle, at most 90 um a stage
+  # pin to the H's middle, at most 90 um a stage
   set net [trunk::buffer pin $pin_master [expr {$pin_x + 1.0}] [expr {$pin_y - 3.0}] $root]
   set down [expr {$pin_y - $h_y}]
   set run [expr {$down + ($center - $pin_x)}]
@@ -353,8 +313,8 @@ proc trunk::build {} {
   }
   set middle [trunk::buffer middle $trunk_master $center $h_y $net]
 
-  # the H: one driver to each half, and a tap 6 um above each lane's pin, so that the lane's own
-  # tree sees a sharp edge (the lane's view gives its inner insertion for a sharp edge only)
+  # each lane's tap stands 6 um above its pin, because the lane's view gives its inner insertion
+  # for a sharp edge only
   foreach side {west east} x [list $west $east] pair {{0 1} {2 3}} {
     set half [trunk::buffer $side $trunk_master $x $h_y $middle]
     foreach i $pair {
@@ -364,7 +324,7 @@ proc trunk::build {} {
   }
   set lane_pins [lmap iterm $lanes {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 
-  # each register branch: a delay chain from the middle to the branch's root
+  # delay chain to each branch root
   set chains [dict create]
   set side 1.0
   foreach regs_root $roots {
@@ -382,11 +342,9 @@ proc trunk::build {} {
   }
   global_connect
 
-  # the register files' write clocks behind a buffer of their own beside the nearest leaf of the
-  # registers' tree, fed from one level above that leaf's own feed. On the leaf itself they had
-  # 197 ps of slew, and fed level with the leaves their 50 ps hold time put 1,728 hold misses on the
-  # write data (trials at placement parasitics). A level earlier, the write clocks lead the
-  # registers by about one buffer stage, as the tree builder's own macro tree did in top route 8.
+  # the write clocks get a buffer beside the nearest leaf, fed one level above it, so that they lead
+  # the registers by about one stage. Fed level with the leaves, the write data fails the macros'
+  # 50 ps hold time
   variable macro_pins
   variable macro_master
   if {[llength $macro_pins]} {
@@ -433,7 +391,7 @@ proc trunk::build {} {
     $pin_x $pin_y $h_y $west $east $center $stages [join [lmap x $lane_x {format %.1f $x}] ", "]]
 }
 
-# the lane's inner insertion at the slow corner, from its view's clock-tree path arcs
+# lane inner insertion, slow view
 proc trunk::lane_insertion {} {
   set path $::env(LANE_DIR)/kvs_lane_slow.lib
   set file [open $path]
@@ -462,7 +420,7 @@ proc trunk::mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# the top's register clock pins (the lanes and the FIFO's macros aside)
+# top register clock pins
 proc trunk::register_pins {} {
   set pins {}
   foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "is_clock==1"] {
@@ -476,8 +434,7 @@ proc trunk::register_pins {} {
   return $pins
 }
 
-# the top's register clock pins by branch, each traced up through buffers and clock gates to its
-# branch's root
+# register clock pins by branch
 proc trunk::branch_pins {} {
   set roots [dict create]
   foreach inst [trunk::branch_roots] {
@@ -564,9 +521,7 @@ proc trunk::shorten {branch} {
   dict set chains $branch [lrange $chain 0 end-1]
 }
 
-# after the tree: each register branch to the middle of the lanes' inner insertion, less the
-# offset above, one chain stage at a time, and then to a few ps by the last two stages' masters
-# (slow corner, placement parasitics)
+# branch balance (slow corner, placement parasitics)
 proc trunk::balance {} {
   variable chains
   variable lane_pins
@@ -614,7 +569,7 @@ proc trunk::balance {} {
       error "trunk: register branch $branch did not settle in 40 rounds"
     }
 
-    # the last two stages' masters, each in turn whichever puts the branch's mean nearest the target
+    # trim with the last two stages' masters
     foreach end [lreverse [lrange [dict get $chains $branch] end-1 end]] {
       set best {}
       foreach master $trim_masters {

@@ -2,8 +2,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = kvs_top
 export DESIGN_NICKNAME = kvs_top
 
-# the lanes are hardened blocks and stay black boxes. The parser still reads the lane's whole
-# RTL, down to its memories' views.
+# the lanes stay black boxes, but the parser still reads their whole RTL
 include $(PROJECT_HOME)/flow/kvs_lane/rtl.mk
 include $(PROJECT_HOME)/flow/kvs_top/rtl.mk
 export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/,$(sort $(LANE_RTL) $(TOP_RTL)))

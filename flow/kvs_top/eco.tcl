@@ -1,12 +1,3 @@
-# Timing and electrical ECO on the routed top: threshold swaps only
-# The routed top is read with its final extraction (the same SPEF as sign-off's), and the cells on
-# each failing setup path are swapped to the SLVT flavor of the same cell. The flavors of an ASAP7
-# cell share their size and pins (their LEF differs only in the implant layers), so no wire or
-# placement changes and no net is routed again. Flops, latches and clock gates keep their flavor.
-# A path that still fails with no cell left to swap takes a later capture edge instead: the leaf
-# clock buffer of its register gets the next slower flavor.
-# A first ECO that also buffered and resized and then rerouted the 526 touched nets read +15 ps on
-# its own estimate and -199 ps in sign-off, since the detailed router moved their neighbours too.
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $::env(ECO_INPUT)
 source $platform/setRC.tcl
@@ -25,9 +16,9 @@ eco_report "before"
 
 set swapped [dict create]
 
-# swaps, path by path
-# paths within a few picoseconds of the limit are swapped too: on top route 9 sign-off read the
-# second-worst path at +0.2 ps, with none of its cells swapped.
+# threshold swaps, path by path
+# the flavors of a cell share size and pins, so a swap needs no new route. Paths within 5 ps of
+# the limit are swapped too, since sign-off can read them as failing
 set setup_margin 5.0
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
@@ -57,13 +48,10 @@ for {set round 1} {$round <= 20} {incr round} {
     break
   }
 }
+
 # useful skew
-# a path that still fails has no cell left to swap (on top route 9, lane 2's progress_key[24] into
-# merge 3's lower_first[3], whose 230 ps input edge comes from the lane's own view). Its capture
-# leaf buffer then takes the next slower flavor of the same cell, which delays only that leaf's
-# registers (about 11 ps from LVT to RVT). The swap stays only if the failing slack and the total
-# negative slack improve, the worst setup slack does not fall, and the worst hold slack does not
-# fall.
+# where a failing path has no cell left to swap, its capture leaf buffer takes the next slower
+# flavor (about 11 ps from LVT to RVT), kept only if setup improves and hold does not fall
 set slower {SL L L R}
 set skewed [dict create]
 for {set round 1} {$round <= 4} {incr round} {
@@ -115,15 +103,10 @@ dict for {name change} $skewed {
   dict set swapped $name $change
 }
 
-# paths that only flat timing sees: the top's cells on the failing setup paths of flat timing (into
-# the lanes' clock-gate enables, which the lane's view does not carry, and from the page inputs,
-# whose setup arcs in the view read about 10 ps shorter than the lane's own paths), listed by make
-# flat-eco-cells. The list holds the data part of each path only: on top route 9 it also held the
-# launch clock's buffers, which took 15 buffers of the main branch to SLVT and raised the top's
-# registers' skew against the lanes from 80.6 to 87.6 ps in flat timing, and on the grid trial of
-# top route 11 the same took the top's own worst setup path from +5.1 to -28.9 ps, since an
-# earlier branch also captures earlier. The list holds hold buffers too, so a swap stays only if
-# the worst hold slack does not fall.
+
+# flat timing's list
+# cells on paths that only flat timing sees, into the lanes' clock-gate enables and from the page
+# inputs. The list holds hold buffers too, so a swap is undone if the worst hold slack falls
 if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   set file [open $::env(ECO_FLAT_CELLS)]
   set listed 0
@@ -164,13 +147,10 @@ if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   close $file
   puts "eco: flat timing's list: $listed cells, $count swapped, $undone undone for hold"
 
-  # the top's flops that end flat timing's failing paths: where the data part has no cell left to
-  # swap (top route 14: lane 2's head_valid[2] into merge 2's lower_first[1], -1.43 ps after two
-  # rounds, whose top cells were all SLVT), the flop's leaf clock buffer takes the next slower
-  # flavor, as in the useful skew above. It delays every register of that leaf (about 11 ps from
-  # BUFx8 LVT to RVT in flat timing), so the swap stays only if the worst setup slack does not fall
-  # below the lesser of its value and zero, the worst hold slack does not fall, and the flop's own
-  # setup slack improves. Flat timing then judges the result again.
+
+  # capture flops
+  # each listed flop's leaf clock buffer is slowed as in the useful skew above, which delays every
+  # register of that leaf, so the swap stays only if worst setup and hold do not fall
   set kept 0
   foreach name $captures {
     set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
@@ -221,10 +201,9 @@ if {[info exists ::env(ECO_FLAT_CELLS)] && $::env(ECO_FLAT_CELLS) ne ""} {
   puts "eco: flat timing's list: [llength $captures] capture flops, $kept leaf buffers slowed"
 }
 
-# electrical: the driver of each pin over its slew or capacitance limit takes the SLVT flavor too,
-# whose stronger output sharpens the edge; the flavors share their pin capacitance. Top route 6
-# reached sign-off with 23 to 33 pins over the slew limit and one driver over its capacitance
-# limit, all on nets that the repair after global routing had judged within the limits.
+# electrical
+# the driver of each pin over its slew or capacitance limit takes the SLVT flavor, whose stronger
+# output sharpens the edge at the same pin capacitance
 proc eco_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -no_line_splits

@@ -37,20 +37,14 @@ set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 
 # outline
-# the lanes stand in a row on the south edge over a margin for the page port buffers, with the
-# strip for the top's own logic above them, and the die is 2:1. Lane origins keep the rows and
-# the M4 and M5 tracks of the lane in step with the top's (2.16 um up, 0.432 um across), which
-# rounds the channel to 8.208 um and the south margin to 6.48 um.
+# lane origins stay on the top's row and track grid (2.16 um up, 0.432 um across), which rounds the
+# channel to 8.208 um and the south margin to 6.48 um
 set grid_x 0.432
 set grid_y 2.16
 set margin 1.08
 set south_margin 6.48
 set channel [snap_up 8.0 $grid_x]
-# the strip was 37 um in the plan; at that height the head buses overflowed the horizontal tracks
-# (94,115 after ten rounds) and 60 um left 2,223 (top global route 4 and 5). Every head bus and the
-# merges' outputs cross the strip's middle, and that cut sets the height: with 0.15 of adjustment on
-# M4 to M7, 58.32 um left 627 overflows and 64.8 um left 20 (top global route 7 and 8). The height
-# is rounded down to the 2.16 um grid. STRIP_UM overrides it.
+# every head bus and the merges' outputs cross the strip's middle, and that cut sets the strip's height
 set strip [expr {[info exists ::env(STRIP_UM)] ? $::env(STRIP_UM) : 66.0}]
 set height [snap_down [expr {$south_margin + $lane_height + $strip}] $grid_y]
 set width [expr {2 * $height}]
@@ -65,8 +59,7 @@ set strip_bottom [expr {$south_margin + $lane_height}]
 puts [format "top: die %.3f x %.3f um, lanes %.3f x %.3f um, channel %.3f um, strip %.3f um, west margin %.3f um" \
   $width $height $lane_width $lane_height $channel [expr {$height - $strip_bottom}] $west_margin]
 
-# lanes
-# u_lane0 is the westmost, and every lane is in R0 so that its page pins face the south edge.
+# lanes, west to east
 set x $west_margin
 foreach inst $lanes {
   place_macro -macro_name [$inst getName] -location [list $x $south_margin] -orientation R0 -exact
@@ -74,9 +67,7 @@ foreach inst $lanes {
 }
 
 # register files
-# the three FIFO macros stand in a row at the east end of the strip, against the north core edge
-# on the 2.16 um grid where rows and M4 tracks meet (their M4 pins then lie on tracks), in R0 with
-# their pins facing west. Each has a 10 um pin channel to its west for the write and read buffers.
+# on the 2.16 um grid so that their M4 pins lie on tracks, each with a 10 um pin channel to its west
 set core [$block getCoreArea]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
@@ -100,8 +91,6 @@ foreach inst [concat $lanes $regfiles] {
 check_macros [concat $lanes $regfiles]
 
 # taps and keep-outs
-# rows stop 1.08 um short of each lane and register file. The pin channels west of the
-# register files and the lane channels keep their rows.
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

@@ -1,16 +1,11 @@
-# Grid ECO on the routed top: M8 and M9 straps between the floorplan's
-# M8 and M9 carry only the supplies, so straps added after routing touch no signal wire, cell or via
-# below M7. An M8 pair goes halfway between each pair of the floorplan's M8 straps north of the
-# lanes, and an M9 pair halfway between each pair of M9 straps, with vias of pdngen's own masters at
-# every crossing of the same net. The lanes keep their M8 and stacks as routed: pdngen's grid at
-# these pitches put stacks at the lanes' south edges, where they shorted page nets (top route 11).
 read_db $::env(GRID_ECO_INPUT)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-# an added M8 strap keeps this far from a lane's edge
+# new M8 straps keep off the lanes, whose grid stays as routed, because new stacks there shorted
+# page nets at the lanes' south edges
 set lane_clearance [expr {round(4.0 * $dbu)}]
 
 proc grid_eco_fail {message} {
@@ -91,7 +86,7 @@ proc grid_eco_overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# the floorplan's straps that run the whole core: M8 across, M9 up
+# full-length straps, M8 across and M9 up
 proc grid_eco_full {boxes axis core} {
   set full {}
   foreach box $boxes {
@@ -112,11 +107,12 @@ foreach name {VDD VSS} {
   }
 }
 
+# new straps halfway between the floorplan's, on layers that carry no signals
 set added [dict create]
 foreach name {VDD VSS} {
   dict set added "$name M8" {}
   dict set added "$name M9" {}
-  # M8 across: halfway between the floorplan's straps of the net
+  # M8 across
   set full [lsort -integer -index 1 [grid_eco_full [dict get $straps "$name M8"] x $core]]
   if {[llength $full] < 2} {
     grid_eco_fail "$name has [llength $full] M8 straps across the core"
@@ -142,7 +138,7 @@ foreach name {VDD VSS} {
       dict lappend added "$name M8" $new
     }
   }
-  # M9 up: halfway between the floorplan's straps of the net
+  # M9 up
   set full [lsort -integer -index 0 [grid_eco_full [dict get $straps "$name M9"] y $core]]
   if {[llength $full] < 2} {
     grid_eco_fail "$name has [llength $full] M9 straps across the core"

@@ -4,10 +4,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# each page stream enters on the south edge under its own lane. The output stream, the DMA
-# clock and reset leave on the east edge, and the core clock and reset enter at the northwest
-# corner beside the controller's clock generator. Test pins take the rest of the north edge.
-# the east pins stay beside the strip, where the output register sits.
+# page streams south, each under its lane
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "kvs_lane"} continue
   regexp {u_lane(\d+)} [$lane getName] -> index
@@ -19,6 +16,7 @@ foreach lane [$block getInsts] {
     -region bottom:[expr {[$box xMin] / double($dbu) + 2}]-[expr {[$box xMax] / double($dbu) - 2}]
 }
 
+# output stream and DMA pins east beside the strip, test pins north
 set east {dma_rst_n out_tready}
 set north {}
 foreach term [$block getBTerms] {
@@ -40,6 +38,7 @@ set_io_pin_constraint -pin_names $east -region right:$strip_bottom-*
 set_io_pin_constraint -pin_names $north -region top:40-*
 set_io_pin_constraint -pin_names core_rst_n -region top:0-20
 
+# clocks, core_clk at the northwest corner
 set clock_x [expr {floor(10.0 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192}
 set dma_y [expr {floor(($die_height - 18.0) / 0.064) * 0.064 + 0.016}]

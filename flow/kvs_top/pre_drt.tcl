@@ -1,13 +1,3 @@
-# Before the top's detailed route (ORFS hook): the grid at the lanes' north edges
-#
-# The core grid's M5 stripes over the strip start 0.16 um above each lane's north edge, where the
-# lane's head-bus and progress pins sit on M5. The first detailed route of the top left 53 spacing
-# and short violations there after 30 rounds, every one between a pin's escape and a stripe's end
-# (top route 1), and its stubborn rounds did not clear them. The rows start 1.08 um above the
-# lanes, so nothing connects to a stripe below them but an M6 stripe along the lanes' edge: each
-# such M5 stripe is cut back, with its via to that M6 stripe, to 0.06 um below the first row, clear
-# of the pins. That M6 stripe keeps its vias to M7, and each M5 stripe its vias to the M6 stripes
-# above. (A later floorplan would give the lanes' macro grid a north halo instead.)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_tops {}
@@ -17,13 +7,17 @@ foreach inst [$block getInsts] {
     lappend lane_tops [list [$box xMin] [$box xMax] [$box yMax]]
   }
 }
+
+# stripe ends above the lanes
+# the router cannot clear the violations between the lanes' M5 pin escapes and the M5 stripe ends
+# just above them, so each such stripe is cut back to 0.06 um below the first row
 set row_gap [expr {round(1.08 * $dbu)}]
 set below_row [expr {round(0.06 * $dbu)}]
 set cut 0
 set vias 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
-    # first the edits, then the changes, so that no destroyed shape is read again
+    # edits are collected first and applied after, so that no destroyed shape is read again
     set stripes {}
     set doomed [dict create]
     set boxes [$swire getWires]
@@ -34,8 +28,8 @@ foreach name {VDD VSS} {
         if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $top && [$box yMin] < $top + $row_gap} {
           set new_bottom [expr {$top + $row_gap - $below_row}]
           lappend stripes [list $box $new_bottom]
-          # the via to the M6 stripe that runs along the lanes' edge goes with the cut part; that
-          # stripe keeps its vias to M7, and the M5 stripe its vias to the M6 stripes above
+          # the via to the M6 stripe along the lanes' edge goes too, and that stripe keeps its vias
+          # to M7
           foreach other $boxes {
             if {[$other isVia] && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]
                 && [$other yMin] >= [$box yMin] && [$other yMax] <= $new_bottom} {

@@ -1,11 +1,3 @@
-# Rail ECO on the routed top: the register files' clock buffer onto an M5 strap pair
-# ctrunk_macros stands at the east end of its row beside the west register file, where the core
-# grid's M5 straps stop at the macro's halo and the row's M1 and M2 rails carry its switching current
-# 3.5 um on from the last strap pair. It moves west along its row onto that pair, into a stretch that
-# only filler occupies, and its two nets are routed again. Where a logic cell stands on the pair, the
-# buffer takes the nearest filler-only stretch whose edge lies within one buffer width of the pair.
-# Where logic stands at every such position (top route 14's placement), the next pair to the west
-# is tried, 5.4 um on, up to the third pair.
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $::env(RAIL_ECO_INPUT)
 
@@ -21,7 +13,8 @@ set width [expr {[$box xMax] - [$box xMin]}]
 set bottom [$box yMin]
 set top [$box yMax]
 
-# the strap pairs to the west that span the row, nearest first (the k-th VDD strap with the k-th VSS)
+# ctrunk_macros moves onto an M5 strap pair to the west, because where it stands the straps stop at
+# the macro's halo and its current runs along the M1 and M2 rails
 set pair_limit 3
 set straps_of [dict create]
 foreach name {VDD VSS} {
@@ -53,8 +46,7 @@ for {set k 0} {$k < $pair_limit} {incr k} {
   lappend pairs [list $pair_west $pair_east]
 }
 
-# the buffer centred on the pair, on the row's sites
-# (the row that holds the buffer: rows are cut at the macros' halos)
+# the row under the buffer, since rows are cut at the macros' halos
 set row NULL
 foreach candidate [$block getRows] {
   set row_box [$candidate getBBox]
@@ -94,8 +86,7 @@ proc rail_eco_overlaps {block buffer bottom x width} {
   return $found
 }
 
-# for each pair, nearest first: candidate positions on the row's sites, nearest to the centred one
-# first, whose span overlaps the pair or ends within one buffer width of it
+# filler-only positions near each pair, nearest pair and position first
 set reach $width
 set target ""
 set fillers {}
@@ -150,9 +141,8 @@ $buffer setPlacementStatus PLACED
 $buffer setLocation $target [lindex [$buffer getLocation] 1]
 $buffer setPlacementStatus $status
 
-# the move adds wire to the register files' clock, which left the west register file's write data
-# 0.7 ps of hold at FF (top sign-off 15); the SLVT flavor of the same buffer gives 4.4 ps, and the
-# write data keeps over 550 ps of setup at SS
+# SLVT flavor, because the move adds wire to the register files' clock and cuts the write data's
+# hold at FF to under 1 ps. The write data has over 550 ps of setup to spare
 set master [[$buffer getMaster] getName]
 if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
   puts "RAIL ECO FAIL: ctrunk_macros is $master, not an LVT or RVT cell"

@@ -1,18 +1,11 @@
-# pin-row blockages (sourced by the placement stage before global placement)
-# a partial blockage along each lane's north edge keeps that band at 30% cell density, so that the
-# head-bus pins there keep room for their vias and first wires.
-#
-# Regions that hold merge p over lane p, as the floorplan plan gives it, were tried twice and
-# dropped. Every merge takes a head bus from every lane, so with the merges spread the buses to
-# the far lanes run up to 300 um: the timing-driven pass found 7,520 wires over the length limit
-# (28,372 buffers) and a worst slack of -2.2 ns, and with the routability mode on it diverged
-# (GPL-0305). Left free, at 40% target density, the placer keeps the merges near the middle of
-# the strip, and the buses stay short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {int(1.08 * $dbu)}]
 set pin_band [expr {int(4.32 * $dbu)}]
 
+# pin bands
+# each lane's north pin band is held to 30% cell density, so that the head-bus pins keep room for
+# their vias and first wires
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "kvs_lane"} continue
   set box [$inst getBBox]
@@ -23,12 +16,8 @@ foreach inst [$block getInsts] {
 }
 
 # channels between the lanes
-# the channels carry routing only: the page streams enter the lanes from the south, and the head
-# buses leave them to the north. Left open, the placer ran a thread of merge cells down the middle
-# channel, right under the strip's most crowded cut. A soft blockage keeps global placement out of
-# each channel; repair and legalization may still use it. Alone it did not lower the global
-# route's overflow (2,419 against 2,223 before it, top global route 6): the cut's capacity did
-# (flow/kvs_top/floorplan.tcl, flow/kvs_top/pre_grt.tcl).
+# a soft blockage keeps global placement out of each channel, which carries routing only, and
+# repair and legalization may still use it
 set lane_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "kvs_lane" ? [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] \
     [[$inst getBBox] xMax] [[$inst getBBox] yMax]] : [continue]}

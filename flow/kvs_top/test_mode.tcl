@@ -1,13 +1,3 @@
-# Buffers on the test_mode net (sourced after the top's clock tree, ahead of legalization)
-#
-# The flow's constraints hold test_mode at 0 by case analysis, so that the reset bypass is not
-# timed at the functional period, and the placement's buffer_ports and every repair pass over a
-# constant net. The port then drove the four lanes' test_mode pins and the reset inverter across
-# the die with no buffer at all: 678 ps of slew at SS in top sign-off 5 (at most 320). The net gets
-# a buffer beside its port and a repeater 3 um above each lane's pin, east to west, so that no
-# stage drives more than one lane's pitch of wire (about 94 um). Its timing stays out of scope: the
-# value is static in every mode.
-
 namespace eval test_mode_net {
   variable master BUFx4_ASAP7_75t_R
   variable prefix tmbuf
@@ -26,6 +16,8 @@ proc test_mode_net::buffer {name x y in} {
   return $out
 }
 
+# test_mode is constant under case analysis, so neither buffer_ports nor repair buffers it. It
+# gets a repeater above each lane's pin, so that no stage drives more than a lane's pitch (about 94 um)
 proc test_mode_net::build {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -13,10 +13,10 @@ report_clock_latency -clock dma_clk
 set corner [lindex $corners 0]
 file mkdir $::env(VIEWS_OUTPUT)
 write_timing_model -library_name kvs_top_$corner -cell_name kvs_top $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
-# the inputs' setup and hold constraints again, with the SDC's derates (flow/common/view_derates.tcl)
+# input constraints with the SDC's derates
 source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
 view_derate_inputs $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
-# a second clock-to-output arc on every output, with the earliest arrival (flow/common/view_min_arcs.tcl)
+# earliest clock-to-output arcs
 source $::env(PROJECT_HOME)/flow/common/view_min_arcs.tcl
 view_min_output_arcs $::env(VIEWS_OUTPUT)/kvs_top_$corner.lib
 if {$corner eq "slow"} {
