@@ -401,6 +401,16 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
      - 0
      - DRC, LVS and routing clean
      - 3,989
+   * - style rebuild (commit 2f7771d, comments only): the lane to GDS and the top to placement, compared
+       byte for byte with the build of the layout of record
+     - 8fe0e84
+     - lane GDS, top placement; the same databases as the build of record (the style rebuild record)
+     - +67.7 (lane placement); +30.8 (``core_clk``), +205.4 (``dma_clk``) (top placement)
+     - 0
+     - not run
+     - 0 (lane)
+     - 0 routing violations (lane)
+     - not measured
 
 .. toctree::
 
@@ -408,3 +418,4 @@ without its macros or lanes. The RTL is frozen at commit 8fe0e84.
    top_place
    lane_route
    top_route
+   style_rebuild
