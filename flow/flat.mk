@@ -1,4 +1,4 @@
-# flat timing of the four lanes and the top linked into one design
+# flat timing
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
@@ -44,10 +44,8 @@ FLAT_CHECK = $(PYTHON) scripts/flat_timing_check.py --lanes $(FLAT_LANES) \
 .PHONY: flat-timing flat-selftest
 
 # one sta session for each mode and corner
-# A session that fails still records its exit status, so the check reports every session. Every
-# session runs each time: the inputs are the sign-off runs' folders, which a run empties first, and
-# with timestamps alone a results file from an earlier layout was once summarized again while its
-# inputs were missing.
+# every session runs each time, because with timestamps alone a result from an earlier layout was
+# summarized again while its inputs were missing
 .PHONY: flat-sessions-always
 flat-sessions-always:
 
