@@ -1,8 +1,6 @@
-# Hand-off to chip integration: each level's layout of record (the final lane, the top after its ECO
-# stage) with its views, constraints and cell checks, collected into build/handoff with a manifest
-# (scripts/handoff_manifest.py). As in make signoff, the lane is routed first and the rest is made
-# with LANE_VIEW_SOURCE=final, so that the lane's views and the top built on them come from the
-# routed lane.
+# hand-off
+# as in make signoff, the lane is routed first and the rest is made with LANE_VIEW_SOURCE=final, so
+# that the lane's views and the top built on them come from the routed lane
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow typical fast
@@ -33,8 +31,8 @@ HANDOFF_SESSIONS := $(foreach level,kvs_lane kvs_top,$(BUILD)/$(level)/handoff/$
   $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc))
 
 # cell list and threshold mix of both final netlists
-# A failed check still leaves its report, which would then pass for a current one, so every
-# report goes with it.
+# a failed check still leaves its report, which would then pass for a current one, so every report
+# goes with it
 HANDOFF_CHECKS := $(foreach level,kvs_lane kvs_top,$(CHECKS)/$(level)_final_cells.txt $(CHECKS)/$(level)_final_vt.txt)
 
 $(HANDOFF_CHECKS) &: $(LANE)/final.gds $(TOP_FINAL).gds $(KIT)/dont_use.txt scripts/check_cells.py scripts/check_vt_mix.py

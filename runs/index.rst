@@ -7,10 +7,12 @@ tree give the flow's own figures with placement parasitics, and sign-off runs th
 with extracted parasitics and hold at the worst corner. Area is the standard-cell area of the level
 without its macros or lanes.
 
-The RTL is frozen at commit 8fe0e84, the last commit that changed ``rtl/``. The clock trees, routing and
-sign-off runs since then called for no RTL change. The top's congestion was closed by the floorplan and
-the router's layer settings (0 overflows after the tree), not by the lanes' interface. An RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 8fe0e84. One change followed, at commit de06121: a port copy of the
+lanes' ``page_ready`` register drives ``page_tready`` from an early branch of the lane's tree, since
+flat timing of top route 14 read ``page_tready`` at its port 733.9 to 739.5 ps after the clock edge at the
+pin against the 534 ps of design review R17, and no balanced register could meet it. The top's congestion
+was closed by the floorplan and the router's layer settings (0 overflows after the tree), not by the lanes'
+interface. An RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,5 @@
 # page_tready's port register
-# The register is found by its name and must drive the port page_tready from its QN with nothing
-# else on that net but the port's buffers and the scan output.
+# found by name, and stopped on unless its QN reaches only page_tready and the scan output
 proc port_registers {} {
   set block [ord::get_db_block]
   set registers {}
@@ -46,9 +45,8 @@ proc port_registers {} {
 }
 
 # placement beside the port
-# the register stands two rows above the core's south edge, over the port's buffer, and is held in
-# place through global placement. Its scan output ends a chain, so that its early clock launches
-# into no other register of the lane.
+# held two rows above the south edge through global placement. It ends a scan chain, so that its
+# early clock launches into no other register.
 proc place_port_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

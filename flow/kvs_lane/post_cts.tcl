@@ -1,6 +1,4 @@
 # early branch for the port registers
-# each port register leaves its leaf of the tree and takes a chain of three buffers straight from the
-# clock port, which sets its latency by the length of the lane rather than by the depth of the tree
 source $::env(PROJECT_HOME)/flow/kvs_lane/port_registers.tcl
 
 set block [ord::get_db_block]
