@@ -176,7 +176,7 @@ driving every input and 4 fF on every output.
      - Mean clock arrival at the block's port registers
    * - ``pageN_tready``
      - 375 ps output delay on ``core_clk``, minimum 0 ps
-     - Clock edge at the ``core_clk`` pin
+     - Clock edge at the ``core_clk`` pin in ``func``, mean clock arrival in ``shift`` and ``capture``
    * - ``out_tdata``, ``out_tdest``, ``out_tlast``, ``out_tvalid``
      - 560 ps output delay on ``dma_clk``, minimum 0 ps
      - Mean clock arrival at the block's port registers
@@ -201,9 +201,9 @@ engine's port registers with the block's. The measured arrivals are given in the
 register that takes it is assumed to be clocked at the edge that reaches the block's pin, and
 ``pageN_tready`` must reach its port within 937 - 28 - 375 = 534 ps of that edge, which leaves 375 ps from
 the port to that register. To meet this, each lane drives ``page_tready`` from a port copy of its
-``page_tready`` register, placed beside the lane's page pins and clocked from the lane's clock pin by a
-short branch of the lane's tree. The design specification derives the budget (Clock tree, Budget of
-page_tready). Flat timing across the hierarchy checks the arrival at the port.
+``page_ready`` register, placed beside the lane's page pins and clocked from the lane's clock pin by three
+buffers apart from the lane's tree. The design specification derives the budget (Clock tree, Budget of
+``page_tready``). Sign-off times the port from the pin in ``func``.
 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~

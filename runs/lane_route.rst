@@ -131,3 +131,71 @@ Repair margins
 The repair margins of both levels (``flow/common/backend.mk``) rest on the lane's first whole
 sign-off run (lane clock tree to sign-off 1), which read setup about 3 ps worse than the flow and left
 about 4 ps of hold, and on hold inside a block reading a few ps worse in flat timing than alone.
+
+Lane sign-off 9: the ``page_tready`` port copy on an early branch
+------------------------------------------------------------------
+
+Flat timing of top route 14 read ``page_tready`` at its port 733.9 to 739.5 ps after the clock edge at the
+pin, against 534 ps. The lane clocked its ``page_tready`` flop with the rest of its tree (about 529 ps at
+the top), and the flop's inverted output, an inverter, the lane's output buffer and the top's port buffer
+took 210 ps more. The RTL now holds a port copy of ``page_ready`` that stores the inverted value, so that
+its QN is the port. The lane's flow places it beside the ``page_tready`` pin, ends chain 4 with it, and
+after the tree clocks it from three BUFx8 straight from the clock pin:
+
+.. code-block:: text
+
+   port registers: u_unpacker/page_tready_n$_SDFF_PN1_ at (22.734, 1.620)
+   early branch: u_unpacker/page_tready_n$_SDFF_PN1_ moved from clknet_leaf_91_core_clk_regs to early_clock_3 behind 3 buffers
+   early branch: u_unpacker/page_tready_n$_SDFF_PN1_ clocked at 200.0 ps, mean of 4329 registers 346.2 ps
+
+The lane's budget for the port counts from its own clock pin (610 ps of output delay, derived in the
+lane's constraints). The first post-tree estimate, with 660 ps, missed it by 27.2 ps, because the lane's
+analysis drives the clock pin from a BUFx2 (37 to 48 ps), which at the top is the trunk's last buffer. The
+derivation now takes that out, and the lane was rebuilt from synthesis. Lane sign-off 9 ran on that lane
+(commit de06121, a build folder of its own, 8 threads). It passed every check but ``record``, whose recorded
+wire length (188,860 um) was that of the lane before the change:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 1.8087e+05, recorded as 1.8886e+05 (within 3.78e+03)
+   PASS  clocks       15 of 15 items passed, 180 s
+           note: 1 listed registers are not held to the mean arrival
+   slack  max  output setup  1  0.032234  page_tready  u_unpacker/page_tready_n$_SDFF_PN1_/QN
+   slack  max  setup         0  0.058759  u_unpacker/page_tready_n$_SDFF_PN1_/D
+   slack  min  output hold   1  0.058458  scan_out[4]  u_unpacker/page_tready_n$_SDFF_PN1_/QN   (shift, FF)
+   slack  min  hold          0  0.198333  u_unpacker/page_tready_n$_SDFF_PN1_/SI                (shift, FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane sign-off 8
+     - Lane sign-off 9
+   * - Worst setup slack, func SS (ps)
+     - +11.9
+     - +19.0
+   * - Worst hold slack, FF (ps)
+     - +6.4
+     - +1.1 (``u_table/clear_address[5]`` into table way 1's memory)
+   * - ``page_tready`` at the lane's port, from its clock pin (ps, SS)
+     - not budgeted from the pin
+     - 266.8 against 299
+   * - Port-register skew, SS (ps, limit 46.9)
+     - 35.3
+     - 29.9
+   * - Clock slew, TT (ps, limit 60)
+     - not recorded
+     - 30.8
+   * - Power on the workload, TT (mW)
+     - 27.5
+     - 27.5
+   * - Cell area (um2)
+     - 3,678
+     - 3,619
+   * - Signal wire (um)
+     - 188,860
+     - 180,870
+
+Hold at FF fell to 1.1 ps, on the path from the table's clear counter into a memory pin, whose view is
+typical only and carries 10% of derate. It passes, but it is thin.
