@@ -102,6 +102,3 @@ from = ["core_rst_n", "dma_rst_n"]
 modes = ["capture"]
 reason = "in test mode the reset pins bypass their synchronizers and drive the registers directly, as scan test needs; the tester holds them static through capture"
 
-[[timing.offset]]
-name = ["u_lane*/u_unpacker/page_tready_n*"]
-reason = "each lane's port copy of page_ready drives page*_tready alone and is clocked from an early branch beside the page pins, so that the port meets its budget from the clock at the pin (design review, R17); the handshake inside the lane stays on page_ready and the balanced tree"
