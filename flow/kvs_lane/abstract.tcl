@@ -46,4 +46,23 @@ source $::env(PROJECT_HOME)/flow/common/view_min_arcs.tcl
 view_min_output_arcs $build/kvs_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/kvs_lane.lef
+
+  # insertion of the balanced tree for the top's trunk
+  # the view's min_clock_tree_path is the early branch of the port registers, which would pull the
+  # top's registers early, so the trunk reads the balanced registers' own spread instead
+  source $::env(PROJECT_HOME)/flow/kvs_lane/port_registers.tcl
+  set early [lmap register [port_registers] {$register getName}]
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    if {[get_full_name $cell] in $early} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  set file [open $build/kvs_lane_insertion.txt w]
+  puts $file [format "min %.3f max %.3f registers %d" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  close $file
+  puts "abstract: balanced insertion [exec cat $build/kvs_lane_insertion.txt], [llength $early] port registers left out"
 }

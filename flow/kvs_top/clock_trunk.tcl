@@ -391,21 +391,19 @@ proc trunk::build {} {
     $pin_x $pin_y $h_y $west $east $center $stages [join [lmap x $lane_x {format %.1f $x}] ", "]]
 }
 
-# lane inner insertion, slow view
+# lane inner insertion of the balanced tree, from the slow view's session (flow/kvs_lane/abstract.tcl)
 proc trunk::lane_insertion {} {
-  set path $::env(LANE_DIR)/kvs_lane_slow.lib
+  set path $::env(LANE_DIR)/kvs_lane_insertion.txt
+  if {![file readable $path]} {
+    error "trunk: no $path"
+  }
   set file [open $path]
   set text [read $file]
   close $file
-  set values {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "trunk: no ${kind}_clock_tree_path rise arc in $path"
-    }
-    lappend values $value
+  if {![regexp {^min ([0-9.]+) max ([0-9.]+) registers ([0-9]+)} $text -> low high count] || $count == 0} {
+    error "trunk: unreadable insertion in $path: $text"
   }
-  return $values
+  return [list $low $high]
 }
 
 proc trunk::arrivals {pins} {
