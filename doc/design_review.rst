@@ -4,7 +4,9 @@ Shufflet-KVS design review
 Before design work the plan of Shufflet-KVS was reviewed by working concrete cases through it, recomputing
 its budgets and keeping only faults that could be shown with a failing case. The plan was then fixed.
 Findings R1 to R15 come from the first review and R16 to R19 from a second review of the fixed plan. Every
-fix below is part of the Shufflet-KVS design specification or the interface specification.
+fix below is part of the Shufflet-KVS design specification or the interface specification. R20 to R28 come
+from an independent review of the port copy of ``page_tready`` and of the frozen outlines, which read only
+the statement of work and the changed sections of the specification, before the change was built.
 
 Testbench runs are named by run and, where a run holds several cases, by phase. Coverage marked as planned
 is not yet part of the testbench or the flow.
@@ -143,9 +145,11 @@ is not yet part of the testbench or the flow.
      - ``page_tready`` must reach its port within 937 - 28 - 375 = 534 ps of the clock edge at the pin,
        and 250 + 250 ps of planned insertion leave 34 ps for the flop and the port buffer.
      - High
-     - ``page_tready`` is driven straight from a flop beside the lane's south pins, and the page port
-       registers are budgeted about 380 ps of insertion.
-     - The lane's side is met in lane sign-off 3 (port-register skew 35.3 ps against 46.9, every page port path with positive slack). The pin-referenced budget is checked by flat timing (``make flat-timing``, func at the slow corner) and missed: ``page_tready`` reaches its port 730 to 732 ps after the clock edge at the pin in top route 9 (top sign-off 16) and 733.9 to 739.5 ps in top route 14 (top sign-off 26), since the lane clocks its ``page_tready`` flop at about 522 ps with the rest of its tree, not on an early branch. The early branch would break sign-off's rule that registers on port paths stay within 5% of the period of the mean clock arrival, and the flop-to-port path alone takes 209 ps, so the budget stays open (specification, Budget of ``page_tready``)
+     - Each lane drives ``page_tready`` from a port copy of ``page_ready`` beside its page pins, clocked
+       from an early branch of three buffers straight from the lane's clock pin (specification, Budget of
+       ``page_tready``). With the rest of the tree the flop was clocked at about 529 ps and the port
+       reached at 733.9 to 739.5 ps (top route 14).
+     - Top sign-off 29 (func, SS, counted from the pin): ``page*_tready`` +46.7 to +50.5 ps, the port at 483.5 to 487.3 ps. In flat timing of top route 15 the four ports are not among the failing endpoints, and the copies are clocked at 383.8 to 387.6 ps (SS)
    * - R18
      - With refill reads always first, a merge that keeps popping one lane can hold its queue port for
        hundreds of cycles. The match buffer fills and the lane stalls although its regions have room.
@@ -159,3 +163,66 @@ is not yet part of the testbench or the flow.
      - The head register loads at the edge where the unregistered ``head_pop`` is 1. Only a registered
        copy starts the refill read.
      - Testbench run merge_rate
+   * - R20
+     - The copy's next state is launched from balanced registers but captured on the early branch, so
+       its setup loses the branch's lead, and a late branch breaks the port budget. Three BUFx8 could
+       leave the window between the two empty.
+     - High
+     - The branch is measured after the tree (``flow/kvs_lane/post_cts.tcl`` prints it). Its lead over
+       the tree's mean is about 150 ps, and the next state had 168 ps of setup slack before the change.
+     - Lane sign-off 9 (func, SS): ``page_tready_n/D`` +58.8 ps and the lane's ``page_tready`` budget
+       +32.2 ps. Top sign-off 29: ``page*_tready`` +46.7 ps from the pin.
+   * - R21
+     - The lane's output delay for ``page_tready`` is built from nominal figures, so the lane can pass
+       while the top misses 534 ps.
+     - High
+     - The lane's figure is a proxy only. Sign-off measures the top's ``page*_tready`` from the clock at
+       the pin in func (the locked entry), and flat timing times every lane's port from the pin.
+     - Top sign-off 29 (``page*_tready`` +46.7 to +50.5 ps from the pin) and flat timing of top route 15, where the four ports are not among the failing endpoints
+   * - R22
+     - The hold reference of ``page_tready`` in shift and capture is not stated, and counted from the
+       mean arrival an early copy misses hold at FF.
+     - Medium
+     - The lane counts the port from its pin in every mode. The top counts it from the pin in func and
+       from the mean arrival in shift and capture, as its limits ask.
+     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival.
+   * - R23
+     - Nothing makes the copy end its chain, and a balanced flop after it misses hold in shift by about
+       80 ps at FF.
+     - Medium
+     - The chain stitch moves the copy to the end of its chain (``flow/common/scan_stitch.tcl``).
+     - Lane sign-off 9 (shift, FF): the copy ends chain 4, ``scan_out[4]`` hold +58.5 ps and the copy's
+       scan input +198.3 ps. The scan shift simulation traces every chain.
+   * - R24
+     - Buffers of the branch placed together leave one driving 150 um, 117 to 230 ps of slew at SS.
+     - Medium
+     - The buffers are placed at 3%, 50% and 92% of the way from the clock pin to the copy before
+       legalization.
+     - Lane sign-off 9: clock slew 30.8 ps at TT (limit 60), every pin within it.
+   * - R25
+     - The copy is 150 ps or more ahead of the balanced registers, so a skew that counts it misses the
+       100 ps target.
+     - Medium
+     - The copies are clocked apart by design and listed under the sign-off configuration's
+       ``timing.offset`` at both levels. Flat timing counts them in the insertion, leaves them out of the
+       skew and lists them with their arrivals, and also prints the skew with them, which is not judged.
+     - Flat timing of top route 15: skew 130.0 ps without the copies and 167.7 ps with them, against 100 ps. The excess came from the top's trunk, which took the copies' early branch from the lane's view as the lane's insertion (listed in ``signoff/pending`` as ``flat_timing``); the trunk now reads the balanced tree's insertion, not yet run through the whole flow
+   * - R26
+     - ``page_tready_n`` also drives its chain's scan output, so a stub on QN adds to the port path.
+     - Low
+     - The specification says so. The stub's load is part of every port path that sign-off times.
+     - Lane sign-off 9: the ``page_tready`` path with its QN load, +32.2 ps
+   * - R27
+     - If the copy existed only in the netlist, equivalence would find a register without an RTL
+       counterpart.
+     - Low
+     - The copy is in the RTL (``kvs_page_unpacker``), a change after the freeze with its reason in the
+       runs index.
+     - Lane sign-off 9: equivalence passes
+   * - R28
+     - The outline figures in the specification did not add up (a core of 12,000 um2 for 11,872, and
+       equal west and east margins).
+     - Low
+     - Corrected in the specification (Lane and die size).
+     - The floorplan check in CI holds utilization, keep-outs and pin sides; the sign-off goals hold
+       both outlines (``die_area_um2``).

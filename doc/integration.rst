@@ -208,11 +208,11 @@ buffers apart from the lane's tree. The design specification derives the budget 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of top route 14, the layout of record, rebuilt by ``make signoff`` from a clean
-checkout of commit fbc045c. The insertion, skew and port arrival come from flat timing of its netlists
-and sign-off SPEF, and the mean arrivals, port-register skew and slew from the clocks check of top
-sign-off 26 on the same layout. In top route 14 each lane clocks its ``page_tready`` register with the
-rest of its tree, at about 529 ps at SS.
+The figures are those of top route 15, the layout of record, built by ``make signoff`` from a clean
+checkout of commit 3318054. The insertion and skew come from flat timing of its netlists and sign-off
+SPEF, and the mean arrivals, port-register skew, slew and ``page_tready`` from the clocks and timing
+checks of top sign-off 29 on the same layout. Each lane clocks its ``page_tready`` port register from
+the early branch, at 383.8 to 387.6 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -224,55 +224,60 @@ rest of its tree, at about 529 ps at SS.
      - Limit
      - Run
    * - ``core_clk`` insertion, latest lane register
-     - 541.6 ps
-     - 354.7 ps
+     - 551.4 ps
+     - 366.6 ps
      - 595 ps
-     - top route 14
+     - top route 15
    * - ``core_clk`` insertion, latest register of the top
-     - 506.8 ps
-     - 315.2 ps
+     - 492.8 ps
+     - 302.3 ps
      - 595 ps
-     - top route 14
-   * - ``core_clk`` insertion, earliest core register
-     - 397.5 ps
-     - 251.8 ps
-     -
-     - top route 14
-   * - ``core_clk`` skew over the lanes and the top
-     - 84.5 ps
-     - 67.1 ps
+     - top route 15
+   * - ``core_clk`` skew over the lanes and the top, port registers left out
+     - 130.0 ps
+     - 93.2 ps
      - 100 ps
-     - top route 14
+     - top route 15
+   * - ``core_clk`` skew with the four port registers
+     - 167.7 ps
+     - 99.5 ps
+     -
+     - top route 15
    * - ``core_clk`` mean arrival at the port registers
-     - 447.3 ps
-     - 283.7 ps
+     - 422.7 ps
+     - 270.6 ps
      -
-     - top sign-off 26
+     - top sign-off 29
    * - ``dma_clk`` mean arrival at the port registers
-     - 220.3 ps
-     - 121.2 ps
+     - 220.6 ps
+     - 121.4 ps
      -
-     - top sign-off 26
+     - top sign-off 29
    * - Port-register skew, ``core_clk``
-     - 8.3 ps
-     - 4.9 ps
+     - 8.1 ps
+     - 4.7 ps
      - 46.9 ps
-     - top sign-off 26
+     - top sign-off 29
    * - Port-register skew, ``dma_clk``
-     - 14.7 ps
-     - 9.5 ps
+     - 17.8 ps
+     - 11.1 ps
      - 62.5 ps
-     - top sign-off 26
+     - top sign-off 29
    * - Clock-pin slew at TT
-     - 35.2 ps
+     - 49.5 ps
      -
      - 60 ps
-     - top sign-off 26
+     - top sign-off 29
    * - ``pageN_tready`` at its port from the edge at the pin
-     - 733.9 to 739.5 ps
+     - 483.5 to 487.3 ps
      - not measured
      - 534 ps
-     - top route 14
+     - top sign-off 29
+
+The skew misses its target on top route 15 because the top's trunk balanced its registers to the
+lanes' port registers' early branch, which the lane's view gave as the lane's shortest insertion (design
+review, R25). The flow now balances them to the lanes' own tree, which has not been built through the
+whole flow yet.
 
 Resets
 ------
@@ -368,7 +373,7 @@ crosses a partition or a clock.
      - 719
      - inverted
 
-The lengths and parities are traced from the final netlists of top route 14 by the scan shift
+The lengths and parities are traced from the final netlists of top route 15 by the scan shift
 simulation (``make scan-sim-top``), which shifted a pattern through all 28 chains at 10 ns on both clocks,
 with their rising edges aligned, for 977 cycles, and every chain passed. A full load takes 721 shift
 cycles, 7.21 us at 100 MHz. The scan insertion report, delivered with the netlist, gives each chain's
@@ -402,7 +407,7 @@ analysis. The controller's grid must reach the block at the same points.
 
 Via stacks join the lanes' M5 power pins to the M8 straps. M8 and M9 carry no signals.
 
-The currents below are those of the power check of top sign-off 26 (TT, the testbench's workload run) at
+The currents below are those of the power check of top sign-off 29 (TT, the testbench's workload run) at
 0.70 V. They are estimates, because the macros have only typical views and the register files are
 counted at 5.16 mW each (their Liberty view's 4.16 mW and the 1 mW for each 64x64 macro that the
 sign-off configuration adds). The activity comes from a run without cell delays, so glitch power is left out.
@@ -414,14 +419,14 @@ sign-off configuration adds). The activity comes from a run without cell delays,
      - Power
      - Current on each rail
    * - Each lane
-     - 27.55 mW
-     - 39.35 mA
+     - 27.50 mW
+     - 39.3 mA
    * - The top's own cells and register files
      - 23.6 mW
      - 33.7 mA
    * - Block
-     - 133.8 mW
-     - 191.1 mA
+     - 133.7 mW
+     - 191.0 mA
 
 The static drop limit of 2% of each rail is split between the levels: 0.5% inside each lane, measured
 from its M5 power pins, and 1.5% from the bump sources to the lanes' pins.
@@ -436,25 +441,25 @@ from its M5 power pins, and 1.5% from the bump sources to the lanes' pins.
      - Share
      - Run
    * - Inside each lane
-     - 0.36%
-     - 0.41%
+     - 0.44%
+     - 0.47%
      - 0.5%
-     - lane sign-off 8
+     - lane sign-off 12
    * - Top, at the lanes' pins, with each lane's current spread along its stripes
      - 0.55%
      - 0.92%
      - 1.5%
-     - ``make lane-feed-drop`` on top sign-off 26's layout
+     - ``make lane-feed-drop`` on top route 15
    * - Top, every other node
      - 1.25% (east register file)
      - 0.97% (a ``dma_clk`` buffer)
      - 1.5%
-     - top sign-off 26
+     - top sign-off 26 (top route 14; not read again on top route 15)
    * - Top, the rows where the analysis lumps each lane's current
-     - 5.02%
+     - 5.01%
      - 2.96%
      - 1.5%
-     - top sign-off 26
+     - top sign-off 29
 
 The last row is a known fault of the sign-off analysis. It loads each lane's whole current (39.35 mA) on
 one row of the lane's M5 pin stripes at the lane's centre height (y = 79.92 um), which no real lane
@@ -522,15 +527,16 @@ What was not checked
 
 * The controller's grid above the bump sources and its share of the drop.
 * The chip's clock tree up to ``core_clk`` and ``dma_clk``, and any jitter beyond the stated uncertainty.
-* The early ``page_tready`` branch on a routed layout. The measured figures above are those of top
-  route 14, which has none.
+* The gate-level four-state run on top route 15's netlists, which fails with X in the lanes 11 cycles
+  after the pages start. The cause has not been found.
+* The top's trunk with the lanes' balanced insertion, which has been built only to the clock tree.
 * The SRAM macros beyond their typical views. The register files are black boxes, taken as their LEF
   pins, in DRC and LVS.
 * LVS with devices. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells'
   pins and extracts no device, and at the top the lanes are traced to their pins only.
 * Antennas, since the kit has no antenna rules.
 * DRC outside the sampled windows. Sign-off runs the deck on 194 of the die's 968 windows. Further draws
-  were run on earlier layouts of the top, not on top route 14.
+  were run on earlier layouts of the top, not on top route 15.
 * Electromigration.
 * Equivalence with ``scan_en`` at 1. The scan chains are covered by the shift simulation only, and no
   test patterns or fault coverage were generated.

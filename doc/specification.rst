@@ -549,6 +549,13 @@ BUFx2 that drives the clock pin in the lane's own analysis (at the top that is t
 already in the 240 ps), gives an output delay of 610 ps (the port within 299 ps of the lane's clock edge). Sign-off lists the copy as a register clocked
 apart for pin timing, and flat timing counts it in the insertion and lists it apart from the skew.
 
+As built (lane sign-off 12 and top sign-off 29 on top route 15), the copy is clocked 190 ps after the
+lane's pin in the lane's own analysis and at 383.8 to 387.6 ps from the top's pin in flat timing, its next
+state has 58.8 ps of setup slack, and ``page_tready`` reaches its port 483.5 to 487.3 ps after the edge at
+the pin. The top's trunk must balance the top's registers to the lanes' balanced tree, not to the early
+branch: the lane's view gives the branch as its shortest insertion, so the view session writes the
+balanced insertion for the trunk separately.
+
 The early clock costs the copy's next-state logic the difference between the branch and the tree, which
 is launched from balanced registers (168 ps of setup slack at the slow corner on ``page_ready`` before the
 change). Hold into the copy gains the same amount. The copy ends a scan chain, so that its early clock

@@ -418,6 +418,42 @@ interface. An RTL change needs a reason from a report, a review or a failing tes
      - 0 (lane)
      - 0 routing violations (lane)
      - not measured
+   * - lane sign-off 9 (the lane with the ``page_tready`` port copy, a build folder of its own)
+     - de06121
+     - every check passes but ``record``, which held the wire length of the lane before the change
+     - +19.0 (sign-off, SS)
+     - 0
+     - +1.1
+     - 0
+     - clean
+     - 3,619
+   * - lane sign-off 10 (``--record``) and lane sign-off 11 (``--release``) on the same lane
+     - de06121
+     - SIGNOFF PASS, and SIGNOFF PASS with the release bars
+     - +19.0
+     - 0
+     - +1.1
+     - 0
+     - clean
+     - 3,619
+   * - top route 15 and lane sign-off 12, top sign-off 28, by ``make signoff`` from a clean checkout of commit 3318054 (the lane byte for byte lane sign-off 9's)
+     - de06121
+     - GDS; lane SIGNOFF PASS; top SIGNOFF FAIL (slack, and the clocks check stopped on a ``timing.offset`` entry that matched no register), drop rows open
+     - top -2.4 (1 endpoint); flat timing -35.23
+     - -2.4; flat timing -1,445.21
+     - -1.6 (FF, 4 endpoints); flat timing -1.60
+     - 0
+     - DRC, LVS and routing clean
+     - 4,049
+   * - top sign-off 29 (the same layout, the configuration of commit 8f8adb6) and top sign-off 30 (``--release``)
+     - de06121
+     - SIGNOFF FAIL on slack alone, the drop rows open (29); the release run fails slack and the drop
+     - -2.4
+     - -2.4
+     - -1.6
+     - 0
+     - DRC, LVS and routing clean
+     - 4,049
 
 .. toctree::
 

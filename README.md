@@ -10,61 +10,97 @@ macros and four partitions.
 
 <img src="doc/images/kvs_top_route.png" width="560" alt="Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register files at the east end, the head buses rising from the lanes' north edges">
 
-The routed top of top route 14 after its ECO stage, the layout of record.
+The routed top of top route 15 after its ECO stage, the layout of record.
 
 ## Status
 
-The design is **not signed off**. The lane is signed off. The top's sign-off is open on the static drop
-alone, and the project's flat timing misses the `page_tready` budget.
-Every figure here comes from `make signoff` on a clean checkout of commit fbc045c (RTL frozen at
-8fe0e84), which rebuilt top route 14 and ran the sign-offs below and the project's own checks.
-`runs/signoff.csv` holds the top's figures as recorded from the same layout (top sign-off 27).
+The design is **not signed off**. The lane is signed off. The top's sign-off misses setup by 2.4 ps and
+hold by 1.6 ps, besides the static drop rows that the analysis lumps, and the project's flat timing
+fails. The `page_tready` budget of 534 ps from the clock pin, missed before, is now met.
+
+Every figure here comes from `make signoff` on a clean checkout of commit 3318054 (8 threads), which
+built the lane and top route 15 and ran the sign-offs and the project's own checks, and from the sign-off
+runs on that layout listed below. Commit 8f8adb6, release 1.0, differs from 3318054 in comments, documents,
+recorded figures and the top's sign-off configuration only. Later commits change the top's clock trunk
+(see Open items) and have not been run through the whole flow.
 
 | Level | Run | Result |
 |---|---|---|
-| `kvs_lane` | lane sign-off 8 | SIGNOFF PASS |
-| `kvs_top` | top sign-off 26 | SIGNOFF OPEN, 29 checks passed, only the static drop open |
-| Own checks | `make own-checks` | pass, except flat timing, which fails on the `page_tready` budget alone |
+| `kvs_lane` | lane sign-off 12 (`make signoff`), 10 (`--record`), 11 (`--release`) | SIGNOFF PASS |
+| `kvs_top` | top sign-off 29 | SIGNOFF FAIL on slack alone (-2.4 ps setup, -1.6 ps hold), the drop rows open |
+| `kvs_top` | top sign-off 30 (`--release`) | fails slack and the drop |
+| Own checks | `make own-checks` | scan shift, cell list, Vt mix, floorplan and RTL four-state pass; flat timing and the gate-level four-state run fail |
 
 Each miss stands in `signoff/pending` with its figure:
 
 | Pending row | Figure | Limit |
 |---|---|---|
-| `kvs_top:ir:drop/VDD` | 5.02% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool). Every other node at most 1.25%, and 0.55% at the lanes' pins in `make lane-feed-drop` | 1.5% |
-| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row. Every other node at most 0.97%, and 0.92% at the lanes' pins | 1.5% |
-| `page_tready_budget` | `page_tready` reaches its port 733.9 to 739.5 ps after the clock edge at the pin (flat timing of top route 14) | 534 ps |
-| `lock_cells_limit` | locked planned sizes of 48,000 cells a lane and 32,000 at the top | 24,000 and 16,000 |
+| `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool) | 1.5% |
+| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row | 1.5% |
+| `kvs_top:slack:setup/func/SS` | -2.4 ps, `u_lane1/head_valid[1]` into merge 1 | 0 |
+| `kvs_top:slack:hold/func/FF`, `shift/FF`, `capture/FF` | -1.6 ps, 4 endpoints into register file 0's write data | 0 |
+| `flat_timing` | setup -35.2 ps (page inputs into the lanes), hold -1.6 ps, skew 130.0 ps | 0, 0, 100 ps |
+| `xprop_gate` | the gate-level four-state run turns X 11 cycles after the pages start | no X |
 
-The runs and their records are in `runs/`. The top's open items, the results of the own checks and the
-pictures of the layout of record are in the record "Top placement, clock tree and routing", section "Top
-route 14 from a clean checkout".
+### Open items
+
+- The top's trunk balanced its registers to the lane view's shortest clock path, which is now the
+  early branch of the `page_tready` port registers, so they came out about 31 ps early. That raised the
+  flat skew to 130.0 ps and cost the merges' setup. The lane's view session now writes the balanced
+  tree's insertion and the trunk reads it (a clock-tree stage from top route 15's placement set the
+  target at 486.4 ps instead of 443.0). The whole flow has not been run with it.
+- The page inputs lost about 30 ps in flat timing: the lane's input path now holds a hold buffer that
+  top route 14's lane did not have, on top of the top's four hold buffers, which sign-off's hold at FF
+  needs (+1.8 ps). The lane's page input budget does not cover both.
+- The register files' write data misses hold at FF by 1.6 ps. The ECO stage repairs no hold.
+- The gate-level four-state run (`make xprop-gate`) fails on the new netlists, although sign-off's
+  gate-level simulation passes; the cause has not been found.
+- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 12).
+
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 9 to 12) and "Top
+placement, clock tree and routing" (top route 15).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +11.9 ps, hold +6.4 ps | lane sign-off 8 | met |
-| `core_clk` period, top | 937 ps | setup +7.3 ps, hold +2.3 ps, and in flat timing +2.64 ps setup, +7.38 ps hold | top sign-off 26 | met |
-| `dma_clk` period | 1,250 ps | setup met, +176.0 ps in flat timing at SS | top sign-off 26 | met |
-| Page and output stream delays | 375 ps, 560 ps | port budgets pass from the mean clock arrival, `page_tready` from the pin at 733.9 to 739.5 ps against 534 ps | top sign-off 26, flat | met from the mean arrival, missed from the pin |
-| Core insertion delay | at most 595 ps | 541.6 ps in the lanes, 506.8 ps at the top (SS) | top sign-off 26, flat | met |
-| Core skew, lanes and top | at most 100 ps | 84.5 ps (SS), 67.1 ps (FF) | top sign-off 26, flat | met |
-| Port-register skew | 5% of the period | lane 35.3 ps (limit 46.9), top 8.3 ps on `core_clk` and 14.7 ps on `dma_clk` | lane sign-off 8, top sign-off 26 | met |
-| Clock-pin slew at TT | at most 60 ps | within it at both levels, top at most 35.2 ps | lane sign-off 8, top sign-off 26 | met |
-| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 8, top sign-off 26 | met |
-| SLVT share | at most 35% per level | lane 15.5%, top 25.4% | `make checks-final` | met |
+| `core_clk` period, lane | 937 ps | setup +19.0 ps, hold +1.1 ps | lane sign-off 12 | met |
+| `core_clk` period, top | 937 ps | setup -2.4 ps, hold -1.6 ps; flat timing -35.23 ps setup, -1.60 ps hold | top sign-off 29, flat | missed |
+| `dma_clk` period | 1,250 ps | met, +171.1 ps in flat timing at SS | top sign-off 29, flat | met |
+| `page_tready` from the clock pin | 534 ps | 483.5 to 487.3 ps | top sign-off 29 | met |
+| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass | top sign-off 29 | met |
+| Core insertion delay | at most 595 ps | 551.4 ps in the lanes, 492.8 ps at the top (SS) | flat | met |
+| Core skew, lanes and top | at most 100 ps | 130.0 ps (SS) and 93.2 ps (FF) with the four port registers left out, 167.7 ps with them | flat | missed |
+| Port-register skew | 5% of the period | lane 29.9 ps (limit 46.9) | lane sign-off 12 | met |
+| Clock-pin slew at TT | at most 60 ps | lane 30.8 ps | lane sign-off 12 | met |
+| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 12, top sign-off 29 | met |
+| SLVT share | at most 35% per level | lane 15.1%, top 26.8% | `make checks-final` | met |
 | Approved cell list | no barred master | both final netlists pass | `make checks-final` | met |
-| Lane starting utilization | 53% | 52.1% | floorplan check | met |
-| Outline, channels | 2:1, at most 12 um | 436.320 x 218.160 um, 8.208 um | floorplan check | met |
-| Routing layers | lanes to M5, top to M7, M8 and M9 power | 0 lane nets above M5, 0 top signal nets above M7 | lane sign-off 8, top sign-off 26 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36% VDD, 0.41% VSS. Top 1.25% VDD, 0.97% VSS, but 5.02% and 2.96% on the lumped rows, and 0.55% and 0.92% at the lanes' pins | lane sign-off 8, top sign-off 26, `make lane-feed-drop` | lane met, top open |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 8, top sign-off 26 | met |
-| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 719 to 721, top 28 chains, shift simulation passes | floorplan check, `make scan-sim` | met |
+| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 12, top sign-off 29 | met |
+| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 12, top sign-off 29 | met |
+| Static IR drop | 0.5% lane, 1.5% top | top 5.01% and 2.96% on the lumped rows | top sign-off 29 | open (tool) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 12, top sign-off 29 | met |
+| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 720 and 721, top 28 chains, shift simulation passes | `make scan-sim` | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.4%, top 100% and 98.5% | lane sign-off 8, top sign-off 26 | met |
-| Power | none set | 133.8 mW at TT on the workload | top sign-off 26 | measured |
-| Cells | about 112,000 | 109,154 after synthesis (4 x 20,662 + 26,506), 26,372 instances in the routed lane without fill | synthesis, lane sign-off 8 | see the specification |
+| Power | none set | 133.7 mW at TT on the workload | top sign-off 29 | measured |
+| Cells | about 112,000 | 109,223 after synthesis (4 x 20,681 + 26,499) | synthesis | see the specification |
+
+## Release 1.0
+
+Release 1.0 is commit 8f8adb6. Its layouts are those that `make signoff` built from a clean checkout of
+commit 3318054, which differs from 8f8adb6 only in comments, documents, recorded figures and the top's
+sign-off configuration. The top is **not signed off**.
+
+| Level | Release run | Verdict | Open |
+|---|---|---|---|
+| `kvs_lane` | lane sign-off 11 (`signoff run --release`), excerpt `runs/lane_signoff_11_release.txt` | SIGNOFF PASS, 29 checks | none |
+| `kvs_top` | top sign-off 30 (`signoff run --release`), excerpt `runs/top_signoff_30_release.txt` | fails | slack (-2.4 ps setup, -1.6 ps hold) and the drop (5.01%, 2.96% on the lumped rows) |
+
+Closed in this release: the lane, the `page_tready` budget from the clock pin (483.5 to 487.3 ps against
+534), the outlines, the cell list and Vt mix, DRC, LVS, routing layers, scan and the stream rates. Open:
+every row of the pending table under Status, each with its figure. The hand-off views of this release
+come from `make handoff` on the same build.
 
 ## Tools
 
