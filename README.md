@@ -145,7 +145,8 @@ unexpected file (`make handoff-selftest`, in CI).
 Each level has one SPEF, which serves every corner, because the kit has one extraction rule set. The committed
 constraints count port delays from the register nearest the clock's mean arrival, using procedures of the
 sign-off command. OpenROAD writes each mode out on the final layout with that register as
-`-reference_pin`, so the delivered SDC reads without them. On a copy of the build folder of top sign-off 26,
-where the flow upstream was current and did not run, `make handoff` took 3.3 minutes, and the top's written
-`func` SDC timed the layout to the same worst setup and hold slack as the committed constraints. It has not
-been run from an empty build folder.
+`-reference_pin`, so the delivered SDC reads without them. For release 1.0, `make handoff` ran in the
+fresh clone of commit 3318054 right after its `make signoff` had built everything from an empty build
+folder. It took 2 minutes and wrote 26 files, 7 of them estimates. The manifest names the commit as
+3318054-dirty, because that checkout's `runs/signoff.csv` held the lane's figures recorded by lane
+sign-off 10. A copy of it is `runs/handoff_manifest_1.0.tsv`.
