@@ -27,7 +27,7 @@ recorded figures and the top's sign-off configuration only. Later commits change
 | Level | Run | Result |
 |---|---|---|
 | `kvs_lane` | lane sign-off 12 (`make signoff`), 10 (`--record`), 11 (`--release`) | SIGNOFF PASS |
-| `kvs_top` | top sign-off 29 | SIGNOFF FAIL on slack alone (-2.4 ps setup, -1.6 ps hold), the drop rows open |
+| `kvs_top` | top sign-off 29 | SIGNOFF FAIL on slack alone (-2.4 ps setup, -1.6 ps hold), the drop rows open; with the misses now in `signoff/pending`, top sign-off 31 (`--only slack`) reads slack as OPEN |
 | `kvs_top` | top sign-off 30 (`--release`) | fails slack and the drop |
 | Own checks | `make own-checks` | scan shift, cell list, Vt mix, floorplan and RTL four-state pass; flat timing and the gate-level four-state run fail |
 
