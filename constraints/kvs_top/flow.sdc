@@ -25,3 +25,10 @@ set_false_path -from [get_ports scan_en]
 # 20 ps more there.
 set lane_scan_in [get_ports [lmap chain [lrange $core_chains 3 end] {format {scan_in[%d]} $chain}]]
 set_input_delay {*}$core -min -20 $lane_scan_in
+
+# register files' write port
+# the register files' write data comes from the FIFO's stage registers through one inverter, and
+# their clock is about 50 ps later than those registers'. On top route 15 the repair left 15 ps of
+# hold there after global routing, the routed layout before its ECO read +2.0 ps, and sign-off read
+# -1.6 ps at FF (register file 0), so the repair keeps 10 ps more at their write clock pins
+set_clock_uncertainty -hold 20 [get_pins {u_async_fifo.g_macro[*].u_regfile.u_macro/wclk}]
