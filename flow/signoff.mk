@@ -17,7 +17,7 @@ signoff-runs:
 	done; \
 	exit $$status
 
-own-checks: checks-final scan-sim xprop-rtl xprop-gate flat-timing lane-feed-drop views-lane-check views-top-check
+own-checks: checks-final scan-sim xprop-rtl xprop-gate xprop-gate-resets xprop-resets-selftest flat-timing lane-feed-drop views-lane-check views-top-check
 
 # cell list, threshold mix and flop masters, and the floorplan and chain checks, on the final
 # databases (clock tree and hold buffers included)

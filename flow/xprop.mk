@@ -9,7 +9,7 @@ XPROP_TIME_LIMIT := 900
 TOP_NETLIST ?= $(TOP_FINAL).v
 LANE_NETLIST ?= $(BUILD)/kvs_lane/final.v
 
-.PHONY: xprop-rtl xprop-gate xprop-selftest
+.PHONY: xprop-rtl xprop-gate xprop-selftest xprop-gate-resets xprop-resets-selftest
 
 # compile and run: folder, sources, defines
 # Icarus only warns on a port of the wrong width, so every warning stops the run. Two of its notes
@@ -48,6 +48,55 @@ xprop-gate:
 	  done; \
 	done > $(XPROP)/cells/asap7_cells.v
 	$(call xprop_run,$(XPROP)/gate,$(TOP_NETLIST) $(LANE_NETLIST) $(XPROP_MACRO_MODELS) $(XPROP)/cells/asap7_cells.v,-DGATE)
+
+# Registers that the gate-level run leaves unknown at the end of reset, and whether reset fixes their
+# next state in two-state logic (scripts/xprop_reset_proof.py). The run is the gate-level run above
+# with lane 0's nets dumped up to the resets' release; its own verdict is not read here.
+XPROP_RESETS := $(XPROP)/resets
+XPROP_RESET_TIME_PS := 19900
+XPROP_BROKEN_REGISTER := u_unpacker/beat_index[0]
+
+define xprop_resets
+	test -f "$(TOP_NETLIST)" || { echo "FAIL reset proof: no top netlist '$(TOP_NETLIST)'"; exit 1; }
+	test -f "$(2)" || { echo "FAIL reset proof: no lane netlist '$(2)'"; exit 1; }
+	test -n "$(XPROP_CELL_SOURCES)" || { echo "FAIL reset proof: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/cells
+	for vt in R L SL; do \
+	  for model in $(XPROP_CELL_SOURCES); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (Q/\1buf #(0.01) (Q/' $$model; \
+	  done; \
+	done > $(1)/cells/asap7_cells.v
+	iverilog -g2012 -DGATE '-DXPROP_DUMP_FILE="$(1)/lane0.vcd"' -s kvs_xprop_tb -s kvs_xprop_dump -o $(1)/xprop.vvp \
+	  $(XPROP_TB) tb/xprop/kvs_xprop_dump.sv $(TOP_NETLIST) $(2) $(XPROP_MACRO_MODELS) $(1)/cells/asap7_cells.v \
+	  > $(1)/compile.log 2>&1 || { cat $(1)/compile.log; echo "FAIL reset proof: compile errors"; exit 1; }
+	timeout $(XPROP_TIME_LIMIT) vvp -n $(1)/xprop.vvp > $(1)/sim.log 2>&1; \
+	  test $$? -le 1 || { tail -5 $(1)/sim.log; echo "FAIL reset proof: the run stopped"; exit 1; }
+	test -s $(1)/lane0.vcd || { echo "FAIL reset proof: no dump"; exit 1; }
+	$(PYTHON) scripts/xprop_reset_proof.py --vcd $(1)/lane0.vcd --scope kvs_xprop_tb.dut.u_lane0 \
+	  --time $(XPROP_RESET_TIME_PS) --netlist $(2) --cells $(XPROP_CELL_SOURCES) --work $(1)/proof 2>&1 | tee $(1)/proof.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+xprop-gate-resets:
+	$(call xprop_resets,$(XPROP_RESETS),$(LANE_NETLIST))
+
+# the proof must fail on a lane whose register's D is its own output
+xprop-resets-selftest:
+	mkdir -p $(XPROP_RESETS)_selftest
+	$(PYTHON) tests/cases/xprop_resets/break_reset.py $(LANE_NETLIST) '$(XPROP_BROKEN_REGISTER)' $(XPROP_RESETS)_selftest/lane.v
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-resets-case > $(XPROP_RESETS)_selftest/check.log 2>&1; then \
+	  echo "FAIL: the reset proof passed a register that reset does not reach"; exit 1; \
+	elif grep 'NOT constant' $(XPROP_RESETS)_selftest/check.log | grep -qF '$(XPROP_BROKEN_REGISTER)' \
+	    && grep -q '^RESET PROOF FAIL: ' $(XPROP_RESETS)_selftest/check.log; then \
+	  echo "ok: the reset proof failed on the broken register: $$(grep -h 'NOT constant' $(XPROP_RESETS)_selftest/check.log | head -1)"; \
+	else \
+	  echo "FAIL: the reset proof failed for another reason"; tail -5 $(XPROP_RESETS)_selftest/check.log; exit 1; \
+	fi
+
+.PHONY: xprop-resets-case
+xprop-resets-case:
+	$(call xprop_resets,$(XPROP_RESETS)_selftest/run,$(XPROP_RESETS)_selftest/lane.v)
 
 # each case removes the reset of one control register from a copy of the RTL and must fail the
 # check on the signal that its .expect file names
