@@ -108,15 +108,13 @@ and runs outside CI. From a clean checkout of commit fbc045c, in an empty build 
 it took about 3 hours to lane sign-off 8, top sign-off 26 and the own checks, and ended with an error
 only because flat timing fails on the ``page_tready`` budget.
 
-The top's flat-timing ECO list (``flow/kvs_top/eco_flat_cells.txt``) names the cells of the route that
-the committed flow makes, so a flow change upstream of the route needs new list rounds. Flat timing
-reads the sign-off run's netlist and SPEF, and every ECO starts again from the routed database, so
-``make flat-eco-cells`` joins each round to the committed list. The rounds go in this order:
-
-#. ``make eco-top ECO_FLAT_LIST=``, then a top sign-off run.
-#. ``make flat-eco-cells FLAT_ECO_FIRST=1``, which starts a new list.
-#. ``make eco-top``, a top sign-off run and ``make flat-eco-cells`` again, until flat timing meets
-   setup.
+The ECO stage times the flat design itself, in rounds (``flow/eco.mk``). Each round swaps cells from
+the routed database with the list so far, writes the top's netlist, and times it flat in OpenSTA with
+the lanes' routed netlist and SPEF and the top's own extraction. The top's cells on the paths that still
+fail join the list (``scripts/eco_list_merge.py``); the rounds stop once flat setup is met, when no new
+cell is found, or after six rounds, and ``build/kvs_top/eco/flat/flat_rounds.txt`` gives each round's
+figures and the flat hold of the last netlist. No instance list is committed and no round is run by
+hand.
 
 Own checks
 ----------
@@ -148,6 +146,10 @@ Each of the project's own checks is seen to fail on its bad cases, under ``tests
    * - Four-state simulation (``make xprop-rtl xprop-gate``)
      - ``make xprop-selftest``
      - ``head_valid`` or ``out_tvalid`` without its reset
+   * - Reset proof of the gate-level four-state run (``make xprop-gate-resets``,
+       ``scripts/xprop_reset_proof.py``)
+     - ``make xprop-resets-selftest``, on the final netlists
+     - A lane register whose D is its own output, so that reset does not reach it
    * - Flat timing (``make flat-timing``)
      - ``make flat-selftest``
      - Negative slack, an insertion over 595 ps, a late ``page_tready``, missing or unparsed results, a
@@ -164,7 +166,7 @@ Each of the project's own checks is seen to fail on its bad cases, under ``tests
    * - Views against the routed level (``make views-lane-check views-top-check``)
      - ``make views-top-check-selftest``
      - The top's views without their earliest arcs (27.2 ps)
-   * - Merge of flat timing's ECO list (``make flat-eco-cells``)
+   * - Merge of flat timing's ECO list (``scripts/eco_list_merge.py``, in the ECO stage's rounds)
      - ``make eco-list-selftest``
      - A line with two names
    * - Grid ECO's comparison of the grid

@@ -1,6 +1,7 @@
 # ECO on the routed top, as a stage of its own: flow/kvs_top/eco.tcl swaps the cells
 # of the failing setup paths to SLVT on the route stage's database, timed on its final extraction
-# and in flat rounds;
+# and in flat rounds; flow/kvs_top/size_eco.tcl gives the cells of the paths still within 5 ps, and
+# those of the flat rounds' list, the next larger size where that helps, and routes their nets again;
 # flow/kvs_top/rail_eco.tcl moves the register files' clock buffer onto an M5 strap pair and routes
 # its nets again; flow/kvs_top/grid_eco.tcl adds M8 and M9 straps between the floorplan's (M8 and
 # M9 carry no signals); and an ORFS variant (eco) makes the final report, SPEF, netlist and GDS from
@@ -23,7 +24,7 @@ ECO_FLAT_SESSION = FLAT_MODE=func FLAT_SDC=constraints/kvs_top/func.sdc \
   LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(LANE)/final.spef TOP_NETLIST=$(ECO_FLAT)/kvs_top.v TOP_SPEF=$(TOP)/final.spef \
   NO_SPEF= timeout $(FLAT_TIME_LIMIT) $(FLAT_STA) scripts/flat_timing.tcl
 
-$(TOP_FINAL).gds: $(TOP)/final.gds $(LANE)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/rail_eco.tcl flow/kvs_top/grid_eco.tcl \
+$(TOP_FINAL).gds: $(TOP)/final.gds $(LANE)/final.gds flow/kvs_top/eco.tcl flow/kvs_top/size_eco.tcl flow/kvs_top/rail_eco.tcl flow/kvs_top/grid_eco.tcl \
   scripts/flat_timing.tcl scripts/eco_list_merge.py constraints/kvs_top/func.sdc constraints/kvs_top/interface.sdc
 	rm -rf $(ECO_FLAT)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/eco $(ECO_FLAT)
@@ -51,6 +52,13 @@ $(TOP_FINAL).gds: $(TOP)/final.gds $(LANE)/final.gds flow/kvs_top/eco.tcl flow/k
 	  || { tail -20 $(ECO_FLAT)/func_fast.log; exit 1; }
 	echo "last netlist: flat $$(grep '^total hold' $(ECO_FLAT)/func_fast.txt) at the fast corner" | tee -a $(ECO_FLAT)/flat_rounds.txt
 	cp $(ECO_FLAT)/eco_$$(ls $(ECO_FLAT) | grep -c '^eco_.*\.log$$').log $(TOP)/eco/eco.log
+	$(TOP_ENV) CORNERS="slow fast" SIZE_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb SIZE_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(TOP)/final.spef ECO_FLAT_CELLS=$(ECO_FLAT)/list.txt SIZE_ECO_REPORTS=$(TOP)/eco \
+	  SIZE_ECO_NETLIST=$(ECO_FLAT)/kvs_top_sized.v $(OPENROAD) flow/kvs_top/size_eco.tcl 2>&1 | tee $(TOP)/eco/size_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	FLAT_CORNER=slow FLAT_RESULTS=$(ECO_FLAT)/func_slow_sized.txt $(subst $(ECO_FLAT)/kvs_top.v,$(ECO_FLAT)/kvs_top_sized.v,$(ECO_FLAT_SESSION)) \
+	  > $(ECO_FLAT)/func_slow_sized.log 2>&1 || { tail -20 $(ECO_FLAT)/func_slow_sized.log; exit 1; }
+	echo "after the sizing ECO: flat $$(grep '^total setup' $(ECO_FLAT)/func_slow_sized.txt) (the routed extraction before it)" | tee -a $(ECO_FLAT)/flat_rounds.txt
 	$(TOP_ENV) RAIL_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb RAIL_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
 	  RAIL_ECO_REPORTS=$(TOP)/eco $(OPENROAD) flow/kvs_top/rail_eco.tcl 2>&1 | tee $(TOP)/eco/rail_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
