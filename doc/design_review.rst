@@ -206,7 +206,7 @@ is not yet part of the testbench or the flow.
      - The copies are clocked apart by design and listed under the sign-off configuration's
        ``timing.offset`` at both levels. Flat timing counts them in the insertion, leaves them out of the
        skew and lists them with their arrivals, and also prints the skew with them, which is not judged.
-     - Flat timing of top route 15: skew 130.0 ps without the copies and 167.7 ps with them, against 100 ps. The excess came from the top's trunk, which took the copies' early branch from the lane's view as the lane's insertion (listed in ``signoff/pending`` as ``flat_timing``); the trunk now reads the balanced tree's insertion, not yet run through the whole flow
+     - Flat timing of top route 15: skew 130.0 ps without the copies and 167.7 ps with them, against 100 ps. The excess came from the top's trunk, which took the copies' early branch from the lane's view as the lane's insertion. The trunk now reads the balanced tree's insertion: flat timing of top route 16 gives 91.1 ps without the copies (168.8 ps with them, not judged)
    * - R26
      - ``page_tready_n`` also drives its chain's scan output, so a stub on QN adds to the port path.
      - Low

@@ -454,6 +454,15 @@ interface. An RTL change needs a reason from a report, a review or a failing tes
      - 0
      - DRC, LVS and routing clean
      - 4,049
+   * - top route 16 and lane sign-off 13, top sign-off 32, by ``make signoff`` from a clean checkout of commit ba72ffd, the ECO stage and later of commit 044b4a3 (the lane byte for byte lane sign-off 12's)
+     - de06121
+     - GDS; lane SIGNOFF PASS; top SIGNOFF FAIL on ``page*_tready`` hold in the test modes, drop rows open
+     - top +4.5; flat timing -5.21
+     - 0; flat timing -14.70
+     - -13.6 (SS, test modes, 4 ports); func met; flat timing -37.59 (test modes)
+     - 0
+     - DRC, LVS and routing clean
+     - 3,991
 
 .. toctree::
 

@@ -10,80 +10,75 @@ macros and four partitions.
 
 <img src="doc/images/kvs_top_route.png" width="560" alt="Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register files at the east end, the head buses rising from the lanes' north edges">
 
-The routed top of top route 15 after its ECO stage, the layout of record.
+The routed top of top route 15 after its ECO stage; top route 16 has the same floorplan and has not been drawn yet.
 
 ## Status
 
-The design is **not signed off**. The lane is signed off. The top's sign-off misses setup by 2.4 ps and
-hold by 1.6 ps, besides the static drop rows that the analysis lumps, and the project's flat timing
-fails. The `page_tready` budget of 534 ps from the clock pin, missed before, is now met.
+The design is **not signed off**. The lane is signed off. On top route 16 the top meets setup and hold in
+func; its sign-off fails only the hold of `page*_tready` in the test modes, besides the static drop rows
+that the analysis lumps, and the project's flat timing fails on the page inputs and the same ports.
 
-Every figure here comes from `make signoff` on a clean checkout of commit 3318054 (8 threads), which
-built the lane and top route 15 and ran the sign-offs and the project's own checks, and from the sign-off
-runs on that layout listed below. Commit 8f8adb6, release 1.0, differs from 3318054 in comments, documents,
-recorded figures and the top's sign-off configuration only. Later commits change the top's clock trunk
-(see Open items) and have not been run through the whole flow.
+Figures come from `make signoff` on a clean checkout of commit ba72ffd (8 threads), which built the lane
+byte for byte as the lane of record and top route 16 up to its ECO stage; the checkout then moved to
+commit 044b4a3 (the ECO stage's sizing step and the reset proof, no earlier stage changed) and `make
+signoff` went on in the same build folder. Commit e53e81e adds hold buffers at `page*_tready` to the ECO
+stage; its run is under way and not yet recorded here.
 
 | Level | Run | Result |
 |---|---|---|
-| `kvs_lane` | lane sign-off 12 (`make signoff`), 10 (`--record`), 11 (`--release`) | SIGNOFF PASS |
-| `kvs_top` | top sign-off 29 | SIGNOFF FAIL on slack alone (-2.4 ps setup, -1.6 ps hold), the drop rows open; with the misses now in `signoff/pending`, top sign-off 31 (`--only slack`) reads slack as OPEN |
-| `kvs_top` | top sign-off 30 (`--release`) | fails slack and the drop |
-| Own checks | `make own-checks` | scan shift, cell list, Vt mix, floorplan and RTL four-state pass; flat timing and the gate-level four-state run fail |
+| `kvs_lane` | lane sign-off 13 (`make signoff`, top route 16's build) | SIGNOFF PASS (setup +19.0 ps, hold +1.1 ps) |
+| `kvs_top` | top sign-off 32 | SIGNOFF FAIL on `page*_tready` hold in shift and capture (-13.6 ps at SS, -3.3 ps at TT); setup +4.5 ps and func hold met; the drop rows open |
+| Own checks | `make own-checks` | scan shift, cell list, Vt mix, floorplan, drop at the lanes' pins, views, RTL four-state and the reset proof pass; flat timing and the gate-level four-state run fail |
 
-Each miss stands in `signoff/pending` with its figure:
+Each open item stands in `signoff/pending` with its figure:
 
 | Pending row | Figure | Limit |
 |---|---|---|
 | `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool) | 1.5% |
 | `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row | 1.5% |
-| `kvs_top:slack:setup/func/SS` | -2.4 ps, `u_lane1/head_valid[1]` into merge 1 | 0 |
-| `kvs_top:slack:hold/func/FF`, `shift/FF`, `capture/FF` | -1.6 ps, 4 endpoints into register file 0's write data | 0 |
-| `flat_timing` | setup -35.2 ps (page inputs into the lanes), hold -1.6 ps, skew 130.0 ps | 0, 0, 100 ps |
-| `xprop_gate` | the gate-level four-state run turns X 11 cycles after the pages start | no X |
+| `flat_timing` | setup -5.21 ps (6 endpoints, `page2_tvalid` and `page3_tvalid` into the lanes), test-mode hold -37.59 ps at `page*_tready`; skew 91.1 ps and insertion 552.0 ps met | 0, 0 |
+| `xprop_gate` | the gate-level four-state run turns X 11 cycles after the pages start; the cause is the cell models' pessimism at one register, whose reset `make xprop-gate-resets` proves | no X |
 
 ### Open items
 
-- The top's trunk balanced its registers to the lane view's shortest clock path, which is now the
-  early branch of the `page_tready` port registers, so they came out about 31 ps early. That raised the
-  flat skew to 130.0 ps and cost the merges' setup. The lane's view session now writes the balanced
-  tree's insertion and the trunk reads it (a clock-tree stage from top route 15's placement set the
-  target at 486.4 ps instead of 443.0). The whole flow has not been run with it.
-- The page inputs lost about 30 ps in flat timing: the lane's input path now holds a hold buffer that
-  top route 14's lane did not have, on top of the top's four hold buffers, which sign-off's hold at FF
-  needs (+1.8 ps). The lane's page input budget does not cover both.
-- The register files' write data misses hold at FF by 1.6 ps. The ECO stage repairs no hold.
-- The gate-level four-state run (`make xprop-gate`) fails on the new netlists, although sign-off's
-  gate-level simulation passes; the cause has not been found.
-- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 12).
+- `page*_tready` in the test modes: those modes count the port from the mean clock arrival, which the
+  trunk now balances 43 ps later, while the lanes clock its register on their early branch. The flow's
+  constraints time func only. The ECO stage now adds a delay buffer in front of each port (e53e81e).
+- The page inputs miss flat setup by up to 5.21 ps: sign-off's hold at FF, which counts them from the
+  top's own registers (about 30 ps before the lanes' at FF), needs two hold buffers on each, and the
+  lane's budget of 30 ps for the top's path does not cover them. Balancing the trunk at FF as well would
+  relieve that hold; it has not been tried.
+- The gate-level four-state run fails through pessimism of the cell models, proven for the one register
+  concerned; the run itself is unchanged and still fails.
+- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-offs 12 and 13).
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 9 to 12) and "Top
-placement, clock tree and routing" (top route 15).
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" and "Top placement, clock tree and
+routing" (top route 16).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +19.0 ps, hold +1.1 ps | lane sign-off 12 | met |
-| `core_clk` period, top | 937 ps | setup -2.4 ps, hold -1.6 ps; flat timing -35.23 ps setup, -1.60 ps hold | top sign-off 29, flat | missed |
-| `dma_clk` period | 1,250 ps | met, +171.1 ps in flat timing at SS | top sign-off 29, flat | met |
-| `page_tready` from the clock pin | 534 ps | 483.5 to 487.3 ps | top sign-off 29 | met |
-| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass | top sign-off 29 | met |
-| Core insertion delay | at most 595 ps | 551.4 ps in the lanes, 492.8 ps at the top (SS) | flat | met |
-| Core skew, lanes and top | at most 100 ps | 130.0 ps (SS) and 93.2 ps (FF) with the four port registers left out, 167.7 ps with them | flat | missed |
-| Port-register skew | 5% of the period | lane 29.9 ps (limit 46.9) | lane sign-off 12 | met |
-| Clock-pin slew at TT | at most 60 ps | lane 30.8 ps | lane sign-off 12 | met |
-| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 12, top sign-off 29 | met |
-| SLVT share | at most 35% per level | lane 15.1%, top 26.8% | `make checks-final` | met |
+| `core_clk` period, lane | 937 ps | setup +19.0 ps, hold +1.1 ps | lane sign-off 13 | met |
+| `core_clk` period, top | 937 ps | setup +4.5 ps, func hold met, `page*_tready` hold in the test modes -13.6 ps; flat timing -5.21 ps setup, -37.59 ps hold | top sign-off 32, flat | missed |
+| `dma_clk` period | 1,250 ps | met, +173.6 ps in flat timing at SS | top sign-off 32, flat | met |
+| `page_tready` from the clock pin | 534 ps | setup +46.1 to +51.1 ps | top sign-off 32 | met |
+| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass, but for `page*_tready`'s hold in the test modes | top sign-off 32 | missed |
+| Core insertion delay | at most 595 ps | 552.0 ps in the lanes, 518.8 ps at the top (SS) | flat | met |
+| Core skew, lanes and top | at most 100 ps | 91.1 ps (SS) with the four port registers left out, 168.8 ps with them | flat | met |
+| Port-register skew | 5% of the period | lane 29.9 ps (limit 46.9) | lane sign-off 13 | met |
+| Clock-pin slew at TT | at most 60 ps | lane 30.8 ps | lane sign-off 13 | met |
+| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 13, top sign-off 32 | met |
+| SLVT share | at most 35% per level | lane 15.1%, top 25.7% | `make checks-final` | met |
 | Approved cell list | no barred master | both final netlists pass | `make checks-final` | met |
-| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 12, top sign-off 29 | met |
-| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 12, top sign-off 29 | met |
-| Static IR drop | 0.5% lane, 1.5% top | top 5.01% and 2.96% on the lumped rows | top sign-off 29 | open (tool) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 12, top sign-off 29 | met |
+| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 13, top sign-off 32 | met |
+| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 13, top sign-off 32 | met |
+| Static IR drop | 0.5% lane, 1.5% top | top 5.01% and 2.96% on the lumped rows | top sign-off 32 | open (tool) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 13, top sign-off 32 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 720 and 721, top 28 chains, shift simulation passes | `make scan-sim` | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Power | none set | 133.7 mW at TT on the workload | top sign-off 29 | measured |
+| Power | none set | 133.6 mW at TT on the workload | top sign-off 32 | measured |
 | Cells | about 112,000 | 109,223 after synthesis (4 x 20,681 + 26,499) | synthesis | see the specification |
 
 ## Release 1.0
