@@ -178,14 +178,14 @@ is not yet part of the testbench or the flow.
      - High
      - The lane's figure is a proxy only. Sign-off measures the top's ``page*_tready`` from the clock at
        the pin in func (the locked entry), and flat timing times every lane's port from the pin.
-     - Top sign-off 29 (``page*_tready`` +46.7 to +50.5 ps from the pin) and flat timing of top route 15, where the four ports are not among the failing endpoints
+     - Top sign-off 29 (``page*_tready`` +46.7 to +50.5 ps from the pin) and top sign-off 33 (+18.2 to +23.2 ps, with the test modes' hold buffers); flat timing of top routes 15 and 16, where the four ports are not among the failing setup endpoints
    * - R22
      - The hold reference of ``page_tready`` in shift and capture is not stated, and counted from the
        mean arrival an early copy misses hold at FF.
      - Medium
      - The lane counts the port from its pin in every mode. The top counts it from the pin in func and
        from the mean arrival in shift and capture, as its limits ask.
-     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival.
+     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival. With the trunk balanced to the lanes' tree the mean moved 43 ps later and top sign-off 32 read -13.6 ps at SS; the ECO stage now puts a delay buffer in front of each port, and top sign-off 33 reads +7.5 ps at SS (flat timing, from the whole die's mean, -16.50 ps, listed under ``flat_timing``).
    * - R23
      - Nothing makes the copy end its chain, and a balanced flop after it misses hold in shift by about
        80 ps at FF.

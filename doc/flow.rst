@@ -104,9 +104,17 @@ Full build and sign-off
 
 ``make signoff`` builds both levels to GDS and their views from a clean checkout, runs ``signoff run`` at
 the lane and then at the top, and then the project's own checks (``make own-checks``). It takes hours
-and runs outside CI. From a clean checkout of commit fbc045c, in an empty build folder with 8 threads,
-it took about 3 hours to lane sign-off 8, top sign-off 26 and the own checks, and ended with an error
-only because flat timing fails on the ``page_tready`` budget.
+and runs outside CI. From a clean checkout of commit ba72ffd, in an empty build folder with 8 threads,
+it built the lane in 30 minutes and the top to its routed database in about an hour and a half more; the ECO stage
+with its sizing and hold step (commit e53e81e, run again in the same folder), the views, lane sign-off 14,
+top sign-off 33 and the own checks took about an hour and a half. It ended with an error for flat timing and the
+gate-level four-state run, which fail.
+
+After the flat rounds, ``flow/kvs_top/size_eco.tcl`` gives the top's cells on the paths still within
+5 ps, and those of the rounds' list, the next larger size where the setup through them rises and hold
+keeps its floor, and puts delay buffers in front of the ``page*_tready`` ports where the test modes' hold
+(``constraints/kvs_top/eco.sdc``) asks for them. The changed cells alone are legalized and their nets
+routed again incrementally; the step stops on any placement or routing violation.
 
 The ECO stage times the flat design itself, in rounds (``flow/eco.mk``). Each round swaps cells from
 the routed database with the list so far, writes the top's netlist, and times it flat in OpenSTA with

@@ -208,11 +208,11 @@ buffers apart from the lane's tree. The design specification derives the budget 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of top route 15, the layout of record, built by ``make signoff`` from a clean
-checkout of commit 3318054. The insertion and skew come from flat timing of its netlists and sign-off
-SPEF, and the mean arrivals, port-register skew, slew and ``page_tready`` from the clocks and timing
-checks of top sign-off 29 on the same layout. Each lane clocks its ``page_tready`` port register from
-the early branch, at 383.8 to 387.6 ps at SS.
+The figures are those of top route 16, the layout of record, built by ``make signoff`` from a clean
+checkout of commit ba72ffd with the ECO stage of commit e53e81e. The insertion and skew come from flat
+timing of its netlists and sign-off SPEF, and the mean arrivals, port-register skew, slew and
+``page_tready`` from the clocks and timing checks of top sign-off 33 on the same layout. Each lane clocks
+its ``page_tready`` port register from the early branch, at 383.3 to 388.2 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -224,60 +224,60 @@ the early branch, at 383.8 to 387.6 ps at SS.
      - Limit
      - Run
    * - ``core_clk`` insertion, latest lane register
-     - 551.4 ps
-     - 366.6 ps
+     - 552.0 ps
+     - 368.2 ps
      - 595 ps
-     - top route 15
+     - top route 16
    * - ``core_clk`` insertion, latest register of the top
-     - 492.8 ps
-     - 302.3 ps
+     - 518.8 ps
+     - 322.1 ps
      - 595 ps
-     - top route 15
+     - top route 16
    * - ``core_clk`` skew over the lanes and the top, port registers left out
-     - 130.0 ps
-     - 93.2 ps
+     - 91.1 ps
+     - 73.7 ps
      - 100 ps
-     - top route 15
+     - top route 16
    * - ``core_clk`` skew with the four port registers
-     - 167.7 ps
-     - 99.5 ps
+     - 168.8 ps
+     - 101.6 ps
      -
-     - top route 15
+     - top route 16
    * - ``core_clk`` mean arrival at the port registers
-     - 422.7 ps
-     - 270.6 ps
+     - 460.5 ps
+     - 291.1 ps
      -
-     - top sign-off 29
+     - top sign-off 33
    * - ``dma_clk`` mean arrival at the port registers
-     - 220.6 ps
-     - 121.4 ps
+     - 216.2 ps
+     - 119.4 ps
      -
-     - top sign-off 29
+     - top sign-off 33
    * - Port-register skew, ``core_clk``
-     - 8.1 ps
-     - 4.7 ps
+     - 7.1 ps
+     - 4.9 ps
      - 46.9 ps
-     - top sign-off 29
+     - top sign-off 33
    * - Port-register skew, ``dma_clk``
-     - 17.8 ps
-     - 11.1 ps
+     - 19.3 ps
+     - 12.0 ps
      - 62.5 ps
-     - top sign-off 29
+     - top sign-off 33
    * - Clock-pin slew at TT
-     - 49.5 ps
+     - 49.6 ps
      -
      - 60 ps
-     - top sign-off 29
-   * - ``pageN_tready`` at its port from the edge at the pin
-     - 483.5 to 487.3 ps
+     - top sign-off 33
+   * - ``pageN_tready`` setup from the edge at the pin
+     - +18.2 to +23.2 ps
      - not measured
      - 534 ps
-     - top sign-off 29
+     - top sign-off 33
 
-The skew misses its target on top route 15 because the top's trunk balanced its registers to the
-lanes' port registers' early branch, which the lane's view gave as the lane's shortest insertion (design
-review, R25). The flow now balances them to the lanes' own tree, which has not been built through the
-whole flow yet.
+The top's trunk balances its registers to the lanes' balanced tree as the lane's slow view session
+writes it (design review, R25). In shift and capture ``pageN_tready`` counts from the mean clock arrival;
+the top puts one delay buffer in front of each of the four ports so that its early branch keeps hold
+there (+7.5 ps at SS in top sign-off 33).
 
 Resets
 ------
@@ -373,7 +373,7 @@ crosses a partition or a clock.
      - 719
      - inverted
 
-The lengths and parities are traced from the final netlists of top route 15 by the scan shift
+The lengths and parities are traced from the final netlists of top route 16 by the scan shift
 simulation (``make scan-sim-top``), which shifted a pattern through all 28 chains at 10 ns on both clocks,
 with their rising edges aligned, for 977 cycles, and every chain passed. A full load takes 721 shift
 cycles, 7.21 us at 100 MHz. The scan insertion report, delivered with the netlist, gives each chain's
@@ -407,7 +407,7 @@ analysis. The controller's grid must reach the block at the same points.
 
 Via stacks join the lanes' M5 power pins to the M8 straps. M8 and M9 carry no signals.
 
-The currents below are those of the power check of top sign-off 29 (TT, the testbench's workload run) at
+The currents below are those of the power check of top sign-off 33 (TT, the testbench's workload run) at
 0.70 V. They are estimates, because the macros have only typical views and the register files are
 counted at 5.16 mW each (their Liberty view's 4.16 mW and the 1 mW for each 64x64 macro that the
 sign-off configuration adds). The activity comes from a run without cell delays, so glitch power is left out.
@@ -425,8 +425,8 @@ sign-off configuration adds). The activity comes from a run without cell delays,
      - 23.6 mW
      - 33.7 mA
    * - Block
-     - 133.7 mW
-     - 191.0 mA
+     - 133.6 mW
+     - 190.9 mA
 
 The static drop limit of 2% of each rail is split between the levels: 0.5% inside each lane, measured
 from its M5 power pins, and 1.5% from the bump sources to the lanes' pins.
@@ -444,22 +444,22 @@ from its M5 power pins, and 1.5% from the bump sources to the lanes' pins.
      - 0.44%
      - 0.47%
      - 0.5%
-     - lane sign-off 12
+     - lane sign-offs 12 to 14
    * - Top, at the lanes' pins, with each lane's current spread along its stripes
      - 0.55%
      - 0.92%
      - 1.5%
-     - ``make lane-feed-drop`` on top route 15
+     - ``make lane-feed-drop`` on top route 16
    * - Top, every other node
      - 1.25% (east register file)
      - 0.97% (a ``dma_clk`` buffer)
      - 1.5%
-     - top sign-off 26 (top route 14; not read again on top route 15)
+     - top sign-off 33 (``scripts/drop_picture.py`` on its drop report)
    * - Top, the rows where the analysis lumps each lane's current
      - 5.01%
      - 2.96%
      - 1.5%
-     - top sign-off 29
+     - top sign-off 33
 
 The last row is a known fault of the sign-off analysis. It loads each lane's whole current (39.35 mA) on
 one row of the lane's M5 pin stripes at the lane's centre height (y = 79.92 um), which no real lane
@@ -527,16 +527,16 @@ What was not checked
 
 * The controller's grid above the bump sources and its share of the drop.
 * The chip's clock tree up to ``core_clk`` and ``dma_clk``, and any jitter beyond the stated uncertainty.
-* The gate-level four-state run on top route 15's netlists, which fails with X in the lanes 11 cycles
-  after the pages start. The cause has not been found.
-* The top's trunk with the lanes' balanced insertion, which has been built only to the clock tree.
+* The gate-level four-state run, which fails with X in the lanes 11 cycles after the pages start. Its
+  cause is the cell models' pessimism at one register of the lane (the unpacker's ``distance[14]``), whose
+  reset ``make xprop-gate-resets`` proves in two-state logic; the run itself still fails.
 * The SRAM macros beyond their typical views. The register files are black boxes, taken as their LEF
   pins, in DRC and LVS.
 * LVS with devices. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells'
   pins and extracts no device, and at the top the lanes are traced to their pins only.
 * Antennas, since the kit has no antenna rules.
 * DRC outside the sampled windows. Sign-off runs the deck on 194 of the die's 968 windows. Further draws
-  were run on earlier layouts of the top, not on top route 15.
+  were run on earlier layouts of the top, not on top route 16.
 * Electromigration.
 * Equivalence with ``scan_en`` at 1. The scan chains are covered by the shift simulation only, and no
   test patterns or fault coverage were generated.

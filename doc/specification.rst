@@ -549,12 +549,15 @@ BUFx2 that drives the clock pin in the lane's own analysis (at the top that is t
 already in the 240 ps), gives an output delay of 610 ps (the port within 299 ps of the lane's clock edge). Sign-off lists the copy as a register clocked
 apart for pin timing, and flat timing counts it in the insertion and lists it apart from the skew.
 
-As built (lane sign-off 12 and top sign-off 29 on top route 15), the copy is clocked 190 ps after the
-lane's pin in the lane's own analysis and at 383.8 to 387.6 ps from the top's pin in flat timing, its next
-state has 58.8 ps of setup slack, and ``page_tready`` reaches its port 483.5 to 487.3 ps after the edge at
-the pin. The top's trunk must balance the top's registers to the lanes' balanced tree, not to the early
+As built (lane sign-off 14 and top sign-off 33 on top route 16), the copy is clocked 190 ps after the
+lane's pin in the lane's own analysis and at 383.3 to 388.2 ps from the top's pin in flat timing, its next
+state has 58.8 ps of setup slack, and ``page_tready`` meets its budget from the pin with 18.2 to 23.2 ps to
+spare. The top's trunk must balance the top's registers to the lanes' balanced tree, not to the early
 branch: the lane's view gives the branch as its shortest insertion, so the view session writes the
-balanced insertion for the trunk separately.
+balanced insertion for the trunk separately. In shift and capture the port counts from the mean clock
+arrival, which the early branch leads: the top puts one delay buffer in front of each port (about 21 ps at
+SS), which leaves +7.5 ps of hold there in sign-off and costs the func budget about 25 ps (top route 15,
+without the buffers and with the trunk 43 ps earlier, had 46.7 to 50.5 ps).
 
 The early clock costs the copy's next-state logic the difference between the branch and the tree, which
 is launched from balanced registers (168 ps of setup slack at the slow corner on ``page_ready`` before the

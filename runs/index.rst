@@ -463,6 +463,15 @@ interface. An RTL change needs a reason from a report, a review or a failing tes
      - 0
      - DRC, LVS and routing clean
      - 3,991
+   * - top sign-off 33 and lane sign-off 14: top route 16 with the ECO stage's hold buffers at ``page*_tready`` (commits e53e81e and 0afc907, the same build folder), the layout of record
+     - de06121
+     - GDS; lane SIGNOFF PASS; top SIGNOFF OPEN with only the drop rows open
+     - +4.5; flat timing -5.21
+     - 0; flat timing -14.70
+     - +3.3 (FF); flat timing -16.50 (test modes)
+     - 0
+     - DRC, LVS and routing clean
+     - 3,992
 
 .. toctree::
 

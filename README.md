@@ -10,47 +10,53 @@ macros and four partitions.
 
 <img src="doc/images/kvs_top_route.png" width="560" alt="Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register files at the east end, the head buses rising from the lanes' north edges">
 
-The routed top of top route 15 after its ECO stage; top route 16 has the same floorplan and has not been drawn yet.
+The routed top of top route 16 after its ECO stage, the layout of record.
 
 ## Status
 
-The design is **not signed off**. The lane is signed off. On top route 16 the top meets setup and hold in
-func; its sign-off fails only the hold of `page*_tready` in the test modes, besides the static drop rows
-that the analysis lumps, and the project's flat timing fails on the page inputs and the same ports.
+The design is **not signed off**: the top's sign-off is OPEN, not PASS. The lane is signed off. The top
+passes every check of its sign-off but the static drop, whose two rows stand open as faults of the
+analysis, which lumps each lane's current on one row. The project's flat timing fails on two page inputs
+and on `page*_tready` in the test modes, and the gate-level four-state run fails through the cell
+models' pessimism.
 
-Figures come from `make signoff` on a clean checkout of commit ba72ffd (8 threads), which built the lane
-byte for byte as the lane of record and top route 16 up to its ECO stage; the checkout then moved to
-commit 044b4a3 (the ECO stage's sizing step and the reset proof, no earlier stage changed) and `make
-signoff` went on in the same build folder. Commit e53e81e adds hold buffers at `page*_tready` to the ECO
-stage; its run is under way and not yet recorded here.
+Figures come from top route 16, the layout of record: `make signoff` on a clean checkout of commit ba72ffd
+(8 threads, empty build folder) built the lane byte for byte as the lane of record and the top up to its
+ECO stage. The checkout then moved to commit e53e81e and to 0afc907, which change only the ECO stage
+(sizing and hold buffers), the own checks and `signoff/pending`, and `make signoff` went on in the same
+build folder from the ECO stage on. Later commits are documents and run records.
 
 | Level | Run | Result |
 |---|---|---|
-| `kvs_lane` | lane sign-off 13 (`make signoff`, top route 16's build) | SIGNOFF PASS (setup +19.0 ps, hold +1.1 ps) |
-| `kvs_top` | top sign-off 32 | SIGNOFF FAIL on `page*_tready` hold in shift and capture (-13.6 ps at SS, -3.3 ps at TT); setup +4.5 ps and func hold met; the drop rows open |
+| `kvs_lane` | lane sign-off 14 (`make signoff`, top route 16's build) | SIGNOFF PASS (setup +19.0 ps, hold +1.1 ps) |
+| `kvs_top` | top sign-off 33 | SIGNOFF OPEN: 29 checks pass, the drop rows open (setup +4.5 ps, hold +3.3 ps) |
 | Own checks | `make own-checks` | scan shift, cell list, Vt mix, floorplan, drop at the lanes' pins, views, RTL four-state and the reset proof pass; flat timing and the gate-level four-state run fail |
 
 Each open item stands in `signoff/pending` with its figure:
 
 | Pending row | Figure | Limit |
 |---|---|---|
-| `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool) | 1.5% |
-| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row | 1.5% |
-| `flat_timing` | setup -5.21 ps (6 endpoints, `page2_tvalid` and `page3_tvalid` into the lanes), test-mode hold -37.59 ps at `page*_tready`; skew 91.1 ps and insertion 552.0 ps met | 0, 0 |
+| `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool); 1.25% at worst elsewhere | 1.5% |
+| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row; 0.97% at worst elsewhere | 1.5% |
+| `flat_timing` | setup -5.21 ps (6 endpoints, `page2_tvalid` and `page3_tvalid` into the lanes), test-mode hold -16.50 ps at `page*_tready`; skew 91.1 ps, insertion 552.0 ps and func hold met | 0, 0 |
 | `xprop_gate` | the gate-level four-state run turns X 11 cycles after the pages start; the cause is the cell models' pessimism at one register, whose reset `make xprop-gate-resets` proves | no X |
+
+`make lane-feed-drop`, the project's drop analysis with each lane's current spread along its stripes,
+stands in for the lumped rows and passes (0.545% on VDD and 0.919% on VSS at the lanes' pins).
 
 ### Open items
 
-- `page*_tready` in the test modes: those modes count the port from the mean clock arrival, which the
-  trunk now balances 43 ps later, while the lanes clock its register on their early branch. The flow's
-  constraints time func only. The ECO stage now adds a delay buffer in front of each port (e53e81e).
-- The page inputs miss flat setup by up to 5.21 ps: sign-off's hold at FF, which counts them from the
-  top's own registers (about 30 ps before the lanes' at FF), needs two hold buffers on each, and the
-  lane's budget of 30 ps for the top's path does not cover them. Balancing the trunk at FF as well would
-  relieve that hold; it has not been tried.
+- The page inputs miss flat setup by up to 5.21 ps. Sign-off counts them from the top's own registers,
+  which are clocked about 30 ps before the lanes' at FF, so its hold at FF (+3.3 to +9.1 ps) needs two
+  hold buffers on each, and the lane's budget of 30 ps for the top's path does not hold them. Balancing
+  the trunk at FF as well would relieve that hold; it has not been tried.
+- `page*_tready` in the test modes counts from the mean clock arrival, and the lanes clock its register on
+  their early branch. One delay buffer a port (the ECO stage) gives +7.5 ps in sign-off, which counts
+  from the top's registers; flat timing counts from the whole die's mean, 28 ps later, and reads -16.50 ps.
+  Two buffers a port would leave about 0 to 10 ps of the port's setup from the pin (+18.2 ps now).
 - The gate-level four-state run fails through pessimism of the cell models, proven for the one register
   concerned; the run itself is unchanged and still fails.
-- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-offs 12 and 13).
+- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 14).
 
 The run records are in `runs/`: "Lane clock tree, routing and sign-off" and "Top placement, clock tree and
 routing" (top route 16).
@@ -59,26 +65,26 @@ routing" (top route 16).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +19.0 ps, hold +1.1 ps | lane sign-off 13 | met |
-| `core_clk` period, top | 937 ps | setup +4.5 ps, func hold met, `page*_tready` hold in the test modes -13.6 ps; flat timing -5.21 ps setup, -37.59 ps hold | top sign-off 32, flat | missed |
-| `dma_clk` period | 1,250 ps | met, +173.6 ps in flat timing at SS | top sign-off 32, flat | met |
-| `page_tready` from the clock pin | 534 ps | setup +46.1 to +51.1 ps | top sign-off 32 | met |
-| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass, but for `page*_tready`'s hold in the test modes | top sign-off 32 | missed |
+| `core_clk` period, lane | 937 ps | setup +19.0 ps, hold +1.1 ps | lane sign-off 14 | met |
+| `core_clk` period, top | 937 ps | setup +4.5 ps, hold +3.3 ps; flat timing -5.21 ps setup, -16.50 ps hold (test modes) | top sign-off 33, flat | met in sign-off, missed in flat timing |
+| `dma_clk` period | 1,250 ps | met, +173.6 ps in flat timing at SS | top sign-off 33, flat | met |
+| `page_tready` from the clock pin | 534 ps | setup +18.2 to +23.2 ps | top sign-off 33 | met |
+| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass (`page*_tready` in the test modes +7.5 ps of hold) | top sign-off 33 | met |
 | Core insertion delay | at most 595 ps | 552.0 ps in the lanes, 518.8 ps at the top (SS) | flat | met |
 | Core skew, lanes and top | at most 100 ps | 91.1 ps (SS) with the four port registers left out, 168.8 ps with them | flat | met |
-| Port-register skew | 5% of the period | lane 29.9 ps (limit 46.9) | lane sign-off 13 | met |
-| Clock-pin slew at TT | at most 60 ps | lane 30.8 ps | lane sign-off 13 | met |
-| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 13, top sign-off 32 | met |
+| Port-register skew | 5% of the period | lane 29.9 ps (limit 46.9) | lane sign-off 14 | met |
+| Clock-pin slew at TT | at most 60 ps | lane 30.8 ps | lane sign-off 14 | met |
+| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 14, top sign-off 33 | met |
 | SLVT share | at most 35% per level | lane 15.1%, top 25.7% | `make checks-final` | met |
 | Approved cell list | no barred master | both final netlists pass | `make checks-final` | met |
-| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 13, top sign-off 32 | met |
-| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 13, top sign-off 32 | met |
-| Static IR drop | 0.5% lane, 1.5% top | top 5.01% and 2.96% on the lumped rows | top sign-off 32 | open (tool) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 13, top sign-off 32 | met |
+| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 14, top sign-off 33 | met |
+| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 14, top sign-off 33 | met |
+| Static IR drop | 0.5% lane, 1.5% top | top 5.01% and 2.96% on the lumped rows | top sign-off 33 | open (tool) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 14, top sign-off 33 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 720 and 721, top 28 chains, shift simulation passes | `make scan-sim` | met |
 | Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
 | Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Power | none set | 133.6 mW at TT on the workload | top sign-off 32 | measured |
+| Power | none set | 133.6 mW at TT on the workload | top sign-off 33 | measured |
 | Cells | about 112,000 | 109,223 after synthesis (4 x 20,681 + 26,499) | synthesis | see the specification |
 
 ## Release 1.0
