@@ -199,3 +199,14 @@ wire length (188,860 um) was that of the lane before the change:
 
 Hold at FF fell to 1.1 ps, on the path from the table's clear counter into a memory pin, whose view is
 typical only and carries 10% of derate. It passes, but it is thin.
+
+Lane sign-offs 13 and 14: the lane of top route 16
+--------------------------------------------------
+
+``make signoff`` from a clean checkout of commit ba72ffd rebuilt the lane to the same final database,
+netlist and parasitics as the lane of record, byte for byte (the GDS differs only in its header's date),
+and the same timing views. Lane sign-off 13 (that run) and lane sign-off 14 (its second pass, after the
+checkout moved to commits e53e81e and 0afc907, which change no lane file) gave SIGNOFF PASS with 29 checks
+and lane sign-off 12's figures: setup +19.0 ps, hold +1.1 ps, 27.5 mW, 3,618.6 um2 of cells and 180,870 um
+of wire. The lane's slow view session now also writes the balanced registers' insertion for the top's
+trunk (``kvs_lane_insertion.txt``: 218.4 to 281.3 ps, 4,324 registers, the port register left out).
