@@ -53,7 +53,8 @@ stands in for the lumped rows and passes (0.545% on VDD and 0.919% on VSS at the
 - `page*_tready` in the test modes counts from the mean clock arrival, and the lanes clock its register on
   their early branch. One delay buffer a port (the ECO stage) gives +7.5 ps in sign-off, which counts
   from the top's registers; flat timing counts from the whole die's mean, 28 ps later, and reads -16.50 ps.
-  Two buffers a port would leave about 0 to 10 ps of the port's setup from the pin (+18.2 ps now).
+  A second buffer a port (about 21 ps at SS) would take the port's setup from the pin, +18.2 ps now, to
+  about zero.
 - The gate-level four-state run fails through pessimism of the cell models, proven for the one register
   concerned; the run itself is unchanged and still fails.
 - Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 14).
