@@ -27,7 +27,8 @@ set page_inputs [get_ports {page*_tdata[*] page*_tuser page*_tlast page*_tvalid}
 set_input_delay {*}$core -max 375 $page_inputs
 set_input_delay {*}$core -min 0 $page_inputs
 
-# page_tready's budget counts from the clock at the pin (design review, R17)
+# page_tready's budget counts from the clock at the pin (design review, R17), in every mode: its
+# receiver is clocked from the pin, and the test modes clock it the same way (design review, R22)
 set_output_delay -clock core_clk -max 375 [get_ports {page*_tready}]
 set_output_delay -clock core_clk -min 0 [get_ports {page*_tready}]
 

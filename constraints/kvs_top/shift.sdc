@@ -12,7 +12,3 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interface.sdc]
-
-# page_tready counts from the mean clock arrival in the test modes, like every other port
-set_output_delay {*}$core -max 375 [get_ports {page*_tready}]
-set_output_delay {*}$core -min 0 [get_ports {page*_tready}]

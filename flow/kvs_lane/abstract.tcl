@@ -33,6 +33,31 @@ if {[file exists $spef]} {
 }
 report_clock_latency -clock core_clk
 
+# insertion of the balanced tree for the top's trunk (late arrivals, with the SDC's derates).
+# It is measured before the views are written, because the derate step below leaves the session
+# without derates while the trunk reads the top with them; read after it, the insertion came out 5%
+# short (12.6 ps on top route 16). The trunk balances to the mean, which lies 7 ps above the midpoint
+# of the spread on that route. The view's min_clock_tree_path is the early branch of the port
+# registers, which would pull the top's registers early, so the balanced registers are read alone
+if {$corner eq "slow"} {
+  source $::env(PROJECT_HOME)/flow/kvs_lane/port_registers.tcl
+  set early [lmap register [port_registers] {$register getName}]
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    if {[get_full_name $cell] in $early} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  set file [open $build/kvs_lane_insertion.txt w]
+  puts $file [format "min %.3f max %.3f mean %.3f registers %d" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+    [llength $arrivals]]
+  close $file
+  puts "abstract: balanced insertion [exec cat $build/kvs_lane_insertion.txt], [llength $early] port registers left out"
+}
+
 write_timing_model -library_name kvs_lane_$corner -cell_name kvs_lane $build/kvs_lane_$corner.lib
 # input constraints with the SDC's derates
 source $::env(PROJECT_HOME)/flow/common/view_derates.tcl
@@ -46,23 +71,4 @@ source $::env(PROJECT_HOME)/flow/common/view_min_arcs.tcl
 view_min_output_arcs $build/kvs_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/kvs_lane.lef
-
-  # insertion of the balanced tree for the top's trunk
-  # the view's min_clock_tree_path is the early branch of the port registers, which would pull the
-  # top's registers early, so the trunk reads the balanced registers' own spread instead
-  source $::env(PROJECT_HOME)/flow/kvs_lane/port_registers.tcl
-  set early [lmap register [port_registers] {$register getName}]
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
-    if {[get_full_name $cell] in $early} continue
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    lappend arrivals [sta::time_sta_ui [$path arrival]]
-  }
-  set file [open $build/kvs_lane_insertion.txt w]
-  puts $file [format "min %.3f max %.3f registers %d" [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
-  close $file
-  puts "abstract: balanced insertion [exec cat $build/kvs_lane_insertion.txt], [llength $early] port registers left out"
 }

@@ -18,9 +18,8 @@ namespace eval trunk {
   # tree against the registers and delays theirs. They join the registers' tree once it stands
   variable macro_pins {}
   variable macro_master BUFx8_ASAP7_75t_L
-  # balance aim against the lanes' inner insertion. The west branch captures the lanes' head
+  # the top's registers aim at the lanes' mean arrival. The west branch captures the lanes' head
   # outputs on the slowest paths (every lower_first register), so it lands 20 ps later for setup
-  variable target_offset -5.0
   variable west_delay 20.0
   # trim masters for the last chain stages
   variable trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -400,10 +399,10 @@ proc trunk::lane_insertion {} {
   set file [open $path]
   set text [read $file]
   close $file
-  if {![regexp {^min ([0-9.]+) max ([0-9.]+) registers ([0-9]+)} $text -> low high count] || $count == 0} {
+  if {![regexp {^min ([0-9.]+) max ([0-9.]+) mean ([0-9.]+) registers ([0-9]+)} $text -> low high mean count] || $count == 0} {
     error "trunk: unreadable insertion in $path: $text"
   }
-  return [list $low $high]
+  return [list $low $high $mean]
 }
 
 proc trunk::arrivals {pins} {
@@ -523,15 +522,15 @@ proc trunk::shorten {branch} {
 proc trunk::balance {} {
   variable chains
   variable lane_pins
-  variable target_offset
   variable trim_masters
   if {![dict size $chains] || [llength $lane_pins] != 4} {
     error "trunk: balance needs the trunk from trunk::build in this session"
   }
-  lassign [trunk::lane_insertion] inner_min inner_max
+  # the lanes' insertion and the arrivals here are both late, with the SDC's derates
+  lassign [trunk::lane_insertion] inner_min inner_max inner_mean
   estimate_parasitics -placement
   set lanes [trunk::arrivals [get_pins $lane_pins]]
-  set target [expr {[trunk::mean $lanes] + ($inner_min + $inner_max) / 2.0 + $target_offset}]
+  set target [expr {[trunk::mean $lanes] + $inner_mean}]
   puts [format "trunk: lane pins %.1f to %.1f ps, lanes' registers %.1f to %.1f, target for the top's registers %.1f" \
     [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes] \
     [expr {[tcl::mathfunc::min {*}$lanes] + $inner_min}] [expr {[tcl::mathfunc::max {*}$lanes] + $inner_max}] $target]

@@ -8,9 +8,7 @@
 # at least 1 ps while the worst setup and hold slack of the whole top do not fall, and the hold
 # slack through the cell stays above twice the flow's hold margin or does not fall. The resized cells
 # then go to legal sites with every other cell locked, their nets are routed again incrementally,
-# and the stage stops on any placement or routing violation. The same route takes the hold buffers
-# that page*_tready needs in the test modes (constraints/kvs_top/eco.sdc), which the flow's own
-# constraints, func only, do not ask for.
+# and the stage stops on any placement or routing violation.
 source $::env(PROJECT_HOME)/flow/common/libraries.tcl
 read_db $::env(SIZE_ECO_INPUT)
 source $platform/setRC.tcl
@@ -136,47 +134,7 @@ foreach name $candidates {
 }
 size_eco_report "after [dict size $resized] resized cells"
 
-# hold of the test modes at page*_tready (constraints/kvs_top/eco.sdc): a port that the early branch's
-# register reaches less than hold_margin after the mean arrival takes up to three delay buffers in front
-# of its output buffer, as long as its setup from the pin in func keeps setup_floor
-proc port_slack_early {port} {
-  set path [lindex [find_timing_paths -path_delay max -to $port] 0]
-  if {$path eq ""} {
-    error "size eco: no setup path to [get_full_name $port]"
-  }
-  return [get_property $path slack]
-}
-set port_setup [dict create]
-foreach port [get_ports {page*_tready}] {
-  dict set port_setup [get_full_name $port] [port_slack_early $port]
-}
-read_sdc $::env(PROJECT_HOME)/constraints/kvs_top/eco.sdc
-set hold_margin 8.0
-set setup_floor 10.0
-set hold_cell BUFx2_ASAP7_75t_R
-proc port_slack {port side} {
-  set path [lindex [find_timing_paths -path_delay $side -to $port] 0]
-  if {$path eq ""} {
-    error "size eco: no $side path to [get_full_name $port]"
-  }
-  return [get_property $path slack]
-}
-set hold_ports {}
-set port_hold [dict create]
-foreach port [get_ports {page*_tready}] {
-  set hold [port_slack $port min]
-  dict set port_hold [get_full_name $port] $hold
-  puts [format "size eco: %s hold %.1f ps (test modes, from the mean arrival), setup %.1f ps (func, from the pin)" \
-    [get_full_name $port] $hold [dict get $port_setup [get_full_name $port]]]
-  if {$hold < $hold_margin} {
-    lappend hold_ports [get_full_name $port]
-  }
-}
-if {![llength [get_ports {page*_tready}]]} {
-  error "size eco: no page*_tready port"
-}
-
-if {[dict size $resized] || [llength $hold_ports]} {
+if {[dict size $resized]} {
   # The sizes were chosen on the routed database as it stands. They are undone and made again inside
   # the incremental route, so that it knows which nets changed
   dict for {name change} $resized {
@@ -200,70 +158,8 @@ if {[dict size $resized] || [llength $hold_ports]} {
     lappend moved $inst
     dict set before $name [$inst getLocation]
   }
-  set added {}
-  foreach name $hold_ports {
-    set port [get_ports $name]
-    for {set count 1} {$count <= 3} {incr count} {
-      set hold [port_slack $port min]
-      if {$hold >= $hold_margin} break
-      # the port's driver, and the net into it
-      set inst ""
-      foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set inst [$iterm getInst]
-        }
-      }
-      set input ""
-      if {$inst ne ""} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input [[$iterm getNet] getName]
-          }
-        }
-      }
-      if {$input eq ""} {
-        puts "SIZE ECO FAIL: $name: no driver with an input net"
-        exit 1
-      }
-      lassign [$inst getLocation] x y
-      set new_name eco_hold_${name}_$count
-      insert_buffer -buffer_cell $hold_cell -net $input -buffer_name $new_name \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      # the new buffer now drives the output buffer's input (insert_buffer may add a suffix to its name)
-      set new "NULL"
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-              set new [$other getInst]
-            }
-          }
-        }
-      }
-      if {$new eq "NULL" || [[$new getMaster] getName] ne $hold_cell} {
-        puts "SIZE ECO FAIL: no $hold_cell in front of [$inst getName] after insert_buffer"
-        exit 1
-      }
-      set new_name [$new getName]
-      lappend moved $new
-      lappend added $new_name
-      dict set before $new_name [$new getLocation]
-      # with eco.sdc read, the port's setup from the pin is the one read before it, less the delay added
-      set setup [expr {[dict get $port_setup $name] - ([port_slack $port min] - [dict get $port_hold $name])}]
-      puts [format "size eco: %s: %s in front of %s, hold %.1f to %.1f ps, setup from the pin about %.1f ps" \
-        $name $new_name [$inst getName] $hold [port_slack $port min] $setup]
-      if {$setup < $setup_floor} {
-        puts "SIZE ECO FAIL: $name: setup from the pin under $setup_floor ps after $new_name"
-        exit 1
-      }
-    }
-    if {[port_slack $port min] < $hold_margin} {
-      puts [format "size eco: %s still at %.1f ps of hold after three buffers" $name [port_slack $port min]]
-    }
-  }
-  puts "size eco: [llength $added] hold buffers added at page*_tready"
 
-  # legal sites for the resized and added cells alone: every other placed cell is locked meanwhile
+  # legal sites for the resized cells alone: every other placed cell is locked meanwhile
   set locked {}
   foreach inst [$block getInsts] {
     if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
