@@ -56,10 +56,11 @@ synth: synth-lane synth-top
 synth-lane: $(BUILD)/kvs_lane/synth.v
 synth-top: $(BUILD)/kvs_top/synth.v
 
-$(BUILD)/kvs_lane/synth.v: $(addprefix rtl/,$(LANE_RTL)) flow/kvs_lane/rtl.mk flow/kvs_lane/config.mk constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc $(KIT)/dont_use.txt
+$(BUILD)/kvs_lane/synth.v: $(addprefix rtl/,$(LANE_RTL)) flow/kvs_lane/rtl.mk flow/kvs_lane/config.mk flow/common/synth.tcl flow/common/reset_gates.v scripts/check_reset_gates.py constraints/kvs_lane/func.sdc constraints/kvs_lane/interface.sdc $(KIT)/dont_use.txt
 	$(call synthesize,kvs_lane)
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/count_flops.py $@ --cells $(KIT)/cells.json --top kvs_lane | tee $(CHECKS)/kvs_lane_flops.txt; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/check_reset_gates.py $@ --top kvs_lane | tee $(CHECKS)/kvs_lane_reset_gates.txt; test $${PIPESTATUS[0]} -eq 0
 
 # the lanes' parameters are their defaults, and OpenROAD's netlist reader takes no overrides, so
 # they are cut from the netlist.
@@ -201,6 +202,8 @@ check-selftest: $(KIT)/dont_use.txt
 	$(call expect_failure,$(PYTHON) scripts/check_cells.py tests/cases/missing.v --cells $(KIT)/cells.json,cell-list check without a netlist)
 	$(call expect_failure,$(PYTHON) scripts/check_vt_mix.py tests/cases/vt_mix_over.v --cells $(KIT)/cells.json,Vt-mix check)
 	$(call expect_failure,$(PYTHON) scripts/count_flops.py tests/cases/flops_no_scan_twin.v --cells $(KIT)/cells.json,flop-master count)
+	$(call expect_failure,$(PYTHON) scripts/check_reset_gates.py tests/cases/reset_gate_missing.v --top reset_gate_missing,reset-gate check)
+	$(call expect_failure,$(PYTHON) scripts/check_reset_gates.py tests/cases/missing.v --top kvs_lane,reset-gate check without a netlist)
 	$(call expect_failure,$(PYTHON) scripts/check_vt_mix.py tests/cases/vt_mix_over.v --cells $(CHECKS)/no_cells.json,Vt-mix check without a cell table)
 
 # each flow check must stop the lane's entry to placement on its bad case, and pass without one

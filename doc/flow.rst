@@ -112,9 +112,8 @@ gate-level four-state run, which fail.
 
 After the flat rounds, ``flow/kvs_top/size_eco.tcl`` gives the top's cells on the paths still within
 5 ps, and those of the rounds' list, the next larger size where the setup through them rises and hold
-keeps its floor, and puts delay buffers in front of the ``page*_tready`` ports where the test modes' hold
-(``constraints/kvs_top/eco.sdc``) asks for them. The changed cells alone are legalized and their nets
-routed again incrementally; the step stops on any placement or routing violation.
+keeps its floor. The changed cells alone are legalized and their nets routed again incrementally; the
+step stops on any placement or routing violation.
 
 The ECO stage times the flat design itself, in rounds (``flow/eco.mk``). Each round swaps cells from
 the routed database with the list so far, writes the top's netlist, and times it flat in OpenSTA with

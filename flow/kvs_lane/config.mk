@@ -21,5 +21,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 937
+# the flow's synthesis with explicit reset gates ahead of its flip-flop mapping (flow/common/synth.tcl)
+export SYNTH_SCRIPT = $(PROJECT_HOME)/flow/common/synth.tcl
 
 export NUM_CORES = 8
