@@ -27,9 +27,14 @@ export ENABLE_RESISTANCE_AWARE = 1
 export PRE_CTS_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/kvs_top/post_cts.tcl
 
-# smaller adjustment on M4 to M7
+# smaller adjustment on M4 to M7, which carry no cell pins. The head buses cross the strip's middle
+# (x = 200 to 260 um) on M4 and M6, and at 0.15 the global route of that cut ended at the edge: top
+# route 16 needed 25 of its 30 extra rounds. With the trunk 24 ps later, two builds left 3 and 13
+# overflows after 30 rounds (877,302 and 893,918 um of wire against 822,198), and the first began its
+# repair at global route at -229 ps of setup after the detours. At 0.10 the second build's tree routed
+# to no overflow in 14 rounds with 803,107 um
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/kvs_top/pre_grt.tcl
-export GRT_UPPER_ADJUSTMENT = 0.15
+export GRT_UPPER_ADJUSTMENT = 0.10
 
 # the top's own repair after global routing
 export SKIP_INCREMENTAL_REPAIR = 1
