@@ -6,7 +6,9 @@ its budgets and keeping only faults that could be shown with a failing case. The
 Findings R1 to R15 come from the first review and R16 to R19 from a second review of the fixed plan. Every
 fix below is part of the Shufflet-KVS design specification or the interface specification. R20 to R28 come
 from an independent review of the port copy of ``page_tready`` and of the frozen outlines, which read only
-the statement of work and the changed sections of the specification, before the change was built.
+the statement of work and the changed sections of the specification, before the change was built. R29
+and R30 come from flat timing and from the gate-level four-state run of top route 16, and R22's fix
+was changed on the same evidence.
 
 Testbench runs are named by run and, where a run holds several cases, by phase. Coverage marked as planned
 is not yet part of the testbench or the flow.
@@ -183,9 +185,13 @@ is not yet part of the testbench or the flow.
      - The hold reference of ``page_tready`` in shift and capture is not stated, and counted from the
        mean arrival an early copy misses hold at FF.
      - Medium
-     - The lane counts the port from its pin in every mode. The top counts it from the pin in func and
-       from the mean arrival in shift and capture, as its limits ask.
-     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival. With the trunk balanced to the lanes' tree the mean moved 43 ps later and top sign-off 32 read -13.6 ps at SS; the ECO stage now puts a delay buffer in front of each port, and top sign-off 33 reads +7.5 ps at SS (flat timing, from the whole die's mean, -16.50 ps, listed under ``flat_timing``).
+     - The lane and the top count the port from the clock at the pin in every mode: the port's receiver
+       is clocked from the pin, and the test modes clock it the same way. The top's limits bind the port
+       in func only. Until commit c8b4ba4 the top counted it from the mean arrival in shift and capture,
+       and with the whole die's mean as the reference that left no room under 5% OCV: flat timing of top
+       route 16 read -16.50 ps of hold in shift against +18.2 ps of func setup from the pin, and a delay
+       d adds 0.95 d to the one and takes 1.05 d from the other.
+     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival. With the trunk balanced to the lanes' tree the mean moved 43 ps later and top sign-off 32 read -13.6 ps at SS; a delay buffer in front of each port gave +7.5 ps at SS in top sign-off 33 and -16.50 ps in flat timing from the whole die's mean. Counted from the pin in every mode (commit c8b4ba4): no sign-off run of the top yet (top route 18 stopped in its ECO stage).
    * - R23
      - Nothing makes the copy end its chain, and a balanced flop after it misses hold in shift by about
        80 ps at FF.
@@ -226,3 +232,29 @@ is not yet part of the testbench or the flow.
      - Corrected in the specification (Lane and die size).
      - The floorplan check in CI holds utilization, keep-outs and pin sides; the sign-off goals hold
        both outlines (``die_area_um2``).
+   * - R29
+     - The trunk balances the top's registers against the lanes' insertion as the lane's view session
+       writes it; if that figure is read on another basis than the top's arrivals, the top's registers
+       land off the lanes', the page inputs count from a reference away from the die's mean, and the
+       loop between the merges and the lanes' heads loses setup.
+     - Medium
+     - The view session measured the insertion after its derate step, without the SDC's derates, while
+       the trunk reads the top with them, and the trunk aimed at the midpoint of the spread less 5 ps.
+       The session now measures the late insertion with the derates before the views are written, and
+       the trunk aims at the lanes' pins plus its mean (commit c8b4ba4).
+     - Flat timing of top route 16: the top's registers 27.4 ps before the lanes' at SS and 30.5 ps at FF;
+       the lane measured alone with the derates, late mean 269.4 ps against the view's 218.4 to 281.3.
+       Top route 18: target 504.1 ps, the tree's hold buffers that drive lane pins fell to 2 (94 on
+       top route 16), and the page inputs are no longer among the failing paths of the ECO stage's flat rounds; no flat timing of a final netlist yet
+   * - R30
+     - Where synthesis merges a register's reset into its next-state logic, the reset can reach D only
+       through gates that reconverge on the register's own output, so a gate-level four-state run keeps
+       the register unknown through reset although the circuit resets it.
+     - Medium
+     - The lane's synthesis puts a library AND2 or NAND2 that the reset alone decides in front of each
+       register whose reset has priority (``flow/common/reset_gates.v``), and
+       ``scripts/check_reset_gates.py`` holds all 135 to it (commit 7c938e9).
+     - Top route 16: the unpacker's ``distance[14]`` unknown at the end of reset, ``make xprop-gate``
+       fails, and the reset proof shows its next state is 0. Top route 18: ``make xprop-gate`` on the
+       routed lane and the routed top before its ECO stage passes. ``make check-selftest`` fails the
+       reset-gate check on ``tests/cases/reset_gate_missing.v``

@@ -110,6 +110,10 @@ with its sizing and hold step (commit e53e81e, run again in the same folder), th
 top sign-off 33 and the own checks took about an hour and a half. It ended with an error for flat timing and the
 gate-level four-state run, which fail.
 
+The lane's synthesis runs the flow's own script through ``flow/common/synth.tcl``, which maps each
+register whose reset has priority to a flip-flop behind a library reset gate (``flow/common/reset_gates.v``)
+just before the flow's flip-flop mapping; the synthesis rule then runs ``scripts/check_reset_gates.py``.
+
 After the flat rounds, ``flow/kvs_top/size_eco.tcl`` gives the top's cells on the paths still within
 5 ps, and those of the rounds' list, the next larger size where the setup through them rises and hold
 keeps its floor. The changed cells alone are legalized and their nets routed again incrementally; the

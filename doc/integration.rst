@@ -274,10 +274,13 @@ its ``page_tready`` port register from the early branch, at 383.3 to 388.2 ps at
      - 534 ps
      - top sign-off 33
 
-The top's trunk balances its registers to the lanes' balanced tree as the lane's slow view session
-writes it (design review, R25). In shift and capture ``pageN_tready`` counts from the mean clock arrival;
-the top puts one delay buffer in front of each of the four ports so that its early branch keeps hold
-there (+7.5 ps at SS in top sign-off 33).
+The top's trunk balances its registers to the lanes' balanced tree: it aims at the lanes' clock pins plus
+the mean late insertion of the lanes' balanced registers, which the lane's slow view session writes
+(design review, R25 and R29). ``pageN_tready`` counts from the clock at the pin in every mode, shift and
+capture included (design review, R22): a receiver of the port is clocked from the pin. The figures in the
+table above are those of top route 16, the layout of record, which was built before both changes
+(commit c8b4ba4): its trunk put the top's registers about 27 ps before the lanes' at SS, and each
+``pageN_tready`` had a delay buffer for the test modes' hold from the mean arrival.
 
 Resets
 ------

@@ -258,6 +258,17 @@ keep the figure an upper bound.
 A reset of 20 ns (16 ``dma_clk`` cycles, 21 ``core_clk`` cycles) leaves 5.6 ns of margin. Both clocks must
 run during a reset, because the handshake needs both sides.
 
+In the lanes, each register whose synchronous reset has priority over its enable is synthesized as a
+plain flip-flop behind one library gate that the reset alone decides: an AND2 for a reset to 0, a NAND2
+of the inverted next state for a reset to 1 (``flow/common/reset_gates.v``, mapped by
+``flow/common/synth.tcl`` ahead of the flow's flip-flop mapping; 135 registers a lane). Without it, logic
+optimization merged the reset into the next-state logic, and in the gate-level four-state simulation the
+unpacker's ``distance[14]`` stayed unknown through reset: its reset reached D only through gates that
+reconverge on its own unknown output (design review, R30). ``scripts/check_reset_gates.py`` holds every
+such register of the synthesized lane to its gate. The top's 79 such registers (the FIFO's
+``stage_data``) keep the flow's mapping, since the gate-level run leaves none of the top's registers
+unknown at the end of reset.
+
 Floorplan
 ---------
 
@@ -514,9 +525,12 @@ registers hang on two branches built by the stock tree builder: the 37 registers
 (the merges' compare registers, which the lanes' head pins draw west) behind a root of their own, and
 the rest behind a root in the middle of the strip. A delay chain from the H's middle to each root is
 set, one stage at a time and then by its last two stages' masters, so that the main branch sits on
-average 5 ps below the middle of the lanes' inner insertion as the lane's timing view gives it (198 to
-277 ps at the slow corner, written without the SDC's input drivers) and the west branch 20 ps later,
-since it captures the lanes' head outputs. The FIFO's write clocks stay off the builder's net and hang
+average at the lanes' pins plus the mean late insertion of the lane's balanced registers, which the
+lane's slow view session writes with the SDC's derates (``kvs_lane_insertion.txt``; 262.6 ps on top
+route 18), and the west branch 20 ps later, since it captures the lanes' head outputs. Until commit
+c8b4ba4 the session wrote that insertion without derates and the trunk aimed at the midpoint of its
+spread, less 5 ps, and flat timing of top route 16 found the top's registers 27.4 ps before the lanes'
+at SS and 30.5 ps at FF (design review, R29). The FIFO's write clocks stay off the builder's net and hang
 behind a buffer fed one level above the nearest leaf. The lane's tree is longer than the 230 ps
 budgeted, so the margin is smaller than planned. In flat timing of the routed design (top route 14
 after the ECO stage, top sign-off 26, slow corner) the lanes' registers are reached by 541.6 ps and the
@@ -554,10 +568,11 @@ lane's pin in the lane's own analysis and at 383.3 to 388.2 ps from the top's pi
 state has 58.8 ps of setup slack, and ``page_tready`` meets its budget from the pin with 18.2 to 23.2 ps to
 spare. The top's trunk must balance the top's registers to the lanes' balanced tree, not to the early
 branch: the lane's view gives the branch as its shortest insertion, so the view session writes the
-balanced insertion for the trunk separately. In shift and capture the port counts from the mean clock
-arrival, which the early branch leads: the top puts one delay buffer in front of each port (about 21 ps at
-SS), which leaves +7.5 ps of hold there in sign-off and costs the func budget about 25 ps (top route 15,
-without the buffers and with the trunk 43 ps earlier, had 46.7 to 50.5 ps).
+balanced insertion for the trunk separately. The port counts from the clock at the pin in every mode,
+since its receiver is clocked from the pin in test as in func (design review, R22). Counted from the
+mean arrival in shift and capture, as on top routes 15 and 16, the early branch led the reference:
+top route 16 put one delay buffer in front of each port for that hold, which cost the func budget about
+25 ps, and flat timing, with the whole die's mean as the reference, still read -16.50 ps.
 
 The early clock costs the copy's next-state logic the difference between the branch and the tree, which
 is launched from balanced registers (168 ps of setup slack at the slow corner on ``page_ready`` before the

@@ -472,6 +472,33 @@ interface. An RTL change needs a reason from a report, a review or a failing tes
      - 0
      - DRC, LVS and routing clean
      - 3,992
+   * - top route 17: the trunk aimed at the lanes' mean late insertion (commit c8b4ba4), from the clock tree of top route 16's build
+     - de06121
+     - global route, stopped in its repair: 3 overflows after 30 rounds
+     - -54.1 (repair at global route, from -228.7)
+     - -951.1
+     - +13.8 after the tree
+     - 3
+     - not routed
+     - not measured
+   * - lane sign-off 15 and top route 18, ``make signoff`` from a clean checkout of commit 7c938e9 (the lanes' reset gates); the top from its global route at 769516d (0.10 of adjustment on M4 to M7)
+     - de06121
+     - lane: SIGNOFF FAIL (slew at FF, 17 pins); top: routed, ECO stage stopped by DRT-1231
+     - lane +14.6; top +36.7 after the repair at global route; flat -8.52 after the flat rounds
+     - top 0 at global route; flat -16.55
+     - lane +6.5; top +15.1 at global route
+     - 0 (13 rounds of 30)
+     - 0 after detailed route
+     - lane 3,585
+   * - lane of commit 8fda69b (the lane's repair margins), 6 threads, a build folder of its own
+     - de06121
+     - lane sign-off: SIGNOFF PASS
+     - +19.9
+     - 0
+     - +6.3
+     - 0
+     - DRC, LVS and routing clean
+     - 3,586
 
 .. toctree::
 

@@ -210,3 +210,50 @@ checkout moved to commits e53e81e and 0afc907, which change no lane file) gave S
 and lane sign-off 12's figures: setup +19.0 ps, hold +1.1 ps, 27.5 mW, 3,618.6 um2 of cells and 180,870 um
 of wire. The lane's slow view session now also writes the balanced registers' insertion for the top's
 trunk (``kvs_lane_insertion.txt``: 218.4 to 281.3 ps, 4,324 registers, the port register left out).
+
+Lane sign-off 15: the lane with reset gates (top route 18), failed on slew at FF
+--------------------------------------------------------------------------------
+
+``make signoff`` from a clean checkout of commit 7c938e9 built the lane with a library reset gate in front
+of each of its 135 registers whose reset has priority (design review, R30): 20,460 cells after synthesis
+(20,681 before). Lane sign-off 15 (``signoff run signoff/kvs_lane.toml`` in that build folder, as soon as
+the lane was built) gave SIGNOFF FAIL with 28 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 59 s
+           fail slew/func/FF: 17 pins over; worst u_unpacker/_08715_/B 0.3293 ns (at most 0.32), u_unpacker/_08716_/A2 0.3293 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed, 60 s
+   SIGNOFF FAIL kvs_lane (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The net is a BUFx10 LVT (``place1075``) driving 90 select inputs of the unpacker's window; the flow's own
+final extraction reads the same 329 ps at FF. The repair after global routing ran without margins and saw
+it under the limit, and no later stage repairs slew. Commit 8fda69b gives that repair 20% of slew and
+capacitance margin (the top keeps 30% and 20%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane sign-off 14
+     - Lane sign-off 15
+   * - Setup / hold (ps)
+     - +19.0 / +1.1
+     - +14.6 / +6.5
+   * - Power on the workload, TT (mW)
+     - 27.5
+     - 27.7
+   * - Cell area (um2)
+     - 3,619
+     - 3,585
+   * - Signal wire (um)
+     - 180,870
+     - 183,927
+   * - Balanced registers' late insertion, slow view session (ps)
+     - 218.4 to 281.3 (without derates, read after the derate step)
+     - 230.9 to 291.1, mean 262.6
+
+The lane of commit 8fda69b was built once in a build folder of its own, with 6 threads, so not as the
+lane of a ``make signoff`` (those pin 8), and signed off there: SIGNOFF PASS with 29 checks, setup
++19.9 ps, hold +6.3 ps, 27.7 mW, 3,585.7 um2 of cells and 183,917 um of wire; its view session wrote a
+late insertion of 232.1 to 292.6 ps, mean 263.2. No top was built on it.

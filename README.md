@@ -16,7 +16,7 @@ The routed top of top route 16 after its ECO stage, the layout of record.
 
 The design is **not signed off**: the top's sign-off is OPEN, not PASS. The lane is signed off. The top
 passes every check of its sign-off but the static drop, whose two rows stand open as faults of the
-analysis, which lumps each lane's current on one row. The project's flat timing fails on two page inputs
+analysis, which lumps each lane's current on one row. On that layout the project's flat timing fails on two page inputs
 and on `page*_tready` in the test modes, and the gate-level four-state run fails through the cell
 models' pessimism.
 
@@ -24,7 +24,17 @@ Figures come from top route 16, the layout of record: `make signoff` on a clean 
 (8 threads, empty build folder) built the lane byte for byte as the lane of record and the top up to its
 ECO stage. The checkout then moved to commit e53e81e and to 0afc907, which change only the ECO stage
 (sizing and hold buffers), the own checks and `signoff/pending`, and `make signoff` went on in the same
-build folder from the ECO stage on. Later commits are documents and run records.
+build folder from the ECO stage on.
+
+The flow at HEAD differs from the one that built the layout of record (commits c8b4ba4 to d26e05d): the
+trunk aims the top's registers at the lanes' mean late insertion, `page*_tready` counts from the clock at
+the pin in every mode, the lane's synthesis puts a library reset gate in front of each register whose reset
+has priority, the top's global route keeps 0.10 of adjustment on M4 to M7, the lane's repair after global
+routing keeps 20% margins, and the sizing ECO routes the changed cells' neighbours again. Top route 18
+(`make signoff` from a clean checkout of 7c938e9, the top from global route on at 769516d) routed the top
+with no overflow and no routing violation, and its lane and top netlists pass the gate-level four-state
+run; its lane failed sign-off on slew at FF (mended by 8fda69b, whose lane alone signs off), and its ECO
+stage stopped on a router error (mended by d26e05d, not yet run). No full build of HEAD has run.
 
 | Level | Run | Result |
 |---|---|---|
@@ -46,21 +56,23 @@ stands in for the lumped rows and passes (0.545% on VDD and 0.919% on VSS at the
 
 ### Open items
 
-- The page inputs miss flat setup by up to 5.21 ps. Sign-off counts them from the top's own registers,
-  which are clocked about 30 ps before the lanes' at FF, so its hold at FF (+3.3 to +9.1 ps) needs two
-  hold buffers on each, and the lane's budget of 30 ps for the top's path does not hold them. Balancing
-  the trunk at FF as well would relieve that hold; it has not been tried.
-- `page*_tready` in the test modes counts from the mean clock arrival, and the lanes clock its register on
-  their early branch. One delay buffer a port (the ECO stage) gives +7.5 ps in sign-off, which counts
-  from the top's registers; flat timing counts from the whole die's mean, 28 ps later, and reads -16.50 ps.
-  A second buffer a port (about 21 ps at SS) would take the port's setup from the pin, +18.2 ps now, to
-  about zero.
-- The gate-level four-state run fails through pessimism of the cell models, proven for the one register
-  concerned; the run itself is unchanged and still fails.
-- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 14).
+- No full build of HEAD. The next step is `make signoff` from a clean checkout; top route 18 ran every
+  change but the last two only up to its ECO stage.
+- Flat timing of the layout of record fails on two page inputs (-5.21 ps) and on `page*_tready` in the
+  test modes (-16.50 ps). Both came from the trunk, which put the top's registers 27.4 ps before the
+  lanes' at SS (design review, R29), and from the test modes' reference of `page*_tready` (R22); HEAD
+  changes both. On top route 18 the page inputs are no longer among the flat failures, but the ECO stage's
+  flat rounds end at -8.52 ps on the merges' loop through the lanes' heads (a lane's head-valid register
+  into a merge's compare register, and a compare register into a lane's head clock gate), before the
+  sizing step; that loop now binds.
+- The gate-level four-state run of the layout of record fails through the cell models' pessimism at one
+  register (proven by the reset proof). With the lanes' reset gates (HEAD) it passes on top route 18's
+  routed netlists (the top before its ECO stage), but no final netlist of HEAD has been run.
+- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 14); +6.3 ps on the lane
+  of HEAD (a 6-thread build).
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" and "Top placement, clock tree and
-routing" (top route 16).
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 and 15) and
+"Top placement, clock tree and routing" (top routes 16, 17 and 18).
 
 ## Targets and results
 
