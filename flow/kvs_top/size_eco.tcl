@@ -183,36 +183,13 @@ if {[dict size $resized]} {
       }
     }
   }
-  # the signal nets of the cells beside each changed cell are routed again as well: on top route 18 the
-  # router stopped with DRT-1231 (no access point) at an untouched neighbour's pin, whose old wires
-  # blocked the access points left after the resized cell had grown into its row
-  set changed [llength $nets]
-  set halo [expr {round(1.5 * $dbu)}]
-  foreach inst $moved {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] eq "NONE" || [[$other getMaster] getType] ne "CORE"} continue
-      set obox [$other getBBox]
-      if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
-      }
-    }
-  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "size eco: [llength $nets] nets routed again, [expr {[llength $nets] - $changed}] of them beside the changed cells"
+  puts "size eco: [llength $nets] nets routed again"
   global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(SIZE_ECO_REPORTS)/size_eco_drc.rpt
 
