@@ -26,15 +26,16 @@ ECO stage. The checkout then moved to commit e53e81e and to 0afc907, which chang
 (sizing and hold buffers), the own checks and `signoff/pending`, and `make signoff` went on in the same
 build folder from the ECO stage on.
 
-The flow at HEAD differs from the one that built the layout of record (commits c8b4ba4 to d26e05d): the
+The flow at HEAD differs from the one that built the layout of record (commits c8b4ba4 to 8fda69b): the
 trunk aims the top's registers at the lanes' mean late insertion, `page*_tready` counts from the clock at
 the pin in every mode, the lane's synthesis puts a library reset gate in front of each register whose reset
 has priority, the top's global route keeps 0.10 of adjustment on M4 to M7, the lane's repair after global
-routing keeps 20% margins, and the sizing ECO routes the changed cells' neighbours again. Top route 18
+routing keeps 20% margins. Top route 18
 (`make signoff` from a clean checkout of 7c938e9, the top from global route on at 769516d) routed the top
 with no overflow and no routing violation, and its lane and top netlists pass the gate-level four-state
 run; its lane failed sign-off on slew at FF (mended by 8fda69b, whose lane alone signs off), and its ECO
-stage stopped on a router error (mended by d26e05d, not yet run). No full build of HEAD has run.
+stage stops in the sizing step's incremental detailed route with DRT-1231 at a flop's pin by the east edge,
+far from any changed cell, whose cause is not found. No full build of HEAD has run.
 
 | Level | Run | Result |
 |---|---|---|
@@ -56,8 +57,10 @@ stands in for the lumped rows and passes (0.545% on VDD and 0.919% on VSS at the
 
 ### Open items
 
-- No full build of HEAD. The next step is `make signoff` from a clean checkout; top route 18 ran every
-  change but the last two only up to its ECO stage.
+- No full build of HEAD. Top route 18 ran every change of HEAD but the lane's repair margins, and its ECO
+  stage fails: the sizing step's incremental detailed route stops with DRT-1231 (no access point) at
+  `u_out_stream.out_tdata[161]`'s SE pin, which the step does not touch. That must be found before
+  `make signoff` from a clean checkout can finish.
 - Flat timing of the layout of record fails on two page inputs (-5.21 ps) and on `page*_tready` in the
   test modes (-16.50 ps). Both came from the trunk, which put the top's registers 27.4 ps before the
   lanes' at SS (design review, R29), and from the test modes' reference of `page*_tready` (R22); HEAD
