@@ -54,7 +54,7 @@ $(TOP_FINAL).gds: $(TOP)/final.gds $(LANE)/final.gds flow/kvs_top/eco.tcl flow/k
 	cp $(ECO_FLAT)/eco_$$(ls $(ECO_FLAT) | grep -c '^eco_.*\.log$$').log $(TOP)/eco/eco.log
 	$(TOP_ENV) CORNERS="slow fast" SIZE_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb SIZE_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
 	  ECO_SPEF=$(TOP)/final.spef ECO_FLAT_CELLS=$(ECO_FLAT)/list.txt SIZE_ECO_REPORTS=$(TOP)/eco \
-	  SIZE_ECO_NETLIST=$(ECO_FLAT)/kvs_top_sized.v $(OPENROAD) flow/kvs_top/size_eco.tcl 2>&1 | tee $(TOP)/eco/size_eco.log; \
+	  SIZE_ECO_NETLIST=$(ECO_FLAT)/kvs_top_sized.v SIZE_ECO_LOG=$(TOP)/eco/size_eco.log $(OPENROAD) flow/kvs_top/size_eco.tcl 2>&1 | tee $(TOP)/eco/size_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	FLAT_CORNER=slow FLAT_RESULTS=$(ECO_FLAT)/func_slow_sized.txt $(subst $(ECO_FLAT)/kvs_top.v,$(ECO_FLAT)/kvs_top_sized.v,$(ECO_FLAT_SESSION)) \
 	  > $(ECO_FLAT)/func_slow_sized.log 2>&1 || { tail -20 $(ECO_FLAT)/func_slow_sized.log; exit 1; }

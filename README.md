@@ -34,8 +34,10 @@ routing keeps 20% margins. Top route 18
 (`make signoff` from a clean checkout of 7c938e9, the top from global route on at 769516d) routed the top
 with no overflow and no routing violation, and its lane and top netlists pass the gate-level four-state
 run; its lane failed sign-off on slew at FF (mended by 8fda69b, whose lane alone signs off), and its ECO
-stage stops in the sizing step's incremental detailed route with DRT-1231 at a flop's pin by the east edge,
-far from any changed cell, whose cause is not found. No full build of HEAD has run.
+stage stopped in the sizing step's incremental detailed route with DRT-1231 at a flop's pin by the east
+edge, far from any changed cell. Routing that pin's net again as well cured it in a separate session, and
+the sizing step now does so by itself; the ECO stage has not been run with that. No full build of HEAD has
+run.
 
 | Level | Run | Result |
 |---|---|---|
@@ -57,10 +59,9 @@ stands in for the lumped rows and passes (0.545% on VDD and 0.919% on VSS at the
 
 ### Open items
 
-- No full build of HEAD. Top route 18 ran every change of HEAD but the lane's repair margins, and its ECO
-  stage fails: the sizing step's incremental detailed route stops with DRT-1231 (no access point) at
-  `u_out_stream.out_tdata[161]`'s SE pin, which the step does not touch. That must be found before
-  `make signoff` from a clean checkout can finish.
+- No full build of HEAD. Top route 18 ran every change of HEAD but the lane's repair margins and the
+  sizing step's retry after DRT-1231 (no access point at `u_out_stream.out_tdata[161]`'s SE pin, which the
+  step does not touch; its cause is not found). Next: `make signoff` from a clean checkout.
 - Flat timing of the layout of record fails on two page inputs (-5.21 ps) and on `page*_tready` in the
   test modes (-16.50 ps). Both came from the trunk, which put the top's registers 27.4 ps before the
   lanes' at SS (design review, R29), and from the test modes' reference of `page*_tready` (R22); HEAD
