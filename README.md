@@ -35,8 +35,9 @@ routing keeps 20% margins. Top route 18
 with no overflow and no routing violation, and its lane and top netlists pass the gate-level four-state
 run; its lane failed sign-off on slew at FF (mended by 8fda69b, whose lane alone signs off), and its ECO
 stage stopped in the sizing step's incremental detailed route with DRT-1231 at a flop's pin by the east
-edge, far from any changed cell. Routing that pin's net again as well cured it in a separate session, and
-the sizing step now does so by itself; the ECO stage has not been run with that. No full build of HEAD has
+edge, far from any changed cell. Routing that pin's net again as well cured it in a separate session; the
+sizing step now retries so after the error, which in one session began a much larger route (23,169
+violations in its first round against 595), and the ECO stage has not been run with it. No full build of HEAD has
 run.
 
 | Level | Run | Result |
