@@ -333,6 +333,9 @@ module kvs_lane #(
   // match buffer and queues
   logic                       buffer_urgent;
   logic                       head_commit;
+  logic                       head_drop;
+  logic [3:0]                 close_count;
+  logic [15:0]                close_results;
   logic [191:0]               buffer_head;
   logic [PARTITION_WIDTH-1:0] buffer_head_partition;
   logic                       head_written;
@@ -353,9 +356,12 @@ module kvs_lane #(
     .empty            (buffer_empty),
     .urgent           (buffer_urgent),
     .head_commit      (head_commit),
+    .head_drop        (head_drop),
     .head_entry       (buffer_head),
     .head_partition   (buffer_head_partition),
-    .head_written     (head_written)
+    .head_written     (head_written),
+    .close_count      (close_count),
+    .close_results    (close_results)
   );
 
   kvs_partition_queue #(
@@ -378,9 +384,70 @@ module kvs_lane #(
   assign pipeline_idle = ~s1_candidate & ~s2_candidate & ~s3_valid & buffer_empty;
 
   // progress key
-  // The oldest match still ahead of the queues bounds every key the lane has yet to present.
-  // Without one, the newest record at or above the low bound does, since a lane's records
-  // arrive in key order.
+  // A key bounds the lane only once its record has closed without error, because a malformed record's
+  // key need not be in order. The oldest closed match still ahead of the queues bounds every key the lane
+  // has yet to present. Without one, the last well-formed record at or above the low bound does, since
+  // a lane's well-formed records arrive in key order. Records close in order, and a record's close
+  // arrives before the next record is taken, so at most one record is open and s1_key still holds it.
+  logic         record_pending;
+  logic         pending_closed_ok;
+  logic [127:0] bound_key;
+  logic [4:0]   bound_length;
+  logic [127:0] bound_key_next;
+  logic [4:0]   bound_length_next;
+
+  assign pending_closed_ok = record_pending & close_valid & close_ok;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      record_pending <= 1'b0;
+    end else if (record_accept) begin
+      record_pending <= scan_open & above_low;
+    end else if (close_valid) begin
+      record_pending <= 1'b0;
+    end
+  end
+
+  logic bound_load;
+  logic bound_clock;
+
+  always_comb begin
+    bound_load = 1'b1;
+    if (!reset_n | drain_done) begin
+      bound_key_next = 128'h0;
+      bound_length_next = 5'd0;
+    end else if (scan_begin) begin
+      bound_key_next = begin_low_key;
+      bound_length_next = begin_low_length;
+    end else if (pending_closed_ok) begin
+      bound_key_next = s1_key;
+      bound_length_next = s1_length;
+    end else begin
+      bound_load = 1'b0;
+      bound_key_next = bound_key;
+      bound_length_next = bound_length;
+    end
+  end
+
+  kvs_clock_gate u_bound_gate (
+    .clock       (core_clk),
+    .enable      (bound_load),
+    .test_enable (scan_en),
+    .gated_clock (bound_clock)
+  );
+
+  always_ff @(posedge bound_clock) begin
+    bound_key <= bound_key_next;
+    bound_length <= bound_length_next;
+  end
+
+  // close state of a record in stages 1 to 3, as the match buffer judges its entries
+  function automatic logic record_closed(input logic [3:0] record);
+    logic [3:0] distance;
+    distance = close_count - record;
+    return (distance != 4'h0) & ~(distance[3] & (distance[2:0] != 3'h0));
+  endfunction
+
   logic         progress_load;
   logic         progress_clock;
   logic [127:0] progress_key_next;
@@ -388,8 +455,8 @@ module kvs_lane #(
 
   always_comb begin
     progress_load = 1'b1;
-    progress_key_next = 128'h0;
-    progress_length_next = 5'd0;
+    progress_key_next = bound_key_next;
+    progress_length_next = bound_length_next;
     if (!reset_n | drain_done) begin
       progress_key_next = 128'h0;
       progress_length_next = 5'd0;
@@ -399,19 +466,30 @@ module kvs_lane #(
     end else if (!scan_open) begin
       progress_load = 1'b0;
     end else if (!buffer_empty) begin
-      progress_key_next = buffer_head[191:64];
-      progress_length_next = {1'b0, buffer_head[35:32]} + 5'd1;
+      if (head_commit) begin
+        progress_key_next = buffer_head[191:64];
+        progress_length_next = {1'b0, buffer_head[35:32]} + 5'd1;
+      end else if (head_drop) begin
+        progress_load = 1'b0;
+      end
     end else if (s3_valid) begin
-      progress_key_next = s3_entry[191:64];
-      progress_length_next = {1'b0, s3_entry[35:32]} + 5'd1;
+      if (record_closed(s3_record)) begin
+        progress_load = close_results[s3_record];
+        progress_key_next = s3_entry[191:64];
+        progress_length_next = {1'b0, s3_entry[35:32]} + 5'd1;
+      end
     end else if (s2_candidate) begin
-      progress_key_next = s2_key;
-      progress_length_next = s2_length;
-    end else if (s1_progress) begin
-      progress_key_next = s1_key;
-      progress_length_next = s1_length;
-    end else begin
-      progress_load = 1'b0;
+      if (record_closed(s2_record)) begin
+        progress_load = close_results[s2_record];
+        progress_key_next = s2_key;
+        progress_length_next = s2_length;
+      end
+    end else if (s1_candidate) begin
+      if (record_closed(s1_record)) begin
+        progress_load = close_results[s1_record];
+        progress_key_next = s1_key;
+        progress_length_next = s1_length;
+      end
     end
   end
 

@@ -18,18 +18,19 @@ module kvs_match_buffer #(
   output logic                       empty,
   output logic                       urgent,
   output logic                       head_commit,
+  output logic                       head_drop,
   output logic [191:0]               head_entry,
   output logic [PARTITION_WIDTH-1:0] head_partition,
-  input  logic                       head_written
+  input  logic                       head_written,
+
+  output logic [3:0]                 close_count,
+  output logic [15:0]                close_results
 );
 
   // close tracking
   // Records are numbered modulo 16 as they leave the unpacker. At most eight records lie between
   // the unpacker and the head of this buffer, so a close count at most eight ahead of a record
   // number means its close has arrived.
-  logic [3:0]  close_count;
-  logic [15:0] close_results;
-
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       close_count <= 4'h0;
@@ -71,7 +72,8 @@ module kvs_match_buffer #(
   assign head_closed = entry_closed[read_pointer];
   assign head_ok = entry_ok[read_pointer];
   assign head_commit = entry_valid[read_pointer] & head_closed & head_ok;
-  assign remove = head_written | (entry_valid[read_pointer] & head_closed & ~head_ok);
+  assign head_drop = entry_valid[read_pointer] & head_closed & ~head_ok;
+  assign remove = head_written | head_drop;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic                       load;

@@ -5,6 +5,7 @@ module kvs_out_stream
   input  logic                   dma_reset,
   input  logic                   dma_hold,
   input  logic                   dma_clear,
+  input  logic                   core_reset_seen,
   input  logic                   scan_en,
   input  logic                   read_valid,
   input  logic [ENTRY_WIDTH-1:0] read_data,
@@ -26,6 +27,8 @@ module kvs_out_stream
   logic [BEAT_WIDTH-1:0] skid_beat;
   logic [PARTITIONS-1:0] open;
   logic                  abort_pending;
+  logic                  abort_owed;
+  logic                  core_reset_seen_last;
 
   // moves
   logic                  output_take;
@@ -101,6 +104,22 @@ module kvs_out_stream
   end
 
   // state
+  //
+  // a core reset owes aborted end beats for the open partitions, and a later DMA reset alone leaves that
+  // duty and the open flags, since it changes nothing that the host has taken. only overlapping resets,
+  // seen here as the DMA reset while the core's in-reset flag is up, drop both
+  logic both_resets;
+  logic core_reset_start;
+  logic core_reset_over;
+
+  assign both_resets = dma_reset & core_reset_seen;
+  assign core_reset_start = core_reset_seen & ~core_reset_seen_last;
+  assign core_reset_over = ~core_reset_seen & ~dma_hold;
+
+  always_ff @(posedge dma_clk) begin
+    core_reset_seen_last <= core_reset_seen;
+  end
+
   always_ff @(posedge dma_clk) begin
     if (dma_reset) begin
       out_tvalid <= 1'b0;
@@ -108,8 +127,11 @@ module kvs_out_stream
       out_tlast <= 1'b0;
       output_from_fifo <= 1'b0;
       skid_valid <= 1'b0;
-      open <= '0;
-      abort_pending <= 1'b0;
+      if (both_resets) begin
+        open <= '0;
+        abort_pending <= 1'b0;
+        abort_owed <= 1'b0;
+      end
     end else begin
       if (output_load) begin
         out_tvalid <= 1'b1;
@@ -135,11 +157,21 @@ module kvs_out_stream
         abort_pending <= 1'b0;
       end
 
-      // after a core reset the prefetch is dropped, and the beat on the port finishes before the aborted beats
+      // the prefetch is dropped at every clear, and the beat on the port finishes before the aborted beats.
+      // the duty usually falls due at the clear that follows the core reset, but when that clear came first,
+      // as while an earlier DMA reset's handshake was still open, it falls due once the port runs again
       if (dma_clear) begin
         skid_valid <= 1'b0;
         output_from_fifo <= 1'b0;
+      end
+
+      if (abort_owed & (dma_clear | core_reset_over)) begin
         abort_pending <= 1'b1;
+        abort_owed <= 1'b0;
+      end
+
+      if (core_reset_start) begin
+        abort_owed <= 1'b1;
       end
     end
   end

@@ -12,7 +12,8 @@ module kvs_reset_ctrl
   output logic             core_fifo_hold,
   output logic             core_fifo_clear,
   output logic             dma_fifo_hold,
-  output logic             dma_fifo_clear
+  output logic             dma_fifo_clear,
+  output logic             dma_core_in_reset
 );
 
   function automatic logic [1:0] phase_index(input logic [1:0] gray);
@@ -113,6 +114,8 @@ module kvs_reset_ctrl
       core_pending <= (core_pending | (core_reset & ~core_odd)) & ~core_step_even;
     end
   end
+
+  assign dma_core_in_reset = core_in_reset_seen;
 
   // dma side
   logic [1:0] dma_distance;

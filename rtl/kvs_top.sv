@@ -47,6 +47,7 @@ module kvs_top
   logic             core_fifo_clear;
   logic             dma_fifo_hold;
   logic             dma_fifo_clear;
+  logic             dma_core_in_reset;
 
   kvs_reset_ctrl u_reset_ctrl (
     .core_clk(core_clk),
@@ -60,7 +61,8 @@ module kvs_top
     .core_fifo_hold(core_fifo_hold),
     .core_fifo_clear(core_fifo_clear),
     .dma_fifo_hold(dma_fifo_hold),
-    .dma_fifo_clear(dma_fifo_clear)
+    .dma_fifo_clear(dma_fifo_clear),
+    .dma_core_in_reset(dma_core_in_reset)
   );
 
   // page streams
@@ -302,6 +304,7 @@ module kvs_top
     .dma_reset(dma_reset),
     .dma_hold(dma_fifo_hold),
     .dma_clear(dma_fifo_clear),
+    .core_reset_seen(dma_core_in_reset),
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_data(read_data),
