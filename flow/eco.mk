@@ -52,10 +52,21 @@ $(TOP_FINAL).gds: $(TOP)/final.gds $(LANE)/final.gds flow/kvs_top/eco.tcl flow/k
 	  || { tail -20 $(ECO_FLAT)/func_fast.log; exit 1; }
 	echo "last netlist: flat $$(grep '^total hold' $(ECO_FLAT)/func_fast.txt) at the fast corner" | tee -a $(ECO_FLAT)/flat_rounds.txt
 	cp $(ECO_FLAT)/eco_$$(ls $(ECO_FLAT) | grep -c '^eco_.*\.log$$').log $(TOP)/eco/eco.log
-	$(TOP_ENV) CORNERS="slow fast" SIZE_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb SIZE_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
-	  ECO_SPEF=$(TOP)/final.spef ECO_FLAT_CELLS=$(ECO_FLAT)/list.txt SIZE_ECO_REPORTS=$(TOP)/eco \
-	  SIZE_ECO_NETLIST=$(ECO_FLAT)/kvs_top_sized.v SIZE_ECO_LOG=$(TOP)/eco/size_eco.log $(OPENROAD) flow/kvs_top/size_eco.tcl 2>&1 | tee $(TOP)/eco/size_eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	rm -f $(TOP)/eco/size_eco_pins.txt $(TOP)/eco/size_eco_*.log
+	for attempt in 1 2 3 4; do \
+	  $(TOP_ENV) CORNERS="slow fast" SIZE_ECO_INPUT=$(TOP_ECO_RESULTS)/5_route.odb SIZE_ECO_OUTPUT=$(TOP_ECO_RESULTS)/5_route.odb \
+	    ECO_SPEF=$(TOP)/final.spef ECO_FLAT_CELLS=$(ECO_FLAT)/list.txt SIZE_ECO_REPORTS=$(TOP)/eco \
+	    SIZE_ECO_NETLIST=$(ECO_FLAT)/kvs_top_sized.v SIZE_ECO_PINS=$(TOP)/eco/size_eco_pins.txt \
+	    $(OPENROAD) flow/kvs_top/size_eco.tcl 2>&1 | tee $(TOP)/eco/size_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP)/eco/size_eco.log | tail -1); \
+	  if test -z "$$pin" || test $$attempt -eq 4 || grep -qxF "$$pin" $(TOP)/eco/size_eco_pins.txt 2>/dev/null; then \
+	    echo "size eco: attempt $$attempt failed"; exit 1; \
+	  fi; \
+	  cp $(TOP)/eco/size_eco.log $(TOP)/eco/size_eco_$$attempt.log; \
+	  echo "$$pin" >> $(TOP)/eco/size_eco_pins.txt; \
+	  echo "size eco: attempt $$attempt stopped with DRT-1231 at $$pin, and the step runs again with that pin's net routed again"; \
+	done
 	FLAT_CORNER=slow FLAT_RESULTS=$(ECO_FLAT)/func_slow_sized.txt $(subst $(ECO_FLAT)/kvs_top.v,$(ECO_FLAT)/kvs_top_sized.v,$(ECO_FLAT_SESSION)) \
 	  > $(ECO_FLAT)/func_slow_sized.log 2>&1 || { tail -20 $(ECO_FLAT)/func_slow_sized.log; exit 1; }
 	echo "after the sizing ECO: flat $$(grep '^total setup' $(ECO_FLAT)/func_slow_sized.txt) (the routed extraction before it)" | tee -a $(ECO_FLAT)/flat_rounds.txt

@@ -183,6 +183,34 @@ if {[dict size $resized]} {
       }
     }
   }
+  # The router can stop at once with DRT-1231 (no access point) at a pin that the step did not touch
+  # (top route 18: u_out_stream.out_tdata[161]'s SE, far from every resized cell), and a second route
+  # in the same session then starts nearly from scratch. make runs the step again in a new session with
+  # such pins listed in SIZE_ECO_PINS, and their nets lose their wires here with the resized cells' nets
+  if {[info exists ::env(SIZE_ECO_PINS)] && [file exists $::env(SIZE_ECO_PINS)]} {
+    set handle [open $::env(SIZE_ECO_PINS)]
+    set listed [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach pin $listed {
+      if {$pin eq ""} continue
+      set separator [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "SIZE ECO FAIL: listed pin $pin has no instance"
+        exit 1
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "SIZE ECO FAIL: listed pin $pin has no net"
+        exit 1
+      }
+      set net [$iterm getNet]
+      puts "size eco: $pin is listed: its net [$net getName] is routed again"
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -191,42 +219,9 @@ if {[dict size $resized]} {
   }
   puts "size eco: [llength $nets] nets routed again"
   global_route -end_incremental -allow_congestion
-  # The router can stop at once with DRT-1231 (no access point) at a pin that the step did not touch
-  # (top route 18: u_out_stream.out_tdata[161]'s SE, far from every resized cell). Its net then loses its
-  # wires too and the route starts again, up to three times. The pin is read from this session's own
-  # log (SIZE_ECO_LOG, the file that make tees the output to), since the error names only its code
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(SIZE_ECO_REPORTS)/size_eco_drc.rpt} message]} {
-      break
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![info exists ::env(SIZE_ECO_LOG)]} {
-      puts "SIZE ECO FAIL: detailed_route: $message"
-      exit 1
-    }
-    set handle [open $::env(SIZE_ECO_LOG)]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      puts "SIZE ECO FAIL: DRT-1231 without a pin in $::env(SIZE_ECO_LOG)"
-      exit 1
-    }
-    # odb keeps the escapes of the netlist's names, as the log prints them
-    set pin [lindex $pins end]
-    set separator [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$separator - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      puts "SIZE ECO FAIL: DRT-1231 at $pin, no instance $inst_name"
-      exit 1
-    }
-    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-    puts "size eco: DRT-1231 at $pin: its net [$net getName] is routed again (attempt $attempt)"
-    global_route -start_incremental -allow_congestion
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -allow_congestion
+  if {[catch {detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(SIZE_ECO_REPORTS)/size_eco_drc.rpt} message]} {
+    puts "SIZE ECO FAIL: detailed_route: $message"
+    exit 1
   }
 
   set fill_cells {}
