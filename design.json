@@ -68,7 +68,8 @@
       "+test=table",
       "+test=malformed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=malformed_progress,reset_sequence"
     ]
   },
   "spec": "doc/interface.rst",

@@ -791,6 +791,7 @@ package kvs_ref_pkg;
       end
     endfunction
 
+    // a partition stays open, so a later core reset alone still owes its aborted end beat
     function void dma_reset_end(int accepted[LANES]);
       int finished;
       int ended;
@@ -798,7 +799,6 @@ package kvs_ref_pkg;
       ended = ended_scans(accepted);
       for (int d = 0; d < PARTITIONS; d++) begin
         dma_skip[d] = 2;
-        open[d] = 0;
         for (int i = 0; i < expected[d].size(); i++) begin
           if (expected[d][i].last) begin
             logic [1:0] rule;

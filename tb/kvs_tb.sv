@@ -10,6 +10,12 @@ module kvs_tb;
     logic [31:0] sequence_number;
   } table_write_t;
 
+  typedef struct packed {
+    logic [191:0] data;
+    logic [2:0] dest;
+    logic last;
+  } out_beat_t;
+
   localparam realtime DMA_PERIOD_NS = 1.25;
   localparam int READY_FALL_EDGE = 5;
   localparam int VALID_FALL_EDGE = 3;
@@ -219,6 +225,8 @@ module kvs_tb;
   bit time_on;
   realtime entry_times[$];
   bit empty_seen;
+  bit log_on;
+  out_beat_t out_log[$];
 
   always @(posedge dma_clk) begin
     if (monitor_on) begin
@@ -233,6 +241,9 @@ module kvs_tb;
         reference.receive(out_tdata, out_tdest, out_tlast);
         if (time_on && int'(out_tdest) == time_dest && !out_tlast) begin
           entry_times.push_back($realtime);
+        end
+        if (log_on) begin
+          out_log.push_back({out_tdata, out_tdest, out_tlast});
         end
         -> beat_event;
       end
@@ -1183,6 +1194,164 @@ module kvs_tb;
     $display("R6 resets of 20 ns alone and together: 72 resets stepped by 0.3 ns after a FIFO read");
   endtask
 
+  // reset pulse of minimum length
+  task automatic reset_at_minimum(bit core, bit dma);
+    assert_resets(core, dma);
+    #(RESET_MIN_NS);
+    release_resets(core, dma);
+  endtask
+
+  // every lane sends entries on every partition, per_lane / PARTITIONS of them each
+  function automatic void stage_spread_scan(logic [15:0] id, int per_lane);
+    for (int n = 0; n < LANES; n++) begin
+      for (int i = 0; i < per_lane; i++) begin
+        lane_records[n].push_back(make_record(make_key(32'((i * LANES + n + 1) * 64), 8, i % PARTITIONS),
+                                              $urandom_range(0, 8), 32'($urandom)));
+      end
+    end
+    stage_scan(id, 512);
+  endfunction
+
+  task automatic wait_ready_budget(string where, int limit);
+    int cycles;
+    for (cycles = 0; cycles < limit && out_ready_budget != 0; cycles++) begin
+      @(posedge core_clk);
+    end
+    if (out_ready_budget != 0) begin
+      reference.fail($sformatf("%s: the host took %0d beats too few", where, out_ready_budget));
+    end
+  endtask
+
+  // each partition gets one end beat: the beat presented at the core reset if it is a resent one, else aborted
+  function automatic void check_reset_beats(string where, bit resend_allowed, logic [15:0] id, int count);
+    int end_beats[PARTITIONS];
+    int last_aborted;
+    logic [191:0] aborted;
+    logic [191:0] resent;
+    aborted = 192'(STATUS_CORE_RESET) << 16;
+    resent = {128'd0, 32'(count), 8'd0, STATUS_DMA_RESET, id};
+    last_aborted = -1;
+    foreach (end_beats[d]) begin
+      end_beats[d] = 0;
+    end
+    foreach (out_log[i]) begin
+      int dest;
+      dest = int'(out_log[i].dest);
+      if (dest >= PARTITIONS) begin
+        reference.fail($sformatf("%s: out_tdest %0d", where, dest));
+      end else if (out_log[i].last && out_log[i].data == aborted) begin
+        if (dest <= last_aborted) begin
+          reference.fail($sformatf("%s: aborted end beat on tdest %0d after one on tdest %0d", where, dest,
+                                   last_aborted));
+        end
+        last_aborted = dest;
+        end_beats[dest]++;
+      end else if (resend_allowed && i == 0 && out_log[i].last && out_log[i].data == resent) begin
+        end_beats[dest]++;
+      end else begin
+        reference.fail($sformatf("%s: beat %0d on tdest %0d is %s", where, i, dest,
+                                 entry_string(out_log[i].data, out_log[i].last)));
+      end
+    end
+    for (int d = 0; d < PARTITIONS; d++) begin
+      if (end_beats[d] != 1) begin
+        reference.fail($sformatf("%s: tdest %0d got %0d end beats after the resets, one expected", where, d,
+                                 end_beats[d]));
+      end
+    end
+  endfunction
+
+  function automatic string end_beat_list();
+    string text;
+    text = "";
+    foreach (out_log[i]) begin
+      text = {text, $sformatf(" %0d/%0d", out_log[i].dest, out_log[i].last ? out_log[i].data[23:16] : 8'hff)};
+    end
+    return text;
+  endfunction
+
+  // a dma reset while the end beats wait behind a stopped host, then a core reset
+  task automatic dma_then_core(realtime gap_ns);
+    string where;
+    logic [15:0] id;
+    int cycles;
+    where = $sformatf("dma reset, core reset %0.0f ns later", gap_ns);
+    id = 16'(16'h6a00 + int'(gap_ns));
+    out_ready_budget = 8 * LANES;
+    stage_spread_scan(id, 8);
+    wait_ready_budget(where, 20000);
+    for (cycles = 0; cycles < 2000 && !(out_tvalid && out_tlast); cycles++) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+    if (!out_tvalid || !out_tlast || out_tdest != 0) begin
+      reference.fail($sformatf("%s: the end beat of partition 0 is not waiting on the port", where));
+    end
+
+    out_log.delete();
+    log_on = 1;
+    reset_at_minimum(0, 1);
+    #(gap_ns);
+    reset_at_minimum(1, 0);
+    wait_cycles(300);
+    out_ready_budget = -1;
+    out_ready_percent = 100;
+    wait_cycles(2000);
+    log_on = 0;
+    reference.settle(where);
+    check_reset_beats(where, 1, id, 8);
+    $display("%s: tdest/status of each beat%s", where, end_beat_list());
+  endtask
+
+  // a core reset in mid-scan behind a stopped host, then a dma reset
+  task automatic core_then_dma(realtime gap_ns);
+    string where;
+    int taken[PARTITIONS];
+    where = $sformatf("core reset, dma reset %0.0f ns later", gap_ns);
+    out_ready_budget = 24;
+    out_log.delete();
+    log_on = 1;
+    stage_spread_scan(16'(16'h6b00 + int'(gap_ns)), 40);
+    wait_ready_budget(where, 20000);
+    wait_cycles(50);
+    foreach (taken[d]) begin
+      taken[d] = 0;
+    end
+    foreach (out_log[i]) begin
+      if (!out_log[i].last && int'(out_log[i].dest) < PARTITIONS) begin
+        taken[out_log[i].dest]++;
+      end
+    end
+    foreach (taken[d]) begin
+      if (taken[d] == 0) begin
+        reference.fail($sformatf("%s: no entry of partition %0d was taken before the resets", where, d));
+      end
+    end
+
+    out_log.delete();
+    reset_at_minimum(1, 0);
+    #(gap_ns);
+    reset_at_minimum(0, 1);
+    wait_cycles(300);
+    out_ready_budget = -1;
+    out_ready_percent = 100;
+    wait_cycles(2000);
+    log_on = 0;
+    reference.settle(where);
+    check_reset_beats(where, 0, '0, 0);
+    $display("%s: tdest/status of each beat%s", where, end_beat_list());
+  endtask
+
+  task automatic test_reset_sequence();
+    realtime gaps[3] = '{10.0, 25.0, 45.0};
+    config_extra_percent = 0;
+    out_ready_percent = 100;
+    foreach (gaps[g]) begin
+      dma_then_core(gaps[g]);
+      core_then_dma(gaps[g]);
+    end
+  endtask
+
   // review findings
   task automatic test_review();
     int partition;
@@ -1795,6 +1964,94 @@ module kvs_tb;
     $display("tuser flipped on 30 percent of later beats: checked");
   endtask
 
+  // lane takes a, a malformed record whose whole key lies above every other, and c after a pause. lane + 1
+  // takes m, and a < c < m share one partition
+  task automatic progress_after_malformed(int lane, bit oversize);
+    string where;
+    int partition;
+    key_t keys[3];
+    key_t bad_key;
+    logic [15:0] id;
+    byte_queue_t data;
+    record_t page[$];
+    int found;
+    if (oversize) begin
+      where = $sformatf("progress key of lane %0d after a record crossing 16 KiB", lane);
+    end else begin
+      where = $sformatf("progress key of lane %0d after a record cut after its key", lane);
+    end
+    partition = $urandom_range(PARTITIONS - 1);
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = make_key(32'((i + 1) << 28), 8, partition);
+    end
+    bad_key.text = {{15{8'hff}}, 8'h00};
+    bad_key.length = 5'd15;
+    id = 16'(16'h7100 + 16 * oversize + lane);
+
+    for (int n = 0; n < LANES; n++) begin
+      stage_scan_begin(n, id, '0, all_keys_high());
+    end
+    page.push_back(make_record(keys[0], $urandom_range(0, 8), 32'($urandom)));
+    stage_page(lane, page, 1);
+
+    // value length 65,535, so the page ends inside the value
+    page_header(data, lane);
+    append_record(data, make_record(bad_key, 0, 32'($urandom)));
+    data[10] = 8'hff;
+    data[11] = 8'hff;
+    if (oversize) begin
+      while (data.size() < PAGE_LIMIT + 8 * 2) begin
+        data.push_back(8'($urandom));
+      end
+    end
+    reference.stage(lane, data, 0);
+    release_limit[lane] = reference.staged_beats[lane];
+
+    page.delete();
+    page.push_back(make_record(keys[1], $urandom_range(0, 8), 32'($urandom)));
+    stage_page(lane, page, 1);
+    page.delete();
+    page.push_back(make_record(keys[2], $urandom_range(0, 8), 32'($urandom)));
+    stage_page(lane + 1, page, 1);
+    for (int n = 0; n < LANES; n++) begin
+      stage_scan_end(n);
+    end
+
+    out_log.delete();
+    log_on = 1;
+    wait_accepted(lane, release_limit[lane], 20000);
+    wait_cycles(400);
+    release_limit[lane] = -1;
+    wait_drained(where, 20000);
+    log_on = 0;
+
+    found = 0;
+    foreach (out_log[i]) begin
+      if (!out_log[i].last && int'(out_log[i].dest) == partition) begin
+        if (found >= 3 || entry_key(out_log[i].data) != keys[found]) begin
+          reference.fail($sformatf("%s: entry %0d of partition %0d is %s, expected the keys %s, %s, %s in turn",
+                                   where, found, partition, key_string(entry_key(out_log[i].data)),
+                                   key_string(keys[0]), key_string(keys[1]), key_string(keys[2])));
+        end
+        found++;
+      end
+    end
+    if (found != 3) begin
+      reference.fail($sformatf("%s: %0d entries of partition %0d, 3 expected", where, found, partition));
+    end
+  endtask
+
+  task automatic test_malformed_progress();
+    config_extra_percent = 0;
+    out_ready_percent = 100;
+    for (int oversize = 0; oversize < 2; oversize++) begin
+      for (int lane = 0; lane + 1 < LANES; lane++) begin
+        progress_after_malformed(lane, oversize[0]);
+      end
+    end
+    $display("progress keys after a malformed record with a whole key, in lanes 0 to %0d: checked", LANES - 2);
+  endtask
+
   // random traffic
   task automatic stage_random_scan();
     key_t low;
@@ -1964,21 +2221,36 @@ module kvs_tb;
     monitor_on = 1;
     wait_cycles(8);
 
-    case (test_name)
+    // a run may name several tests, separated by commas, because sign-off allows the bench twelve runs
+    for (int first = 0; first <= test_name.len(); ) begin
+      int last;
+      last = first;
+      while (last < test_name.len() && test_name[last] != ",") begin
+        last++;
+      end
+      run_test(test_name.substr(first, last - 1));
+      first = last + 1;
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "merge_rate": test_merge_rate();
       "reset_core": test_reset_core();
       "reset_dma": test_reset_dma();
       "reset_min": test_reset_min();
+      "reset_sequence": test_reset_sequence();
       "review": test_review();
       "table": test_table();
       "malformed": test_malformed();
+      "malformed_progress": test_malformed_progress();
       "random": test_random();
       "refill": test_refill();
-      default: reference.fail($sformatf("unknown test %s", test_name));
+      default: reference.fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     $display("SUMMARY test %s: %0d beats checked (%0d entries, %0d end beats, %0d aborted), %0d lost in resets, %0d errors",
