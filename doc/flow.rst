@@ -116,8 +116,12 @@ just before the flow's flip-flop mapping; the synthesis rule then runs ``scripts
 
 After the flat rounds, ``flow/kvs_top/size_eco.tcl`` gives the top's cells on the paths still within
 5 ps, and those of the rounds' list, the next larger size where the setup through them rises and hold
-keeps its floor. The changed cells alone are legalized and their nets routed again incrementally; the
-step stops on any placement or routing violation.
+keeps its floor. The changed cells alone are legalized and their nets routed again incrementally, and the
+step stops on any placement or routing violation. The incremental detailed route can stop at once with
+DRT-1231 (no access point) at a pin that the step did not touch. ``flow/eco.mk`` then lists that pin in
+``build/kvs_top/eco/size_eco_pins.txt`` and runs the step again in a new session, up to four times, and
+the listed pins' nets are routed again with those of the changed cells. A second route in the same
+session started nearly from scratch, so the step writes its database only when it succeeds.
 
 The ECO stage times the flat design itself, in rounds (``flow/eco.mk``). Each round swaps cells from
 the routed database with the list so far, writes the top's netlist, and times it flat in OpenSTA with

@@ -87,6 +87,13 @@ every table packet ahead of it without a bypass. A match waits in the match buff
 byte has been accepted, because only then is the record known not to be malformed. No later record can be
 decided before that point, so the wait costs no throughput.
 
+The progress key rises to a key only once its record has closed well-formed, because the order rule does
+not bind a malformed record and its key may stand above the lane's later records. It follows the oldest
+match in stages 1 to 3 or the match buffer that has closed well-formed. With none, it takes
+``bound_key``, the key of the last record at or above the low bound that closed well-formed, which loads
+at the record's close. Records close in order, and a record closes before the unpacker hands over the
+next one, so at most one record is open and stage 1's key register still holds it at its close.
+
 The queue memory has a single port and takes either one match write or one refill read each cycle. A
 refill read takes the port first, and a match write takes it once the match buffer holds three or more
 matches. Without that rule refill reads of a busy merge could hold the port for hundreds of cycles and
@@ -257,6 +264,13 @@ keep the figure an upper bound.
 
 A reset of 20 ns (16 ``dma_clk`` cycles, 21 ``core_clk`` cycles) leaves 5.6 ns of margin. Both clocks must
 run during a reset, because the handshake needs both sides.
+
+``kvs_out_stream`` keeps its open flags, and a core reset's duty to send the aborted end-of-scan beats,
+through a DMA reset alone, since that reset changes nothing that the host has taken. Both are cleared only
+when the DMA reset comes while the core's in-reset flag, synchronized to ``dma_clk``, is up. The duty is
+set when that flag rises and falls due at the DMA side's next FIFO clear. When that clear came first, as
+when the core reset falls while an earlier DMA reset's handshake is still open, the duty falls due once
+the DMA side is released.
 
 In the lanes, each register whose synchronous reset has priority over its enable is synthesized as a
 plain flip-flop behind one library gate that the reset alone decides: an AND2 for a reset to 0, a NAND2
