@@ -408,24 +408,24 @@ module kvs_lane #(
     end
   end
 
+  // drain_done arrives late in the cycle, so it enters both clock-gate enables at their last gate
+  logic progress_clear;
   logic bound_load;
   logic bound_clock;
 
+  assign progress_clear = !reset_n | drain_done;
+  assign bound_load = progress_clear | scan_begin | pending_closed_ok;
+
   always_comb begin
-    bound_load = 1'b1;
-    if (!reset_n | drain_done) begin
+    if (progress_clear) begin
       bound_key_next = 128'h0;
       bound_length_next = 5'd0;
     end else if (scan_begin) begin
       bound_key_next = begin_low_key;
       bound_length_next = begin_low_length;
-    end else if (pending_closed_ok) begin
+    end else begin
       bound_key_next = s1_key;
       bound_length_next = s1_length;
-    end else begin
-      bound_load = 1'b0;
-      bound_key_next = bound_key;
-      bound_length_next = bound_length;
     end
   end
 
@@ -448,48 +448,58 @@ module kvs_lane #(
     return (distance != 4'h0) & ~(distance[3] & (distance[2:0] != 3'h0));
   endfunction
 
+  // oldest match in flight: its key once it has closed well-formed, nothing while it is malformed,
+  // and the well-formed bound while it is open or when none is in flight
+  logic         progress_step;
+  logic         step_from_bound;
+  logic [127:0] step_key;
+  logic [4:0]   step_length;
+
+  always_comb begin
+    progress_step = 1'b1;
+    step_from_bound = 1'b0;
+    step_key = s1_key;
+    step_length = s1_length;
+    if (!buffer_empty) begin
+      step_key = buffer_head[191:64];
+      step_length = {1'b0, buffer_head[35:32]} + 5'd1;
+      progress_step = ~head_drop;
+      step_from_bound = ~head_commit;
+    end else if (s3_valid) begin
+      step_key = s3_entry[191:64];
+      step_length = {1'b0, s3_entry[35:32]} + 5'd1;
+      progress_step = ~record_closed(s3_record) | close_results[s3_record];
+      step_from_bound = ~record_closed(s3_record);
+    end else if (s2_candidate) begin
+      step_key = s2_key;
+      step_length = s2_length;
+      progress_step = ~record_closed(s2_record) | close_results[s2_record];
+      step_from_bound = ~record_closed(s2_record);
+    end else if (s1_candidate) begin
+      progress_step = ~record_closed(s1_record) | close_results[s1_record];
+      step_from_bound = ~record_closed(s1_record);
+    end else begin
+      step_from_bound = 1'b1;
+    end
+  end
+
   logic         progress_load;
   logic         progress_clock;
   logic [127:0] progress_key_next;
   logic [4:0]   progress_length_next;
 
+  assign progress_load = progress_clear | scan_begin | (scan_open & progress_step);
+
   always_comb begin
-    progress_load = 1'b1;
-    progress_key_next = bound_key_next;
-    progress_length_next = bound_length_next;
-    if (!reset_n | drain_done) begin
-      progress_key_next = 128'h0;
-      progress_length_next = 5'd0;
-    end else if (scan_begin) begin
-      progress_key_next = begin_low_key;
-      progress_length_next = begin_low_length;
-    end else if (!scan_open) begin
-      progress_load = 1'b0;
-    end else if (!buffer_empty) begin
-      if (head_commit) begin
-        progress_key_next = buffer_head[191:64];
-        progress_length_next = {1'b0, buffer_head[35:32]} + 5'd1;
-      end else if (head_drop) begin
-        progress_load = 1'b0;
-      end
-    end else if (s3_valid) begin
-      if (record_closed(s3_record)) begin
-        progress_load = close_results[s3_record];
-        progress_key_next = s3_entry[191:64];
-        progress_length_next = {1'b0, s3_entry[35:32]} + 5'd1;
-      end
-    end else if (s2_candidate) begin
-      if (record_closed(s2_record)) begin
-        progress_load = close_results[s2_record];
-        progress_key_next = s2_key;
-        progress_length_next = s2_length;
-      end
-    end else if (s1_candidate) begin
-      if (record_closed(s1_record)) begin
-        progress_load = close_results[s1_record];
-        progress_key_next = s1_key;
-        progress_length_next = s1_length;
-      end
+    if (progress_clear | scan_begin) begin
+      progress_key_next = bound_key_next;
+      progress_length_next = bound_length_next;
+    end else if (step_from_bound) begin
+      progress_key_next = pending_closed_ok ? s1_key : bound_key;
+      progress_length_next = pending_closed_ok ? s1_length : bound_length;
+    end else begin
+      progress_key_next = step_key;
+      progress_length_next = step_length;
     end
   end
 

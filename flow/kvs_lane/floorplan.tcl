@@ -109,12 +109,14 @@ foreach inst $macros {
 check_macros $macros
 
 # taps and keep-outs
-# a 2 um halo leaves room for hold buffers on the memory pins
+# rows stop 5 um short of the memories' sides, so that each row end lies within 1.8 um of an M5 strap.
+# with 2 um, a clock buffer at a row end 2.9 um from its strap dropped 0.58% of VDD. the 2 um above
+# and below leave room for hold buffers on the memory pins
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 \
+  -halo_width_x 5 \
   -halo_width_y 2
 
 source $::env(PROJECT_HOME)/flow/kvs_lane/pins.tcl
