@@ -156,7 +156,8 @@ The insertion delay of ``core_clk`` from its pin to any register must stay withi
 100 ps of skew over every core register of the lanes and the top. The chip's clock tree is balanced
 against the block's pins as described below. Paths between the two clocks exist only in the output FIFO
 and its reset handshake, and the constraints bound each crossing wire to the shorter of the two periods,
-with no hold check.
+with no hold check. The periods and clock ratios that the block supports, and when a clock may stop, are
+given in the interface specification, Top-level ports.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -176,7 +177,7 @@ driving every input and 4 fF on every output.
      - Mean clock arrival at the block's port registers
    * - ``pageN_tready``
      - 375 ps output delay on ``core_clk``, minimum 0 ps
-     - Clock edge at the ``core_clk`` pin in ``func``, mean clock arrival in ``shift`` and ``capture``
+     - Clock edge at the ``core_clk`` pin, in every mode
    * - ``out_tdata``, ``out_tdest``, ``out_tlast``, ``out_tvalid``
      - 560 ps output delay on ``dma_clk``, minimum 0 ps
      - Mean clock arrival at the block's port registers
@@ -203,7 +204,8 @@ register that takes it is assumed to be clocked at the edge that reaches the blo
 the port to that register. To meet this, each lane drives ``page_tready`` from a port copy of its
 ``page_ready`` register, placed beside the lane's page pins and clocked from the lane's clock pin by three
 buffers apart from the lane's tree. The design specification derives the budget (Clock tree, Budget of
-``page_tready``). Sign-off times the port from the pin in ``func``.
+``page_tready``). Sign-off's port check times it from the pin in ``func`` and from the mean arrival in
+``shift`` and ``capture``.
 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -299,18 +301,20 @@ clocks must run during either reset, because the FIFO's clear handshake needs bo
      - Ports
    * - ``core_rst_n``
      - ``core_clk``
-     - 20 ns (21 ``core_clk`` cycles)
-     - ``pageN_tready`` is 0 from the fifth ``core_clk`` edge after the pin falls and stays 0 until the
-       lane has cleared its version table, 256 cycles after its reset ends
+     - 16 ``dma_clk`` and 21 ``core_clk`` cycles (20 ns)
+     - ``pageN_tready`` is 0 from the fifth ``core_clk`` edge after the pin falls at the latest, and 1
+       again from the 261st edge after the pin rises at the earliest and the 262nd at the latest, once the
+       lane has cleared its version table
    * - ``dma_rst_n``
      - ``dma_clk``
-     - 20 ns (16 ``dma_clk`` cycles)
-     - ``out_tvalid`` is 0 from the third ``dma_clk`` edge after the pin falls until the reset ends, and
-       can stay 0 for a few ``dma_clk`` cycles after that
+     - 16 ``dma_clk`` and 21 ``core_clk`` cycles (20 ns)
+     - ``out_tvalid`` is 0 from the fourth ``dma_clk`` edge after the pin falls at the latest until the
+       reset ends, and can stay 0 for a few ``dma_clk`` cycles after that
 
 The minimum length covers both synchronizers, the lanes' registered resets and the FIFO's clear
-handshake, 14.4 ns in all (design specification, Resets). After a core reset the version tables hold no
-entries, and the host loads them again before the next scan. The outcome of each reset alone, of both
+handshake, 14.4 ns in all at 937 ps and 1,250 ps (design specification, Resets), and the cycle counts
+cover them at any ratio of the clocks. After a core reset the version tables hold no entries, and the
+host loads them again before the next scan. The outcome of each reset alone, of both
 together and of overlapping resets is given in the interface specification, Resets. In ``test_mode`` the
 reset pins drive the registers directly, and the tester must hold them static through capture.
 

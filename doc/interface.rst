@@ -122,6 +122,13 @@ All streams follow AXI4-Stream. A beat is transferred on a rising clock edge at 
 ``out_tlast`` unchanged, until the beat is transferred, except in a DMA reset. The scan ports are tied off
 in the RTL (``scan_out`` reads 0) and become chains after scan insertion.
 
+In functional mode ``core_clk`` and ``dma_clk`` may run at any periods of at least 937 ps and 1,250 ps
+respectively, in any ratio. In ``shift`` and ``capture`` both run at 10 ns. Signals cross between the
+clocks only as Gray pointers and level flags through two-flop synchronizers, and the FIFO's clear
+handshake waits for each side, so the logic assumes no ratio. Timing is signed off at 937 ps and
+1,250 ps, and a longer period only adds setup slack. Either clock may stop while neither reset is low, and
+the other side then waits at an empty or a full FIFO.
+
 Lane ports
 ----------
 
@@ -142,7 +149,7 @@ seen by the top and by the lane's own sign-off.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from a register in the top
+     - synchronous reset, active low, from a register in the top, low for at least one ``core_clk`` cycle
    * - ``page_tdata``, ``page_tuser``, ``page_tlast``, ``page_tvalid``
      - in
      - 64, 1, 1, 1
@@ -166,11 +173,13 @@ seen by the top and by the lane's own sign-off.
    * - ``head_pop``
      - in
      - P
-     - the merge takes the head at this edge
+     - the merge takes the head at this edge. Bit p may be 1 in any cycle in which ``head_valid[p]`` is
+       1, and in no other.
    * - ``progress_key``, ``progress_length``
      - out
      - 128, 5
-     - lower bound on every key that the lane will still present
+     - lower bound on every key that the lane will still present, key byte 0 in bits 127 to 120, zero
+       padded, as in the entry
    * - ``progress_done``
      - out
      - 1
@@ -238,9 +247,9 @@ key, and the value.
 
 A key length of 0 ends the records, and the rest of the page up to ``tlast`` is padding and is not read.
 Only the key length byte is read, so a key length of 0 may stand in the last byte of the page.
-A page may also end exactly at the last byte of a record. The byte offset of a record is the position of
-its first header byte in the page, counting the page header's first byte as 0 (so the first record is at
-offset 8).
+A page may also end exactly at the last byte of a record, and it may hold no record (its header alone).
+The byte offset of a record is the position of its first header byte in the page, counting the page
+header's first byte as 0 (so the first record is at offset 8).
 
 A page is malformed at the first of these:
 
@@ -249,9 +258,9 @@ A page is malformed at the first of these:
 * a page that reaches 16,384 bytes without ``tlast``, even when its records have already ended.
 
 The malformed record and every later byte of the page are skipped up to ``tlast``, and the lane counts one
-format error for the page. Records of the page before the malformed one are processed normally. A record
-is committed to a queue only once its last value byte has been accepted, so a record that turns out to be
-malformed is never sent.
+format error for the page. Records of the page before the malformed one are processed normally, and a
+record that ends at byte 16,383 is whole. A record is committed to a queue only once its last value byte
+has been accepted, so a record that turns out to be malformed is never sent.
 
 Configuration packets
 ---------------------
@@ -285,9 +294,10 @@ in stream order: every record after a packet sees its effect, and no record befo
      - none
 
 Bytes not listed are ignored. Key bytes beyond a key's length are taken as zero, whatever their value.
-Beats after a packet's length, up to ``tlast``, are ignored. The following are format errors, counted once
-each, and the packet then has no effect: an unknown opcode, a packet that ends before its length, and a
-SCAN_BEGIN with a key length over 16.
+Beats after a packet's length, up to ``tlast``, are ignored. The following are format errors, and the
+packet then has no effect: an unknown opcode, a packet that ends before its length, and a SCAN_BEGIN with
+a key length over 16. A packet counts at most one format error, even when it has several faults, such as a
+short SCAN_BEGIN in the active state.
 
 Scan states
 -----------
@@ -315,22 +325,25 @@ A lane is in one of four states.
    * - ending
      - SCAN_END
      - parsed, never matched
-     - held (``page_tready`` low) until idle
+     - taken, acts at ``drain_done``
      - format error, ignored
    * - done
      - no match left in flight
      - parsed, never matched
-     - held until idle
+     - taken, acts at ``drain_done``
      - format error, ignored
 
 Every lane must take part in every scan, with one SCAN_BEGIN and one SCAN_END, or the drain never
-completes. Within a scan, each lane's records must arrive in ascending key order, and the merge order is
-undefined otherwise. The scan id in the end-of-scan beats is lane 0's, so the host gives every lane the
-same id.
+completes. From its SCAN_BEGIN to its SCAN_END, each lane's well-formed records at or above the scan's
+low bound must arrive in ascending key order, and the merge order is undefined otherwise. Other records,
+malformed ones included, may come in any order, and a malformed record's key never raises the progress
+key. The scan id in the end-of-scan beats is lane 0's, so the host gives every lane the same id.
 
-SCAN_BEGIN loads the scan id and the key range. A SCAN_BEGIN packet is held in the ending and done states
-whatever its contents, and is checked for format errors only when it is taken in the idle state. TABLE_WRITE and TABLE_CLEAR act in every state.
-``progress_done`` is 1 in the done state only. ``scan_id`` holds the id of the last SCAN_BEGIN taken.
+SCAN_BEGIN loads the scan id and the key range. In the ending and done states the lane takes a SCAN_BEGIN
+whole, and at most five further beats behind it, and then holds ``pageN_tready`` at 0 until
+``drain_done``. The packet acts at ``drain_done``, in stream order, whatever its contents, and is checked
+for format errors only when it acts. TABLE_WRITE and TABLE_CLEAR act in every state.
+``progress_done`` is 1 in the done state only. ``scan_id`` holds the id of the last SCAN_BEGIN to act.
 ``error_count`` counts format errors while ``progress_done`` is 0, saturates at 65,535, and is cleared by
 reset and by ``drain_done``. Errors seen while ``progress_done`` is 1 are not counted. An error between a lane's SCAN_END and its
 next SCAN_BEGIN therefore lands in the ending scan, in no scan, or in the next scan, depending on when the
@@ -416,11 +429,15 @@ refill read takes the port first, unless the match buffer holds three or more ma
 match is written first. Where several partitions need a refill, they read in round-robin order, so no partition waits more than
 ``P`` - 1 reads.
 
-``progress_key`` and ``progress_length`` form a key (length 0 to 16) that never exceeds the key of any
-match not yet written to the queue memory, counting matches still in the pipeline and the match buffer,
-nor the key of any later record. Entries already in a region need no bound, because their partition is
-then not ``queue_empty``. In the idle state the progress key is the all-zero key with length 0. After SCAN_BEGIN it is at
-least the scan's low bound. ``progress_done`` stands for a key above every key.
+``progress_key`` and ``progress_length`` form a key (length 0 to 16). In the idle state the progress key
+is the all-zero key with length 0. From SCAN_BEGIN on it is the key of the oldest well-formed match not
+yet written to the queue memory, counting matches still in the pipeline and the match buffer, else the key
+of the last well-formed record at or above the low bound taken in this scan, else the low bound. A record
+counts only once its last byte has been accepted and found well-formed, so a malformed record's key never
+raises the progress key. The progress key is therefore at least the scan's low bound, and under the order
+rule it never exceeds the key of any match not yet written to the queue memory, nor the key of any later
+well-formed record of the scan at or above the low bound. Entries already in a region need no bound,
+because their partition is then not ``queue_empty``. ``progress_done`` stands for a key above every key.
 
 Merge
 -----
@@ -476,10 +493,14 @@ Throughput
 ----------
 
 A lane accepts one beat each cycle while at most one record in eight cycles matches and the matches'
-regions have room. A scan boundary stalls each lane at its next SCAN_BEGIN until ``drain_done``. With every queue empty and
-room in the FIFO, the drain takes about 25 ``core_clk`` cycles from the last lane's SCAN_END to the next
-SCAN_BEGIN being taken. The testbench reports it as ``drain_cycles``. A merge
-emits one entry every two cycles while its lanes supply heads and the FIFO has room.
+regions have room. A TABLE_CLEAR holds ``pageN_tready`` low for 256 cycles while the table is cleared. A
+merge emits one entry every two cycles while its lanes supply heads and the FIFO has room.
+
+At a scan boundary each lane stops behind its next SCAN_BEGIN until ``drain_done`` (see Scan states).
+With no match left in any lane or merge, no TABLE_CLEAR in progress and room in the FIFO, a lane held at
+its SCAN_BEGIN can take its next beat 8 + P ``core_clk`` cycles (12 at four partitions) after the last
+lane takes its SCAN_END. The drain takes up to three cycles more when a lane has taken other beats in the
+three cycles before its SCAN_END.
 
 Where requests meet
 -------------------
@@ -520,8 +541,9 @@ Resets
 
 ``core_rst_n`` and ``dma_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer in
 its own domain and is then a synchronous reset. In ``test_mode`` the pins drive the resets directly. Each
-reset must be held low for at least 20 ns (16 ``dma_clk`` cycles), which covers both synchronizers, the
-lanes' reset registers and the FIFO's clear handshake. Both clocks must run during a reset.
+reset must be held low for at least 16 ``dma_clk`` cycles and at least 21 ``core_clk`` cycles (20 ns at
+1,250 ps and 937 ps), which covers both synchronizers, the lanes' reset registers and the FIFO's clear
+handshake at any ratio of the clocks. Both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -531,29 +553,44 @@ lanes' reset registers and the FIFO's clear handshake. Both clocks must run duri
    * - ``core_rst_n`` low
      - Lanes, merges and the FIFO writer are cleared. ``pageN_tready`` is 0 from the fifth ``core_clk``
        edge after the pin falls at the latest (two synchronizer stages, the lane's reset register in the
-       top, and the ``page_tready`` register), and stays 0 until each lane has cleared its version table,
-       256 cycles after its reset ends. The lane's own logic enters reset one edge after ``page_tready``
+       top, and the ``page_tready`` register), and stays 0 while each lane clears its version table. It is
+       1 again from the 261st ``core_clk`` edge after the pin rises at the earliest and the 262nd at the
+       latest (two synchronizer stages, two reset registers, the 256-cycle table clear and the
+       ``page_tready`` register). The lane's own logic enters reset one edge after ``page_tready``
        falls, so no beat is taken while it is in reset. A beat taken before ``pageN_tready`` falls is
        discarded by the reset. The FIFO is emptied.
    * - ``core_rst_n`` alone
      - The DMA side finishes the beat that it presents, then sends an aborted end-of-scan beat (status 1,
-       other fields zero) for each ``out_tdest`` that has had an entry since its last end-of-scan beat, in
-       ascending order.
+       other fields zero) for each open ``out_tdest``, in ascending order. An ``out_tdest`` is open when
+       the host has taken an entry on it since it last took an end-of-scan beat on it.
    * - ``dma_rst_n`` low
-     - ``out_tvalid`` is 0 from the third ``dma_clk`` edge after the pin falls until the reset ends. The
-       FIFO and the output register are emptied.
+     - ``out_tvalid`` is 0 from the fourth ``dma_clk`` edge after the pin falls at the latest (two
+       synchronizer stages and the output register) until the reset ends. The FIFO and the output
+       register are emptied.
    * - ``dma_rst_n`` alone
      - If any beat has been written to the FIFO since the last ``drain_done``, the scan is marked
        aborted, and each of its end-of-scan beats carries status 2. End-of-scan beats of the last finished
        scan that the host had not taken are sent again with status 2 and their other fields unchanged,
        ahead of any later beat of that partition. End-of-scan beats of older scans are not sent again.
+       Which ``out_tdest`` values are open, and the aborted end-of-scan beats that an earlier core reset
+       still owes, are kept, and those beats are sent once the DMA side runs again.
    * - both resets
-     - Everything is cleared and no aborted end-of-scan beat is sent.
+     - Everything is cleared, and no aborted end-of-scan beat is sent after the second reset falls.
+       Aborted end-of-scan beats sent before it stand.
 
 The side in reset clears its pointer only after its own reset has ended, and the other side is released
 about three of its cycles later, so the writer or ``out_tvalid`` can stay held for a few cycles after a
 reset ends. For a few ``dma_clk`` cycles after ``core_rst_n`` falls, beats already read from the FIFO can
-still reach the port. Overlapping resets, in either order, act as both resets.
+still reach the port.
+
+Resets whose low times at the pins overlap act as both resets, in either order. Each reset reaches the
+other clock's logic through synchronizers, so a reset that falls less than four ``core_clk`` cycles plus
+four ``dma_clk`` cycles after the other rises may act either way, and either outcome is correct. Resets
+further apart act one after the other. A core reset's aborted end-of-scan beats are therefore still sent
+after a later DMA reset. After a DMA reset and a later core reset, each open ``out_tdest`` ends with an
+end-of-scan beat: the resent beat of status 2 if it was on the port or taken before the core reset, and
+otherwise an aborted beat after it. When a core reset falls before the host has taken every aborted end-of-scan beat of an earlier
+core reset, the order at the port of those beats and of the beats written between the two resets is free.
 
 The FIFO's pointers are cleared by a handshake. The domain in reset holds its pointer, and the other side
 is held too (write side full, read side empty). Once each side has seen the other's request, both clear

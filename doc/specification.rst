@@ -437,10 +437,12 @@ Lane and die size
 
 Lane utilization counts standard cells and macros over the lane's core, as OpenROAD's floorplan does, and
 starts at 53%. The lane's core area is therefore (cell area + 3,511 um2) / 0.53, where 3,511 um2 is the area
-of the four macros. The cell area comes from the synthesized netlist. The synthesized lane has 2,781 um2
-of cells at four partitions, which gives a core of 11,872 um2. The floorplan rounds the lane to whole rows
+of the four macros. The cell area comes from the synthesized netlist. At the RTL freeze the synthesized lane had
+2,781 um2 of cells at four partitions, which gave a core of 11,872 um2. The floorplan rounds the lane to whole rows
 and tracks that line up with the top's, 85.536 x 146.880 um with a core of 12,066 um2 (52.1% at the
-floorplan stage, 52.5% with the taps).
+floorplan stage, 52.5% with the taps). The progress key's well-formed bound (a 133-bit register
+and its logic) brings the synthesized lane to 2,918 um2 and the same outline starts at 53.3%
+(commit 1142695), within the floorplan check's point of 53%.
 
 The lane's width w and height h then follow from the outline. The die is 4w + 32 um wide (four lanes,
 three 8 um channels and the border) and h + s + 9 um high, and its width is twice its height. With
@@ -827,5 +829,6 @@ Budgets
 ``lane_beats_per_cycle`` is the least over the lanes of beats accepted over cycles with ``tvalid`` high,
 in a window of the workload inside one scan in which at most one record in eight cycles matches. The drain
 at a scan boundary is reported apart from it. ``merge_cycles_per_entry`` is the largest over the merges of
-cycles for each emitted entry, in a run where one partition receives every match, its queues are full at
-the start and ``out_tready`` stays high.
+cycles for each emitted entry, in a run where one partition receives every match, no lane matches more
+than one record in eight cycles, the partition's queues are full at the start and ``out_tready`` stays
+high.
