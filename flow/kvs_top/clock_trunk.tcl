@@ -341,9 +341,11 @@ proc trunk::build {} {
   }
   global_connect
 
-  # the write clocks get a buffer beside the nearest leaf, fed one level above it, so that they lead
-  # the registers by about one stage. Fed level with the leaves, the write data fails the macros'
-  # 50 ps hold time
+  # the write clocks get a buffer fed one level above the nearest leaf, so that they lead the
+  # registers by about one stage. Fed level with the leaves, the write data fails the macros' 50 ps
+  # hold time. The buffer stands at the row point nearest the pins' centre, since beside a leaf 31 um
+  # away it drove the farthest pin through 107 ps of wire and the write clocks lagged the registers
+  # (top route 19)
   variable macro_pins
   variable macro_master
   if {[llength $macro_pins]} {
@@ -377,13 +379,23 @@ proc trunk::build {} {
     if {![string match [trunk::prefixed *] [$parent getName]]} {
       set feed [[trunk::clock_input $parent] getNet]
     }
-    lassign [trunk::location $leaf] leaf_x leaf_y
-    set net [trunk::buffer macros $macro_master [expr {$leaf_x + 1.0}] $leaf_y $feed]
+    set spot {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_x [expr {min(max($x, [$box xMin] / double($dbu)), [$box xMax] / double($dbu) - 2.0)}]
+      set row_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+      if {![llength $spot] || $distance < [lindex $spot 0]} {
+        set spot [list $distance $row_x $row_y]
+      }
+    }
+    lassign $spot - x y
+    set net [trunk::buffer macros $macro_master $x $y $feed]
     foreach iterm $macro_pins {
       $iterm connect $net
     }
-    puts [format "trunk: %d register file write clocks behind %s beside leaf %s, %.1f um from their centre, fed from %s" \
-      [llength $macro_pins] [trunk::prefixed macros] [$leaf getName] [lindex $best 0] [$feed getName]]
+    puts [format "trunk: %d register file write clocks behind %s at (%.1f, %.1f), nearest their centre, fed from %s above leaf %s, %.1f um away" \
+      [llength $macro_pins] [trunk::prefixed macros] $x $y [$feed getName] [$leaf getName] [lindex $best 0]]
   }
   global_connect
   puts [format "trunk: pin (%.1f, %.1f), H at y %.1f from x %.1f to %.1f about %.1f, %d run stages, lanes at x %s" \
