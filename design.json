@@ -69,7 +69,7 @@
       "+test=malformed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=malformed_progress,reset_sequence"
+      "+test=malformed_progress,progress_rise,reset_sequence"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,7 +57,8 @@
       "+test=table",
       "+test=malformed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=malformed_progress,progress_rise,reset_sequence"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1964,11 +1964,15 @@ module kvs_tb;
     $display("tuser flipped on 30 percent of later beats: checked");
   endtask
 
-  // lane takes a, a malformed record whose whole key lies above every other, and c after a pause. lane + 1
-  // takes m, and a < c < m share one partition
-  task automatic progress_after_malformed(int lane, bit oversize);
+  // lane takes a, a malformed record whose whole key lies above every other, and c after a pause. The next
+  // lane takes m, and a < c < m share one partition. When paused, a has left before the malformed record
+  // arrives, so the merge is free to act in the cycles after its close.
+  task automatic progress_after_malformed(int lane, bit oversize, bit paused);
     string where;
+    int other;
     int partition;
+    int first_limit;
+    int bad_limit;
     key_t keys[3];
     key_t bad_key;
     logic [15:0] id;
@@ -1986,13 +1990,15 @@ module kvs_tb;
     end
     bad_key.text = {{15{8'hff}}, 8'h00};
     bad_key.length = 5'd15;
-    id = 16'(16'h7100 + 16 * oversize + lane);
+    id = 16'(16'h7100 + 32 * paused + 16 * oversize + lane);
+    other = (lane + 1) % LANES;
 
     for (int n = 0; n < LANES; n++) begin
       stage_scan_begin(n, id, '0, all_keys_high());
     end
     page.push_back(make_record(keys[0], $urandom_range(0, 8), 32'($urandom)));
     stage_page(lane, page, 1);
+    first_limit = reference.staged_beats[lane];
 
     // value length 65,535, so the page ends inside the value
     page_header(data, lane);
@@ -2012,13 +2018,20 @@ module kvs_tb;
     stage_page(lane, page, 1);
     page.delete();
     page.push_back(make_record(keys[2], $urandom_range(0, 8), 32'($urandom)));
-    stage_page(lane + 1, page, 1);
+    stage_page(other, page, 1);
     for (int n = 0; n < LANES; n++) begin
       stage_scan_end(n);
     end
 
     out_log.delete();
     log_on = 1;
+    if (paused) begin
+      bad_limit = release_limit[lane];
+      release_limit[lane] = first_limit;
+      wait_accepted(lane, first_limit, 20000);
+      wait_cycles(200);
+      release_limit[lane] = bad_limit;
+    end
     wait_accepted(lane, release_limit[lane], 20000);
     wait_cycles(400);
     release_limit[lane] = -1;
@@ -2045,11 +2058,219 @@ module kvs_tb;
     config_extra_percent = 0;
     out_ready_percent = 100;
     for (int oversize = 0; oversize < 2; oversize++) begin
-      for (int lane = 0; lane + 1 < LANES; lane++) begin
-        progress_after_malformed(lane, oversize[0]);
+      for (int paused = 0; paused < 2; paused++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          progress_after_malformed(lane, oversize[0], paused[0]);
+        end
       end
     end
-    $display("progress keys after a malformed record with a whole key, in lanes 0 to %0d: checked", LANES - 2);
+    $display("progress keys after a malformed record with a whole key, in every lane: checked");
+  endtask
+
+  // the slow lane's last record lies above its high bound or is superseded, and the next lane sends the key
+  // just below it. That entry must leave while the slow lane waits before its SCAN_END.
+  task automatic progress_from_record(int slow, int variant, ref logic [127:0] text);
+    string where;
+    int fast;
+    int partition;
+    int cycles;
+    bit seen;
+    bit wrapped;
+    logic [15:0] id;
+    logic [31:0] sequence_number;
+    key_t last_key;
+    key_t below_key;
+    key_t other_key;
+    key_t high;
+    where = $sformatf("progress key of lane %0d from its last record, case %0d", slow, variant);
+    fast = (slow + 1) % LANES;
+    wrapped = fast < slow;
+    id = 16'(16'h7200 + 4 * slow + variant);
+
+    // a string and its complement, then equal strings one byte apart in length
+    case (variant)
+      0: text = {8'($urandom_range(8'h40, 8'hbf)), $urandom, $urandom, $urandom, 16'($urandom),
+                 8'($urandom_range(2, 8'hfd))};
+      1: text = ~text;
+      2: text = {8'($urandom_range(8'h40, 8'hbf)), $urandom, $urandom, $urandom, 16'($urandom), 8'h00};
+      default: text = {8'($urandom_range(8'h40, 8'hbf)), $urandom, $urandom, $urandom, 24'h000000};
+    endcase
+    last_key.text = text;
+    last_key.length = (variant == 3) ? 5'd15 : 5'd16;
+
+    // lane 0 wins a tie in the merge, so there the last key is chosen such that clearing any one of its
+    // bits never yields the entry's key
+    if (wrapped && variant < 2) begin
+      last_key.text[0] = 1'b0;
+    end
+    if (wrapped && variant == 3) begin
+      last_key.length = 5'd14;
+    end
+    below_key = last_key;
+    if (variant < 2) begin
+      below_key.text = last_key.text - 128'd1;
+    end else begin
+      below_key.length = last_key.length - 5'd1;
+    end
+    partition = key_partition(last_key);
+
+    // a match of another partition first, then the last record, which never matches
+    other_key = make_key({text[127:120] - 8'd1, 24'($urandom)}, 8, (partition + 1) % PARTITIONS);
+    sequence_number = 32'($urandom_range(1, 32'h7fff_ffff));
+    high = all_keys_high();
+    if (variant % 2 == 0) begin
+      high = below_key;
+    end else begin
+      lane_writes[slow].push_back(key_write(last_key, $urandom_range(1), sequence_number + 32'd1));
+    end
+    lane_records[slow].push_back(make_record(other_key, $urandom_range(0, 8), 32'($urandom)));
+    lane_records[slow].push_back(make_record(last_key, $urandom_range(0, 8), sequence_number));
+    lane_records[fast].push_back(make_record(below_key, $urandom_range(0, 8), 32'($urandom)));
+    for (int n = 0; n < LANES; n++) begin
+      if (n == slow) begin
+        stage_lane_scan(n, id, '0, high, 512, 0);
+      end else begin
+        stage_lane_scan(n, id, '0, all_keys_high(), 512, 1);
+      end
+    end
+    release_limit[slow] = reference.staged_beats[slow];
+    stage_scan_end(slow);
+    release_limit[fast] = reference.begin_beat[fast][reference.begin_beat[fast].size() - 1] + 1;
+
+    // The entry is sent only well after the last record has closed, because a merge acts on a progress key
+    // that it sees for a single cycle.
+    out_log.delete();
+    log_on = 1;
+    wait_accepted(slow, release_limit[slow], 20000);
+    wait_cycles(40);
+    release_limit[fast] = -1;
+    seen = 0;
+    for (cycles = 0; cycles < 2000 && !seen; cycles++) begin
+      @(posedge core_clk);
+      foreach (out_log[i]) begin
+        if (!out_log[i].last && entry_key(out_log[i].data) == below_key) begin
+          seen = 1;
+        end
+      end
+    end
+    if (!seen) begin
+      reference.fail($sformatf("%s: %s of lane %0d did not leave in %0d cycles below the last record %s",
+                               where, key_string(below_key), fast, cycles, key_string(last_key)));
+    end
+    release_limit[slow] = -1;
+    wait_drained(where, 20000);
+    log_on = 0;
+  endtask
+
+  // The busy lane fills its region of one partition, because the held lane's low bound lies below every key
+  // of that region. Its next match then waits in its match buffer. For each set bit of the first eight key
+  // bytes, the fast lane sends a key of another partition above the waiting key with that bit cleared.
+  task automatic progress_from_buffer(int busy, bit complement, ref logic [63:0] prefix);
+    string where;
+    int fast;
+    int held;
+    int partition;
+    int found;
+    int cycles;
+    logic [15:0] id;
+    key_t held_low;
+    key_t below_keys[$];
+    where = $sformatf("progress key of lane %0d from a match in its buffer, case %0d", busy, complement);
+    fast = (busy + 1) % LANES;
+    held = (busy + 2) % LANES;
+    id = 16'(16'h7300 + 2 * busy + complement);
+    prefix = complement ? ~prefix : {$urandom, $urandom};
+    held_low.text = {prefix, 64'd0};
+    held_low.length = 5'd8;
+    partition = key_partition(held_low);
+
+    for (int i = 1; i <= 80; i++) begin
+      key_t key;
+      key.text = {prefix, 16'(i), 48'd0};
+      key.length = 5'd10;
+      lane_records[busy].push_back(make_record(key, 0, 32'($urandom)));
+    end
+
+    // keys below the prefix, one for each of its set bits
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      logic [63:0] lower;
+      lower = (64'd1 << bit_index) - 64'd1;
+      if (prefix[bit_index]) begin
+        for (int attempt = 0; attempt < 32; attempt++) begin
+          key_t key;
+          logic [63:0] lower_bits;
+          lower_bits = (attempt == 0) ? lower : (prefix | {$urandom, $urandom}) & lower;
+          key.text = {(prefix & ~lower & ~(64'd1 << bit_index)) | lower_bits, 64'hffff_ffff_ffff_ffff};
+          key.length = 5'd16;
+          if (key_partition(key) != partition) begin
+            below_keys.push_back(key);
+            break;
+          end
+        end
+      end
+    end
+    if (below_keys.size() == 0) begin
+      reference.stimulus_fault("no key below the waiting match");
+    end
+    below_keys.sort();
+    foreach (below_keys[i]) begin
+      lane_records[fast].push_back(make_record(below_keys[i], 0, 32'($urandom)));
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      if (n == held) begin
+        stage_lane_scan(n, id, held_low, all_keys_high(), 512, 0);
+      end else begin
+        stage_lane_scan(n, id, '0, all_keys_high(), 4096, 1);
+      end
+    end
+    release_limit[held] = reference.staged_beats[held];
+    stage_scan_end(held);
+    release_limit[fast] = reference.begin_beat[fast][reference.begin_beat[fast].size() - 1] + 1;
+
+    // the entries arrive once the match waits
+    out_log.delete();
+    log_on = 1;
+    wait_stalled(busy, 64, 20000);
+    release_limit[fast] = -1;
+    found = 0;
+    for (cycles = 0; cycles < 2000 && found < below_keys.size(); cycles++) begin
+      @(posedge core_clk);
+      found = 0;
+      foreach (out_log[i]) begin
+        foreach (below_keys[k]) begin
+          if (!out_log[i].last && entry_key(out_log[i].data) == below_keys[k]) begin
+            found++;
+          end
+        end
+      end
+    end
+    if (found != below_keys.size()) begin
+      reference.fail($sformatf("%s: %0d of %0d entries of lane %0d below the waiting match left in %0d cycles",
+                               where, found, below_keys.size(), fast, cycles));
+    end
+    release_limit[held] = -1;
+    wait_drained(where, 40000);
+    log_on = 0;
+  endtask
+
+  task automatic test_progress_rise();
+    logic [127:0] text;
+    logic [63:0] prefix;
+    config_extra_percent = 0;
+    out_ready_percent = 100;
+    for (int slow = 0; slow < LANES; slow++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        progress_from_record(slow, variant, text);
+      end
+    end
+    $display("progress keys from a last record out of range or superseded, in every lane: checked");
+    for (int busy = 0; busy < LANES; busy++) begin
+      for (int complement = 0; complement < 2; complement++) begin
+        progress_from_buffer(busy, complement[0], prefix);
+      end
+    end
+    $display("progress keys from a match waiting behind a full region, in every lane: checked");
   endtask
 
   // random traffic
@@ -2246,6 +2467,7 @@ module kvs_tb;
       "table": test_table();
       "malformed": test_malformed();
       "malformed_progress": test_malformed_progress();
+      "progress_rise": test_progress_rise();
       "random": test_random();
       "refill": test_refill();
       default: reference.fail($sformatf("unknown test %s", name));
