@@ -257,3 +257,78 @@ The lane of commit 8fda69b was built once in a build folder of its own, with 6 t
 lane of a ``make signoff`` (those pin 8), and signed off there: SIGNOFF PASS with 29 checks, setup
 +19.9 ps, hold +6.3 ps, 27.7 mW, 3,585.7 um2 of cells and 183,917 um of wire; its view session wrote a
 late insertion of 232.1 to 292.6 ps, mean 263.2. No top was built on it.
+
+Lane sign-off 16: the lane with the well-formed progress bound, failed on setup and drop
+----------------------------------------------------------------------------------------
+
+``make signoff`` from a clean checkout of commit c34771f (8 threads, empty build folder) built the lane
+with the progress key's well-formed bound: 21,864 cells after synthesis (20,460 before), 4,457 balanced
+registers. Lane sign-off 16 (``signoff run signoff/kvs_lane.toml`` in that build folder, with its own
+output folder, as soon as the lane was built) gave SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  slack        53 of 54 items passed, 106 s
+           fail setup/func/SS: -0.017314 ns (at least 0), drain_done to u_progress_gate/u_icg/ENA; 1 of 9294 endpoints miss, by 0.01731 ns in all
+   FAIL  ir           0 of 2 items passed, 531 s
+           fail drop/VDD: 0.57829 % (at most 0.5), 4.05 mV at clkbuf_leaf_5_core_clk (20.25, 65.61)
+           fail drop/VSS: 0.514 % (at most 0.5), 3.6 mV at clkbuf_leaf_5_core_clk (20.25, 65.34)
+   FAIL  record       12 of 17 items passed, 0 s
+
+``drain_done`` arrives 468.5 ps after the mean clock arrival (its port budget), and synthesis had put it
+behind the enable's whole priority chain: an input buffer, a NOR2 with the reset, two AND3 stages, an
+AOI221 and the clock gate's 65 ps setup. Commit 1142695 writes the enable as the OR of the clear,
+``scan_begin`` and the step term, so that ``drain_done`` meets the gate last (placement setup +65.0 ps
+against +9.4 ps).
+
+The drop map has one hot row segment. Every node is under 1.5 mV except the west end of the row at
+y = 65.61 um beside the second table way, where a clock buffer 2.9 um from its nearest M5 strap (the
+strap west of it lies over the way's halo) draws 27 uA (4.05 mV), and the east ends of the rows beside the
+key memory, 4.3 um from a strap (3.0 mV). (The message of commit 1142695 calls the first the east end.) The rows stopped 2 um short of the memories. Commit 1142695
+stops them 5 um short of the memories' east and west sides, which leaves every row end within 1.8 um
+of a strap. The record check fails because the lane's figures moved from those recorded for the lane of
+record (21,860 against 20,681 cells, 3,794.5 against 3,618.6 um2).
+
+The lane's mutants left three survivors in the new logic (lane draw): the record-closed test of stage 3
+inverted in the enable, ``record_pending`` never set, and the bound's length mux inverted.
+
+Lane sign-offs 17 and 18: the lane of commit 1142695
+----------------------------------------------------
+
+``make final-lane THREADS=6 NUM_CORES=6`` from a clean checkout of commit 1142695, in a build folder of
+its own, built the lane with both changes: 21,629 cells after synthesis, 2,918 um2 at the floorplan
+(53.3%), +65.0 ps of setup after placement. It was built with 6 threads beside the 8 of top route 19, so
+it is not the lane that a ``make signoff`` at 8 threads builds. Lane sign-off 17 passed every check but
+the record, whose figures were still those of the lane of record; lane sign-off 18 wrote this lane's
+figures to ``runs/signoff.csv`` (``--record``) and gave SIGNOFF PASS with 28 checks
+(``runs/lane_signoff_18.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane sign-off 16 (c34771f)
+     - Lane sign-off 18 (1142695)
+   * - Setup / hold (ps)
+     - -17.3 / +8.6
+     - +20.6 / +4.8
+   * - Static drop, VDD / VSS
+     - 0.578% / 0.514%
+     - 0.202% / 0.235%
+   * - Power on the workload, TT (mW)
+     - 27.7
+     - 27.7
+   * - Cell area (um2)
+     - 3,794.5
+     - 3,821.1
+   * - Signal wire (um)
+     - 199,890
+     - 198,359
+   * - Balanced registers' late insertion, slow view session (ps)
+     - 225.8 to 269.5, mean 243.4
+     - 226.5 to 271.4, mean 248.9
+
+The worst drop is now 1.41 mV on VDD at ``clkbuf_3_0__f_core_clk_regs`` (37.69, 18.09) and 1.65 mV on VSS
+at a delay buffer of the locator memory's clock (62.26, 68.04). The mutant draw of this run is that of
+the testbench of commit 1142695; the survivors in the new logic got tests in commit f0f36fa (testbench
+run record).

@@ -2,18 +2,18 @@ name,figure,value
 kvs_lane,bench_drain_cycles,25
 kvs_lane,bench_lane_beats_per_cycle,1
 kvs_lane,bench_merge_cycles_per_entry,2
-kvs_lane,cell_area_um2,3618.62
+kvs_lane,cell_area_um2,3821.05
 kvs_lane,core_area_um2,12066.2
 kvs_lane,die_area_um2,12563.5
 kvs_lane,excepted_endpoints,0
 kvs_lane,exceptions,6
-kvs_lane,hold_slack_ns,0.00113
+kvs_lane,hold_slack_ns,0.004789
 kvs_lane,period_ns,0.937
-kvs_lane,power_mw,27.5007
-kvs_lane,setup_slack_ns,0.018983
-kvs_lane,synth_cells,20681
-kvs_lane,timed_endpoints,29928
-kvs_lane,wire_length_um,180868
+kvs_lane,power_mw,27.7286
+kvs_lane,setup_slack_ns,0.020615
+kvs_lane,synth_cells,21629
+kvs_lane,timed_endpoints,30729
+kvs_lane,wire_length_um,198359
 kvs_top,bench_drain_cycles,25
 kvs_top,bench_lane_beats_per_cycle,1
 kvs_top,bench_merge_cycles_per_entry,2
