@@ -12,7 +12,11 @@ lanes' ``page_ready`` register drives ``page_tready`` from an early branch of th
 flat timing of top route 14 read ``page_tready`` at its port 733.9 to 739.5 ps after the clock edge at the
 pin against the 534 ps of design review R17, and no balanced register could meet it. The top's congestion
 was closed by the floorplan and the router's layer settings (0 overflows after the tree), not by the lanes'
-interface. An RTL change needs a reason from a report, a review or a failing test.
+interface. An RTL change needs a reason from a report, a review or a failing test. Two bug mends
+followed, each with a testbench run that fails before it: commit c34771f keeps the out stream's open
+partitions and a core reset's aborted-beat duty through a DMA reset alone, and makes the lane's progress
+key rise to a record's key only once the record has closed well-formed; commit 1142695 puts
+``drain_done`` last in the progress key's clock-gate enable, after lane sign-off 16 failed on that path.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +503,33 @@ interface. An RTL change needs a reason from a report, a review or a failing tes
      - 0
      - DRC, LVS and routing clean
      - 3,586
+   * - lane sign-off 16 and top route 19, ``make signoff`` from a clean checkout of commit c34771f (the two mends), moved to 9e184f3 before the top's stages
+     - c34771f
+     - lane: SIGNOFF FAIL (setup, static drop, record); top: see the run record
+     - lane -17.3; top -37.7 after the tree
+     - top -859.4 after the tree
+     - lane +8.6; top +15.0 after the tree
+     - 0 after 30 extra rounds (863,447 um)
+     - see the run record
+     - lane 3,794
+   * - lane sign-offs 17 and 18, the lane of commit 1142695, 6 threads, a build folder of its own
+     - 1142695
+     - lane sign-off 18: SIGNOFF PASS (17 failed only the record)
+     - +20.6
+     - 0
+     - +4.8
+     - 0
+     - DRC, LVS and routing clean
+     - 3,821
+   * - top route 20, on the lane of 1142695 with the trunk of db370f9, up to global routing
+     - 1142695
+     - see the run record
+     - -25.3 after the tree
+     - see the run record
+     - +15.0 after the tree
+     - see the run record
+     - not routed
+     - not measured
 
 .. toctree::
 

@@ -10,100 +10,102 @@ macros and four partitions.
 
 <img src="doc/images/kvs_top_route.png" width="560" alt="Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register files at the east end, the head buses rising from the lanes' north edges">
 
-The routed top of top route 16 after its ECO stage, the layout of record.
+The routed top of top route 16 after its ECO stage. It is the last layout whose two levels were both
+signed off in one build, and it predates the two RTL mends of HEAD (below).
 
 ## Status
 
-The design is **not signed off**: the top's sign-off is OPEN, not PASS. The lane is signed off. The top
-passes every check of its sign-off but the static drop, whose two rows stand open as faults of the
-analysis, which lumps each lane's current on one row. On that layout the project's flat timing fails on two page inputs
-and on `page*_tready` in the test modes, and the gate-level four-state run fails through the cell
-models' pessimism.
+The design is **not signed off**. HEAD mends two RTL bugs: a DMA reset alone no longer drops the open
+partitions or a core reset's aborted end-of-scan beats (commit c34771f, `kvs_out_stream` and
+`kvs_reset_ctrl`), and a lane's progress key rises to a record's key only once the record has closed
+well-formed (c34771f and 1142695, `kvs_lane` and `kvs_match_buffer`). The testbench runs
+`reset_sequence`, `malformed_progress` and `progress_rise` fail on the RTL before the mends and pass on
+HEAD. No build of both levels at HEAD has reached sign-off.
 
-Figures come from top route 16, the layout of record: `make signoff` on a clean checkout of commit ba72ffd
-(8 threads, empty build folder) built the lane byte for byte as the lane of record and the top up to its
-ECO stage. The checkout then moved to commit e53e81e and to 0afc907, which change only the ECO stage
-(sizing and hold buffers), the own checks and `signoff/pending`, and `make signoff` went on in the same
-build folder from the ECO stage on.
-
-The flow at HEAD differs from the one that built the layout of record (commits c8b4ba4 to 8fda69b): the
-trunk aims the top's registers at the lanes' mean late insertion, `page*_tready` counts from the clock at
-the pin in every mode, the lane's synthesis puts a library reset gate in front of each register whose reset
-has priority, the top's global route keeps 0.10 of adjustment on M4 to M7, the lane's repair after global
-routing keeps 20% margins. Top route 18
-(`make signoff` from a clean checkout of 7c938e9, the top from global route on at 769516d) routed the top
-with no overflow and no routing violation, and its lane and top netlists pass the gate-level four-state
-run; its lane failed sign-off on slew at FF (mended by 8fda69b, whose lane alone signs off), and its ECO
-stage stopped in the sizing step's incremental detailed route with DRT-1231 at a flop's pin by the east
-edge, far from any changed cell. Routing that pin's net again as well cured it in a separate session; the
-sizing step now retries so after the error, which in one session began a much larger route (23,169
-violations in its first round against 595), and the ECO stage has not been run with it. No full build of HEAD has
-run.
+- **Lane of HEAD: signed off.** The lane of commit 1142695 (HEAD's lane RTL and flow) gives SIGNOFF PASS
+  in lane sign-off 18 (`runs/lane_signoff_18.txt`): `make final-lane THREADS=6 NUM_CORES=6` from a clean
+  checkout of 1142695 in a build folder of its own, so not with the 8 threads of `make signoff`.
+- **Top of HEAD: not routed.** Top route 19, `make signoff` from a clean checkout of c34771f (the
+  checkout moved to 9e184f3 before the top's stages, which changes only the ECO stage's sizing step, the
+  testbench and the top's sign-off configuration), built the lane of c34771f, which fails lane sign-off
+  16 (setup -17.3 ps and static drop 0.578%, both mended by 1142695), and a top on it that ended global
+  routing with no overflow only in its 30th round (863,447 um of wire) and stood at -37.7 ps of setup
+  after the tree, on the merges' loop through the lanes' heads. Top route 20 (the lane of 1142695 and the
+  trunk of db370f9, a top of its own up to global routing) stood at -25.3 ps after the tree on the same
+  loop.
+- **Layout of record: top route 16** (RTL de06121, `make signoff` from a clean checkout of ba72ffd, the
+  ECO stage of e53e81e and 0afc907, 8 threads): lane sign-off 14 PASS, top sign-off 33 OPEN with only the
+  two drop rows, which are faults of the analysis. Its flat timing and gate-level four-state run fail.
+  Its figures below are of that RTL.
 
 | Level | Run | Result |
 |---|---|---|
-| `kvs_lane` | lane sign-off 14 (`make signoff`, top route 16's build) | SIGNOFF PASS (setup +19.0 ps, hold +1.1 ps) |
-| `kvs_top` | top sign-off 33 | SIGNOFF OPEN: 29 checks pass, the drop rows open (setup +4.5 ps, hold +3.3 ps) |
-| Own checks | `make own-checks` | scan shift, cell list, Vt mix, floorplan, drop at the lanes' pins, views, RTL four-state and the reset proof pass; flat timing and the gate-level four-state run fail |
+| `kvs_lane` of HEAD | lane sign-off 18 (lane of 1142695, 6 threads) | SIGNOFF PASS (setup +20.6 ps, hold +4.8 ps, drop 0.20% and 0.24%) |
+| `kvs_lane` of c34771f | lane sign-off 16 (top route 19's build) | SIGNOFF FAIL (setup -17.3 ps, drop 0.578% and 0.514%) |
+| `kvs_lane` of de06121 | lane sign-off 14 (top route 16's build) | SIGNOFF PASS (setup +19.0 ps, hold +1.1 ps) |
+| `kvs_top` of de06121 | top sign-off 33 (top route 16) | SIGNOFF OPEN: 29 checks pass, the drop rows open (setup +4.5 ps, hold +3.3 ps) |
+| Own checks of de06121 | `make own-checks` (top route 16) | scan shift, cell list, Vt mix, floorplan, drop at the lanes' pins, views, RTL four-state and the reset proof pass; flat timing and the gate-level four-state run fail |
 
 Each open item stands in `signoff/pending` with its figure:
 
 | Pending row | Figure | Limit |
 |---|---|---|
-| `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool); 1.25% at worst elsewhere | 1.5% |
-| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row; 0.97% at worst elsewhere | 1.5% |
-| `flat_timing` | setup -5.21 ps (6 endpoints, `page2_tvalid` and `page3_tvalid` into the lanes), test-mode hold -16.50 ps at `page*_tready`; skew 91.1 ps, insertion 552.0 ps and func hold met | 0, 0 |
-| `xprop_gate` | the gate-level four-state run turns X 11 cycles after the pages start; the cause is the cell models' pessimism at one register, whose reset `make xprop-gate-resets` proves | no X |
+| `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool); 1.25% at worst elsewhere (top route 16) | 1.5% |
+| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row; 0.97% at worst elsewhere (top route 16) | 1.5% |
+| `flat_timing` | top route 16: setup -5.21 ps (6 endpoints, `page2_tvalid` and `page3_tvalid` into the lanes), test-mode hold -16.50 ps at `page*_tready`; skew 91.1 ps, insertion 552.0 ps and func hold met. No flat timing of HEAD | 0, 0 |
+| `xprop_gate` | top route 16: the gate-level four-state run turns X 11 cycles after the pages start, through the cell models' pessimism at one register, whose reset `make xprop-gate-resets` proves. No final netlist of HEAD has been run | no X |
+| `page_tready_reference` | the top's sign-off judges `page*_tready` in shift and capture from the mean arrival, while the constraints count it from the `core_clk` pin in every mode | from the pin |
 
 `make lane-feed-drop`, the project's drop analysis with each lane's current spread along its stripes,
-stands in for the lumped rows and passes (0.545% on VDD and 0.919% on VSS at the lanes' pins).
+stands in for the lumped rows and passes on top route 16 (0.545% on VDD and 0.919% on VSS at the lanes'
+pins).
 
 ### Open items
 
-- No full build of HEAD. Top route 18 ran every change of HEAD but the lane's repair margins and the
-  sizing step's retry after DRT-1231 (no access point at `u_out_stream.out_tdata[161]`'s SE pin, which the
-  step does not touch; its cause is not found). Next: `make signoff` from a clean checkout.
-- Flat timing of the layout of record fails on two page inputs (-5.21 ps) and on `page*_tready` in the
-  test modes (-16.50 ps). Both came from the trunk, which put the top's registers 27.4 ps before the
-  lanes' at SS (design review, R29), and from the test modes' reference of `page*_tready` (R22); HEAD
-  changes both. On top route 18 the page inputs are no longer among the flat failures, but the ECO stage's
-  flat rounds end at -8.52 ps on the merges' loop through the lanes' heads (a lane's head-valid register
-  into a merge's compare register, and a compare register into a lane's head clock gate), before the
-  sizing step; that loop now binds.
-- The gate-level four-state run of the layout of record fails through the cell models' pessimism at one
-  register (proven by the reset proof). With the lanes' reset gates (HEAD) it passes on top route 18's
-  routed netlists (the top before its ECO stage), but no final netlist of HEAD has been run.
-- Hold inside the lane is thin: +1.1 ps at FF into a table memory (lane sign-off 14); +6.3 ps on the lane
-  of HEAD (a 6-thread build).
+- No full build of HEAD. Next: `make signoff` from a clean checkout (about 3.5 hours at 8 threads).
+- The merges' loop through the lanes' heads binds the top: a lane's `head_valid` or `queue_empty` into a
+  merge's `lower_first` register, and `lower_first` into a lane's head clock gate. After the tree it
+  read -37.7 ps in top route 19 and -25.3 ps in top route 20 (+13.9 ps in top route 18). The lanes'
+  views put `head_valid[3]` 424 to 436 ps after the lane's clock pin on the lane of c34771f and 464 to
+  470 ps on the lane of 1142695 (`queue_empty[3]` 420 to 430 and 473 to 486 ps), at SS.
+- `page*_tready` in shift and capture: an entry of the top's sign-off configuration with
+  `against = "pin"` for those modes fails sign-off's lock check ("files that are not locked set
+  timing.port.against, which moves the locked budgets"), and the locked limits bind the pin in `func`
+  only. The row `page_tready_reference` stands for it.
+- The gate-level four-state run and flat timing have no result on HEAD's netlists.
+- Hold inside the lane stays thin: +4.8 ps at FF in lane sign-off 18.
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 and 15) and
-"Top placement, clock tree and routing" (top routes 16, 17 and 18).
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 18),
+"Top placement, clock tree and routing" (top routes 16 to 20) and "Testbench, coverage and mutants".
 
 ## Targets and results
 
+Lane figures are those of lane sign-off 18 (the lane of HEAD). Top and flat figures are those of top route
+16, the layout of record, whose RTL predates HEAD's mends.
+
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +19.0 ps, hold +1.1 ps | lane sign-off 14 | met |
+| `core_clk` period, lane | 937 ps | setup +20.6 ps, hold +4.8 ps | lane sign-off 18 | met |
 | `core_clk` period, top | 937 ps | setup +4.5 ps, hold +3.3 ps; flat timing -5.21 ps setup, -16.50 ps hold (test modes) | top sign-off 33, flat | met in sign-off, missed in flat timing |
 | `dma_clk` period | 1,250 ps | met, +173.6 ps in flat timing at SS | top sign-off 33, flat | met |
 | `page_tready` from the clock pin | 534 ps | setup +18.2 to +23.2 ps | top sign-off 33 | met |
 | Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass (`page*_tready` in the test modes +7.5 ps of hold) | top sign-off 33 | met |
 | Core insertion delay | at most 595 ps | 552.0 ps in the lanes, 518.8 ps at the top (SS) | flat | met |
 | Core skew, lanes and top | at most 100 ps | 91.1 ps (SS) with the four port registers left out, 168.8 ps with them | flat | met |
-| Port-register skew | 5% of the period | lane 29.9 ps (limit 46.9) | lane sign-off 14 | met |
-| Clock-pin slew at TT | at most 60 ps | lane 30.8 ps | lane sign-off 14 | met |
-| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 14, top sign-off 33 | met |
-| SLVT share | at most 35% per level | lane 15.1%, top 25.7% | `make checks-final` | met |
-| Approved cell list | no barred master | both final netlists pass | `make checks-final` | met |
-| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 14, top sign-off 33 | met |
-| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 14, top sign-off 33 | met |
-| Static IR drop | 0.5% lane, 1.5% top | top 5.01% and 2.96% on the lumped rows | top sign-off 33 | open (tool) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 14, top sign-off 33 | met |
-| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 720 and 721, top 28 chains, shift simulation passes | `make scan-sim` | met |
-| Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload | met |
-| Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate | met |
-| Power | none set | 133.6 mW at TT on the workload | top sign-off 33 | measured |
-| Cells | about 112,000 | 109,223 after synthesis (4 x 20,681 + 26,499) | synthesis | see the specification |
+| Port-register skew | 5% of the period | lane 19.6 ps (limit 46.9) | lane sign-off 18 | met |
+| Clock-pin slew at TT | at most 60 ps | lane 41.9 ps | lane sign-off 18 | met |
+| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 18, top sign-off 33 | met |
+| SLVT share | at most 35% per level | lane 15.1%, top 25.7% | `make checks-final` (top route 16) | met |
+| Approved cell list | no barred master | both final netlists pass | `make checks-final` (top route 16) | met |
+| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 18, top sign-off 33 | met |
+| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 18, top sign-off 33 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.20% and 0.24%; top 5.01% and 2.96% on the lumped rows | lane sign-off 18, top sign-off 33 | lane met, top open (tool) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 18, top sign-off 33 | met |
+| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 720 and 721, top 28 chains, shift simulation passes | `make scan-sim` (top route 16) | met |
+| Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload (lane sign-off 18) | met |
+| Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate (lane sign-off 18) | met |
+| Power | none set | lane 27.7 mW at TT on the workload; top 133.6 mW | lane sign-off 18, top sign-off 33 | measured |
+| Cells | about 112,000 | 113,021 after synthesis at HEAD (4 x 21,629 + 26,505) | synthesis (lane sign-off 18, top route 20) | see the specification |
 
 ## Release 1.0
 
