@@ -35,7 +35,29 @@ clean checkout of commit fbc045c, with the testbench of commit ee89493.
      - 19 of 20
      - lane sign-offs 7 and 8, top sign-offs 13 and 15 to 26
 
-Each level keeps its first draw of mutants.
+Each level keeps its first draw of mutants, except where the RTL under a mutant changed.
+
+After the two RTL mends (commits c34771f and 1142695), ``signoff run --only lock,design,bench,coverage,mutants``
+on the RTL of 1142695 with the testbench of commit f0f36fa, at each level in a folder of its own, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Line coverage
+     - 100% (362 of 362)
+     - 100% (623 of 623)
+   * - Branch coverage
+     - 99.4% (172 of 173)
+     - 98.6% (276 of 280)
+   * - Mutants caught, whole design
+     - 28 of 30 (2 set aside)
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20 (1 proved equivalent, 1 set aside)
 
 Tests added for survivors
 -------------------------
@@ -46,6 +68,17 @@ page running past 16 KiB counts one error, and that pages with one to four good 
 value send exactly the good ones. The refill run checks that a partition whose entries are all queued is
 passed by at most 12 (P - 1) beats of other partitions while match writes compete for the queue memory.
 It catches ``last_read`` updated without a read (241 to 283 beats against 5).
+
+The mends came with the runs ``reset_sequence`` (a DMA reset then a core reset, and a core reset then a
+DMA reset, 10, 25 and 45 ns apart behind a stopped host) and ``malformed_progress`` (a malformed record
+with a whole key of fifteen 0xFF bytes between two good records of one lane, against a neighbour's
+record between them in key order, on every lane pair), which fail on the RTL before the mends. The new
+progress logic first left five survivors (``record_pending`` never set, a bit of the bound's and of the
+step's key stuck at 0, and the enable's step or clear term forced), which ``progress_rise`` and two more
+cases of ``malformed_progress`` now catch: the progress key must reach the last well-formed record's key
+and the oldest waiting match's key so that a neighbour's entry just below it leaves within 2,000 cycles,
+and a malformed key must not reach the merges in the one cycle after its close. The three runs share one
+bench run, since sign-off allows 12.
 
 Survivors
 ---------
