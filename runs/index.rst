@@ -505,12 +505,12 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 3,586
    * - lane sign-off 16 and top route 19, ``make signoff`` from a clean checkout of commit c34771f (the two mends), moved to 9e184f3 before the top's stages
      - c34771f
-     - lane: SIGNOFF FAIL (setup, static drop, record); top: see the run record
-     - lane -17.3; top -37.7 after the tree
+     - lane: SIGNOFF FAIL (setup, static drop, record); top: stopped in detailed routing
+     - lane -17.3; top -37.7 after the tree, +27.4 after the repair at global route
      - top -859.4 after the tree
-     - lane +8.6; top +15.0 after the tree
+     - lane +8.6; top +15.0 after the tree and after global route
      - 0 after 30 extra rounds (863,447 um)
-     - see the run record
+     - 14,815 after three rounds of detailed route
      - lane 3,794
    * - lane sign-offs 17 and 18, the lane of commit 1142695, 6 threads, a build folder of its own
      - 1142695
@@ -523,11 +523,11 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 3,821
    * - top route 20, on the lane of 1142695 with the trunk of db370f9, up to global routing
      - 1142695
-     - see the run record
-     - -25.3 after the tree
-     - see the run record
-     - +15.0 after the tree
-     - see the run record
+     - global route
+     - -25.3 after the tree, +5.7 after the repair at global route
+     - not measured
+     - +15.0 after the tree and after global route
+     - 0 after 23 extra rounds (856,544 um)
      - not routed
      - not measured
 
