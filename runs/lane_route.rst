@@ -332,3 +332,27 @@ The worst drop is now 1.41 mV on VDD at ``clkbuf_3_0__f_core_clk_regs`` (37.69, 
 at a delay buffer of the locator memory's clock (62.26, 68.04). The mutant draw of this run is that of
 the testbench of commit 1142695; the survivors in the new logic got tests in commit f0f36fa (testbench
 run record).
+
+Lane sign-off 19: a tighter budget for head_valid, failed on port-register skew
+-------------------------------------------------------------------------------
+
+Top routes 19 and 20 read the merges' loop through the lanes' ``head_valid`` as their worst setup after
+the tree (top run record), and the lane's slow view of 1142695 puts ``head_valid`` 454 to 517 ps after
+its clock pin. The lane's constraints gave that port 40% of the period at the top, which the lane met
+without effort. Commit d42978b asked for the port within a quarter of the period after the mean arrival.
+``make final-lane THREADS=6 NUM_CORES=6`` from a clean checkout of d42978b, in a build folder of its own,
+placed the lane at +13.8 ps, and lane sign-off 19 passed every check but one:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 15 items passed, 377 s
+           fail port_skew/func/SS/core_clk: 0.053122 ns (at most 0.04685), u_queue/g_partition[0].head[150]$_DFF_P_/CLK at 0.2427, mean 0.2958; 160 of 1429 port registers over
+   SIGNOFF FAIL kvs_lane (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The budget did what it was for. The slow view puts ``head_valid[0]`` to ``head_valid[3]`` 398 to 413 ps
+after the clock pin (454 to 517 ps before), setup +17.0 ps and hold +10.9 ps. But placement pulled the
+queue's head registers toward the north pins, where the lane's clock pin also stands, and 160 of the
+lane's 1,429 port registers took a branch of the tree up to 53 ps shorter than the port registers' mean.
+The balanced registers' late insertion spread from 226.5 to 271.4 ps to 210.3 to 298.0 ps. Commit
+86b662d takes the budget back, so the lane of HEAD is again the lane of lane sign-off 18. A budget for
+``head_valid`` needs the head registers' clock held to the port registers' mean as well.
