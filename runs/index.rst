@@ -530,6 +530,15 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 0 after 23 extra rounds (856,544 um)
      - not routed
      - not measured
+   * - lane sign-off 19, the lane of commit d42978b (``head_valid`` within a quarter of the period), 6 threads, a build folder of its own; taken back by 86b662d
+     - 1142695
+     - lane sign-off: SIGNOFF FAIL (port-register skew 53.1 ps against 46.85)
+     - +17.0
+     - 0
+     - +10.9
+     - 0
+     - DRC, LVS and routing clean
+     - 3,849
 
 .. toctree::
 
