@@ -28,11 +28,12 @@ HEAD. No build of both levels at HEAD has reached sign-off.
 - **Top of HEAD: not routed.** Top route 19, `make signoff` from a clean checkout of c34771f (the
   checkout moved to 9e184f3 before the top's stages, which changes only the ECO stage's sizing step, the
   testbench and the top's sign-off configuration), built the lane of c34771f, which fails lane sign-off
-  16 (setup -17.3 ps and static drop 0.578%, both mended by 1142695), and a top on it that ended global
-  routing with no overflow only in its 30th round (863,447 um of wire) and stood at -37.7 ps of setup
-  after the tree, on the merges' loop through the lanes' heads. Top route 20 (the lane of 1142695 and the
-  trunk of db370f9, a top of its own up to global routing) stood at -25.3 ps after the tree on the same
-  loop.
+  16 (setup -17.3 ps and static drop 0.578%, both mended by 1142695), and a top on it: -37.7 ps of setup
+  after the tree on the merges' loop through the lanes' heads, no overflow only after the 30th round of
+  global routing (863,447 um of wire), +27.4 ps after the repair there, and a detailed route that did not
+  converge (14,815 violations after three rounds), where it was stopped. Top route 20 (the lane of
+  1142695 and the trunk of db370f9, a top of its own up to global routing) read -25.3 ps after the tree on
+  the same loop, and +5.7 ps after the repair at global routing (no overflow after 23 rounds).
 - **Layout of record: top route 16** (RTL de06121, `make signoff` from a clean checkout of ba72ffd, the
   ECO stage of e53e81e and 0afc907, 8 threads): lane sign-off 14 PASS, top sign-off 33 OPEN with only the
   two drop rows, which are faults of the analysis. Its flat timing and gate-level four-state run fail.
@@ -63,11 +64,17 @@ pins).
 ### Open items
 
 - No full build of HEAD. Next: `make signoff` from a clean checkout (about 3.5 hours at 8 threads).
-- The merges' loop through the lanes' heads binds the top: a lane's `head_valid` or `queue_empty` into a
-  merge's `lower_first` register, and `lower_first` into a lane's head clock gate. After the tree it
-  read -37.7 ps in top route 19 and -25.3 ps in top route 20 (+13.9 ps in top route 18). The lanes'
-  views put `head_valid[3]` 424 to 436 ps after the lane's clock pin on the lane of c34771f and 464 to
-  470 ps on the lane of 1142695 (`queue_empty[3]` 420 to 430 and 473 to 486 ps), at SS.
+- The merges' loop through the lanes' heads binds the top: a lane's `head_valid` into a merge's
+  `lower_first` register, and `lower_first` into a lane's head clock gate. After the tree it read
+  -37.7 ps in top route 19 and -25.3 ps in top route 20 (+13.9 ps in top route 18); from the lane's port
+  the top's head-bus buffering and compares took 657 to 688 ps. The lane of 1142695 puts `head_valid`
+  454 to 517 ps after its clock pin (slow view). A budget of a quarter of the period for that port
+  (commit d42978b, lane sign-off 19) brought it to 398 to 413 ps but pulled the head registers onto a
+  shorter branch of the lane's tree, and the port-register skew failed (53.1 ps against 46.85), so
+  86b662d took it back. Next: hold the head registers' clock to the port registers' mean with such a
+  budget, or shorten the top's side of the loop.
+- The sizing step's new session after DRT-1231 (dbfea85) has not run: no top of this build reached the
+  ECO stage.
 - `page*_tready` in shift and capture: an entry of the top's sign-off configuration with
   `against = "pin"` for those modes fails sign-off's lock check ("files that are not locked set
   timing.port.against, which moves the locked budgets"), and the locked limits bind the pin in `func`
@@ -75,7 +82,7 @@ pins).
 - The gate-level four-state run and flat timing have no result on HEAD's netlists.
 - Hold inside the lane stays thin: +4.8 ps at FF in lane sign-off 18.
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 18),
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 19),
 "Top placement, clock tree and routing" (top routes 16 to 20) and "Testbench, coverage and mutants".
 
 ## Targets and results
