@@ -539,6 +539,15 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 0
      - DRC, LVS and routing clean
      - 3,849
+   * - top route 21, on the lane of d42978b (lane sign-off 19), up to the clock tree
+     - 1142695
+     - clock tree
+     - +40.0 after the tree
+     - not measured
+     - +12.9 after the tree
+     - not routed
+     - not routed
+     - not measured
 
 .. toctree::
 

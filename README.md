@@ -71,8 +71,9 @@ pins).
   454 to 517 ps after its clock pin (slow view). A budget of a quarter of the period for that port
   (commit d42978b, lane sign-off 19) brought it to 398 to 413 ps but pulled the head registers onto a
   shorter branch of the lane's tree, and the port-register skew failed (53.1 ps against 46.85), so
-  86b662d took it back. Next: hold the head registers' clock to the port registers' mean with such a
-  budget, or shorten the top's side of the loop.
+  86b662d took it back. A top on that lane (top route 21, up to the clock tree) read +40.0 ps after the
+  tree, so the budget is the lever. Next: keep it and hold the head registers' clock to the port
+  registers' mean in the lane's tree.
 - The sizing step's new session after DRT-1231 (dbfea85) has not run: no top of this build reached the
   ECO stage.
 - `page*_tready` in shift and capture: an entry of the top's sign-off configuration with
@@ -83,7 +84,7 @@ pins).
 - Hold inside the lane stays thin: +4.8 ps at FF in lane sign-off 18.
 
 The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 19),
-"Top placement, clock tree and routing" (top routes 16 to 20) and "Testbench, coverage and mutants".
+"Top placement, clock tree and routing" (top routes 16 to 21) and "Testbench, coverage and mutants".
 
 ## Targets and results
 
