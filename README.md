@@ -146,6 +146,11 @@ after installing pytest:
     make function
     make ci floorplan-check-lane
 
+`eco/top_route_16/` holds the ECO stage's sizing and hold step and its constraints for `page*_tready`
+as they made top route 16, the layout of record. They run at commit 0afc907, where they stood at
+`flow/kvs_top/size_eco.tcl` and `constraints/kvs_top/eco.sdc`. The flow of HEAD no longer needs them,
+since `page*_tready` counts from the pin in every mode, and neither the build nor CI reads them.
+
 `make signoff` builds both levels to GDS from a clean checkout, runs `signoff run` at the lane and then
 at the top, and then the project's own checks. It takes about 3 hours and runs outside CI. The stages,
 the own checks and their self-tests are described in the Shufflet-KVS build flow.
