@@ -36,9 +36,12 @@ set_output_delay -clock core_clk -max 610 [get_ports page_tready]
 set_output_delay -clock core_clk -min 0 [get_ports page_tready]
 
 # merge loop, first cycle
-# the top's wire, 132-bit compares and setup take 40% of the period
+# the top's wire, 132-bit compares and setup take 40% of the period. head_valid selects every
+# compare's operands, and at the top its buffer tree and the compares took 657 to 688 ps after the
+# lane's port (top routes 19 and 20), so the lane delivers it within a quarter of the period
 set merge_outputs [get_ports {head_entry[*] head_valid[*] queue_empty[*] progress_key[*] progress_length[*] progress_done}]
 set_output_delay {*}$core -max [expr {0.40 * $period}] $merge_outputs
+set_output_delay {*}$core -max [expr {0.75 * $period}] [get_ports {head_valid[*]}]
 set_output_delay {*}$core -min 0 $merge_outputs
 
 # merge loop, second cycle
