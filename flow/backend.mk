@@ -22,7 +22,7 @@ final-top: $(TOP)/final.gds
 
 # $(1) level, $(2) level's build folder
 define backend_rules
-$(2)/6_cts.odb: $(2)/5_place.odb $(BACKEND_COMMON) flow/$(1)/backend.mk constraints/$(1)/flow.sdc constraints/$(1)/interface.sdc $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/port_registers.tcl flow/$(1)/clock_trunk.tcl flow/$(1)/test_mode.tcl flow/$(1)/hold_pass.tcl)
+$(2)/6_cts.odb: $(2)/5_place.odb $(BACKEND_COMMON) flow/$(1)/backend.mk constraints/$(1)/flow.sdc constraints/$(1)/interface.sdc $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/gate_balance.tcl flow/$(1)/port_registers.tcl flow/$(1)/clock_trunk.tcl flow/$(1)/test_mode.tcl flow/$(1)/hold_pass.tcl)
 	mkdir -p $(call ORFS_RESULTS,$(1))
 	cp $(2)/5_place.odb $(call ORFS_RESULTS,$(1))/3_place.odb
 	echo "source $(PROJECT_HOME)/constraints/$(1)/flow.sdc" > $(call ORFS_RESULTS,$(1))/3_place.sdc

@@ -38,6 +38,9 @@ foreach register $registers {
 }
 global_connect
 
+source $::env(PROJECT_HOME)/flow/kvs_lane/gate_balance.tcl
+global_connect
+
 source $::env(PROJECT_HOME)/flow/common/post_cts.tcl
 
 # latency of the early branch against the tree
