@@ -134,7 +134,105 @@ foreach name $candidates {
 }
 size_eco_report "after [dict size $resized] resized cells"
 
-if {[dict size $resized]} {
+# electrical
+# eco.tcl gives the driver of each pin over its slew or capacitance limit the SLVT flavor; a pin still
+# over behind an SLVT driver stays over (top route 22: seven pins 2 to 11 ps over Liberty's 320 ps at
+# SS, which sign-off's electrical check failed). Its driver takes the next larger size, up to twice,
+# kept only if the pin's slew falls, and the worst setup and hold of the top stay at or above the
+# lesser of their values before and the margins above
+proc size_eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc size_eco_slew {pin} {
+  return [get_property $pin slew_max]
+}
+set electrical 0
+# a pin behind a lane's port cannot take a larger driver; its net gets a buffer beside the port in the
+# routing step below
+set buffered_nets {}
+set buffer_master BUFx4_ASAP7_75t_SL
+for {set round 1} {$round <= 2} {incr round} {
+  set pins [size_eco_violators]
+  puts "size eco: electrical round $round: [llength $pins] pins over a slew or capacitance limit"
+  if {![llength $pins]} break
+  set round_drivers {}
+  foreach pin_name $pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet $pin_name]
+    }
+    if {[llength $pin] != 1} {
+      puts "size eco: electrical: $pin_name not found"
+      continue
+    }
+    set driver $pin
+    if {[get_property $pin direction] ne "output"} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+      puts "size eco: electrical: $pin_name: no driver cell of the top"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master eq "kvs_lane"} {
+      set net_name [get_full_name [get_nets -of_objects $driver]]
+      if {$round == 1 && [lsearch -exact $buffered_nets $net_name] < 0} {
+        lappend buffered_nets $net_name
+        puts "size eco: electrical: $pin_name: driven by the lane's port [get_full_name $driver], a buffer goes in beside it"
+      }
+      continue
+    }
+    if {![$cell is_leaf] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+      puts "size eco: electrical: $pin_name: driven by [get_full_name $driver] ($master), not sized here"
+      continue
+    }
+    if {[lsearch -exact $round_drivers [get_name $cell]] >= 0} continue
+    lappend round_drivers [get_name $cell]
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      puts "size eco: electrical: $pin_name: [get_name $cell] $master has no larger size"
+      continue
+    }
+    set slew_before [size_eco_slew $pin]
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    set slew_after [size_eco_slew $pin]
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set name [get_name $cell]
+    if {$slew_after < $slew_before && $setup_after >= min($setup_before, $margin)
+        && $hold_after >= min($hold_before, $hold_floor)} {
+      if {[dict exists $resized $name]} {
+        dict set resized $name "[lindex [dict get $resized $name] 0] $bigger"
+      } else {
+        dict set resized $name "$master $bigger"
+      }
+      incr electrical
+      puts [format "size eco: electrical: %s: %s %s to %s, slew %.1f to %.1f ps, worst setup %.1f ps, worst hold %.1f ps, kept" \
+        $pin_name $name $master $bigger $slew_before $slew_after $setup_after $hold_after]
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts [format "size eco: electrical: %s: %s %s to %s, slew %.1f to %.1f ps, worst setup %.1f ps, worst hold %.1f ps, undone" \
+        $pin_name $name $master $bigger $slew_before $slew_after $setup_after $hold_after]
+    }
+  }
+}
+set left [size_eco_violators]
+puts "size eco: $electrical drivers resized for slew or capacitance, [llength $buffered_nets] nets behind a lane's port to buffer, [llength $left] pins over before those buffers[expr {[llength $left] ? ": [join [lrange $left 0 9] {, }]" : ""}]"
+size_eco_report "after the electrical step"
+
+if {[dict size $resized] || [llength $buffered_nets]} {
   # The sizes were chosen on the routed database as it stands. They are undone and made again inside
   # the incremental route, so that it knows which nets changed
   dict for {name change} $resized {
@@ -157,6 +255,55 @@ if {[dict size $resized]} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $change 1]]
     lappend moved $inst
     dict set before $name [$inst getLocation]
+  }
+  # a buffer beside the lane's port, 1.5 um outside the lane, drives the net's loads at the top
+  set setup_before_buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before_buffers [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set index 0
+  foreach net_name $buffered_nets {
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set iterm [sta::sta_to_db_pin $driver]
+    set box [$iterm getBBox]
+    set lane_box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box yMax] >= [$lane_box yMax]} {
+      set y [expr {[$lane_box yMax] / double($dbu) + 1.5}]
+    } elseif {[$box yMin] <= [$lane_box yMin]} {
+      set y [expr {[$lane_box yMin] / double($dbu) - 1.5}]
+    }
+    set slew_before 0.0
+    foreach load $loads {
+      set slew_before [expr {max($slew_before, [size_eco_slew $load])}]
+    }
+    set name "eco_port_buffer_[incr index]"
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_master] 0] -net $net -load_pins $loads \
+      -location [list $x $y] -buffer_name $name -net_name "${name}_net"]
+    set inst [expr {$buffer eq "" ? "NULL" : [sta::sta_to_db_inst $buffer]}]
+    if {$inst eq "NULL"} {
+      puts "SIZE ECO FAIL: buffer $name was not inserted on $net_name"
+      exit 1
+    }
+    set slew_after 0.0
+    foreach load $loads {
+      set slew_after [expr {max($slew_after, [size_eco_slew $load])}]
+    }
+    puts [format "size eco: electrical: %s: %s at (%.1f, %.1f) drives %d loads, worst load slew %.1f to %.1f ps" \
+      $net_name [$inst getName] $x $y [llength $loads] $slew_before $slew_after]
+    lappend moved $inst
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  if {[llength $buffered_nets]} {
+    set setup_after_buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after_buffers [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "size eco: after %d port buffers: worst setup %.1f ps, worst hold %.1f ps" \
+      [llength $buffered_nets] $setup_after_buffers $hold_after_buffers]
+    if {$setup_after_buffers < min($setup_before_buffers, $margin) || $hold_after_buffers < min($hold_before_buffers, $hold_floor)} {
+      puts "SIZE ECO FAIL: the port buffers cost setup or hold"
+      exit 1
+    }
   }
 
   # legal sites for the resized cells alone: every other placed cell is locked meanwhile
