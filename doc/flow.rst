@@ -90,6 +90,10 @@ Stages
      -
      - ``make bumps-top``
 
+In the lane, the clock-tree stage moves the ``page_tready`` port register onto its early branch
+(``flow/kvs_lane/post_cts.tcl``) and holds each clock gate's subtree within 20 ps of the registers' mean
+arrival with buffers at the gate's output (``flow/kvs_lane/gate_balance.tcl``) before its repairs.
+
 At the top, the clock-tree stage buffers the static ``test_mode`` net (``flow/kvs_top/test_mode.tcl``),
 builds the project's own ``core_clk`` trunk around the tree builder's register branch
 (``flow/kvs_top/clock_trunk.tcl``) and then fixes the clock network in place. The global route is

@@ -145,6 +145,13 @@ cycle therefore crosses the lane boundary twice, and the lane's constraints spli
 decision, the wire back to the lane and the head register's load enable. The split is set from the top's
 first placement.
 
+In the first cycle the lane's constraints give its head outputs 40% of the period at the top, except
+``head_valid``, which selects every compare's operands and must leave the lane within a quarter of the
+period after the mean clock arrival. At the top the head bus's buffering and the compares take about
+660 to 690 ps after the lane's ``head_valid`` port (top routes 19 and 20), so the lane's part decides
+whether the loop closes: with ``head_valid`` 453 to 508 ps after the lane's clock pin the top read
+-25.3 ps after its tree (top route 20), and with 399 to 413 ps +39.9 ps (top route 22).
+
 Memories
 --------
 
@@ -554,6 +561,14 @@ top's by 506.8 ps, with 84.5 ps of skew (top route 12, the layout of record befo
 and 70.4 ps). An earlier view that carried about 42 ps of the input driver
 on the clock had put the top's registers 12 ps after the lanes' (547.2 ps, 87.7 ps of skew, top
 route 9).
+
+Inside a lane the stock tree builder builds one subtree behind each clock gate and balances the
+subtrees on its own estimate of the delays. Measured after the tree, that estimate can leave a whole
+subtree early: behind partition 0's head gate, 192 port registers sat about 52 ps before the lane's mean
+arrival at SS (lane sign-off 19), over the port-register skew limit of 5% of the period. The lane's flow
+therefore measures each gate's subtree against the mean of all its registers after the tree
+(``flow/kvs_lane/gate_balance.tcl``) and puts clock buffers at the output of a gate whose subtree lies
+more than 20 ps early, one at a time, until it lies within 20 ps. It never moves a subtree past the mean.
 
 Budget of ``page_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
