@@ -210,11 +210,11 @@ buffers apart from the lane's tree. The design specification derives the budget 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of top route 16, the layout of record, built by ``make signoff`` from a clean
-checkout of commit ba72ffd with the ECO stage of commit e53e81e. The insertion and skew come from flat
+The figures are those of top route 22, the layout of record (the lane of commit 3ef42c4, the top built
+by ``make signoff`` at 3ef42c4 and its ECO stage again at dfb105e). The insertion and skew come from flat
 timing of its netlists and sign-off SPEF, and the mean arrivals, port-register skew, slew and
-``page_tready`` from the clocks and timing checks of top sign-off 33 on the same layout. Each lane clocks
-its ``page_tready`` port register from the early branch, at 383.3 to 388.2 ps at SS.
+``page_tready`` from the clocks and timing checks of top sign-off 35 on the same layout. Each lane clocks
+its ``page_tready`` port register from the early branch, at 329.5 to 332.0 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -226,63 +226,62 @@ its ``page_tready`` port register from the early branch, at 383.3 to 388.2 ps at
      - Limit
      - Run
    * - ``core_clk`` insertion, latest lane register
-     - 552.0 ps
-     - 368.2 ps
+     - 539.6 ps
+     - 351.4 ps
      - 595 ps
-     - top route 16
+     - top route 22
    * - ``core_clk`` insertion, latest register of the top
-     - 518.8 ps
-     - 322.1 ps
+     - 556.7 ps
+     - 338.8 ps
      - 595 ps
-     - top route 16
+     - top route 22
    * - ``core_clk`` skew over the lanes and the top, port registers left out
-     - 91.1 ps
-     - 73.7 ps
+     - 84.8 ps
+     - 51.4 ps
      - 100 ps
-     - top route 16
+     - top route 22
    * - ``core_clk`` skew with the four port registers
-     - 168.8 ps
-     - 101.6 ps
+     - 183.7 ps
+     - 94.2 ps
      -
-     - top route 16
+     - top route 22
    * - ``core_clk`` mean arrival at the port registers
-     - 460.5 ps
-     - 291.1 ps
+     - 484.3 ps
+     - 305.1 ps
      -
-     - top sign-off 33
+     - top sign-off 35
    * - ``dma_clk`` mean arrival at the port registers
-     - 216.2 ps
-     - 119.4 ps
+     - 212.5 ps
+     - 117.0 ps
      -
-     - top sign-off 33
+     - top sign-off 35
    * - Port-register skew, ``core_clk``
-     - 7.1 ps
-     - 4.9 ps
+     - 11.3 ps
+     - 7.2 ps
      - 46.9 ps
-     - top sign-off 33
+     - top sign-off 35
    * - Port-register skew, ``dma_clk``
-     - 19.3 ps
-     - 12.0 ps
+     - 16.7 ps
+     - 11.7 ps
      - 62.5 ps
-     - top sign-off 33
+     - top sign-off 35
    * - Clock-pin slew at TT
-     - 49.6 ps
+     - 36.0 ps
      -
      - 60 ps
-     - top sign-off 33
+     - top sign-off 35
    * - ``pageN_tready`` setup from the edge at the pin
-     - +18.2 to +23.2 ps
-     - not measured
+     - +57.8 ps (worst of the four)
+     - +220.5 ps
      - 534 ps
-     - top sign-off 33
+     - top sign-off 35
 
 The top's trunk balances its registers to the lanes' balanced tree: it aims at the lanes' clock pins plus
 the mean late insertion of the lanes' balanced registers, which the lane's slow view session writes
 (design review, R25 and R29). ``pageN_tready`` counts from the clock at the pin in every mode, shift and
-capture included (design review, R22): a receiver of the port is clocked from the pin. The figures in the
-table above are those of top route 16, the layout of record, which was built before both changes
-(commit c8b4ba4): its trunk put the top's registers about 27 ps before the lanes' at SS, and each
-``pageN_tready`` had a delay buffer for the test modes' hold from the mean arrival.
+capture included (design review, R22): a receiver of the port is clocked from the pin. Sign-off's sdc
+check reads the port against the mean arrival in shift and capture, where the locked limits place it
+([0.4843, 0.8593] ns at SS, a minimum at most 0 asked), and lists both modes as open items.
 
 Resets
 ------

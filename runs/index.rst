@@ -521,14 +521,14 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 0
      - DRC, LVS and routing clean
      - 3,821
-   * - top route 20, on the lane of 1142695 with the trunk of db370f9, up to global routing
+   * - top route 20, on the lane of 1142695 with the trunk of db370f9; routed later from its global route at d3d542c, stopped in the ECO stage
      - 1142695
-     - global route
-     - -25.3 after the tree, +5.7 after the repair at global route
+     - ECO stage (no top sign-off)
+     - -25.3 after the tree, +5.7 after the repair at global route, -14.8 after the ECO's sizing (flat -19.43)
      - not measured
      - +15.0 after the tree and after global route
      - 0 after 23 extra rounds (856,544 um)
-     - not routed
+     - 1 metal spacing violation after 30 rounds of detailed route; 0 after the sizing step's route
      - not measured
    * - lane sign-off 19, the lane of commit d42978b (``head_valid`` within a quarter of the period), 6 threads, a build folder of its own; taken back by 86b662d
      - 1142695
@@ -548,6 +548,24 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - not routed
      - not routed
      - not measured
+   * - lane sign-offs 20 and 21, the lane of commit 3ef42c4 (the budget of d42978b and the clock gates' subtrees held to the mean), 6 threads from the tree on
+     - 1142695
+     - lane sign-offs 20 and 21: SIGNOFF PASS
+     - +18.5
+     - 0
+     - +10.5
+     - 0
+     - DRC, LVS and routing clean
+     - 3,844
+   * - top route 22, ``make signoff THREADS=8`` at 3ef42c4 on that lane, then the ECO stage and later again at dfb105e (the layout of record)
+     - 1142695
+     - top sign-off 34: SIGNOFF FAIL (slew, test-mode ``page*_tready``, record); top sign-off 35: SIGNOFF OPEN (drop rows and test-mode ``page*_tready`` rows)
+     - +39.9 after the tree, +40.1 after the repair at global route; sign-off +4.8; flat +0.02
+     - 0
+     - +7.6 at FF in sign-off
+     - 0 after 23 extra rounds (833,652 um)
+     - 0 after 29 rounds of detailed route; DRC, LVS and routing clean in sign-off
+     - 3,976
 
 .. toctree::
 

@@ -356,3 +356,82 @@ lane's 1,429 port registers took a branch of the tree up to 53 ps shorter than t
 The balanced registers' late insertion spread from 226.5 to 271.4 ps to 210.3 to 298.0 ps. Commit
 86b662d takes the budget back, so the lane of HEAD is again the lane of lane sign-off 18. A budget for
 ``head_valid`` needs the head registers' clock held to the port registers' mean as well.
+
+Lane sign-off 20: the head_valid budget again, with the clock gates' subtrees held to the mean
+-----------------------------------------------------------------------------------------------
+
+A timing session of our own on lane sign-off 19's clock-tree database (SS, placement parasitics, every
+register's clock arrival against the mean of all 4,462) found the cause of its port-register skew in
+one subtree, not in placement toward the pins: every one of the 192 registers behind partition 0's head
+clock gate sat 49.8 to 54.2 ps before the mean, with 4 ps of spread inside the subtree. The tree's own
+latency balancing had inserted 17 delay buffers on its estimate of the delays and left that gate's
+subtree early; the next earliest gates' subtrees (a match-buffer entry, partition 0's next registers and
+partition 1's head and next registers) lay 17 to 36 ps before the mean.
+
+Commit 3ef42c4 adds ``flow/kvs_lane/gate_balance.tcl`` to the lane's step after the tree, before the
+repairs. For each clock gate with at least 8 registers behind it, it measures the subtree's mean arrival
+against the mean of all registers and, while the subtree lies more than 20 ps early, puts a BUFx4 (LVT)
+at the gate's output and measures again (at most four). It never moves a subtree past the mean. The
+same commit puts back the budget of d42978b (``head_valid`` within a quarter of the period).
+
+``make final-lane THREADS=6 NUM_CORES=6`` ran from the tree on, in a build folder that holds lane sign-off
+19's stages up to placement (the same RTL, constraints and flow up to that stage):
+
+.. code-block:: text
+
+   gate balance: u_match_buffer/g_entry\[0\].u_entry_gate/u_icg: 198 registers from 308.7 to 333.4 ps behind 1 buffers, mean of all 340.1 ps
+   gate balance: u_queue/g_partition\[0\].u_head_gate/u_icg: 192 registers from 287.1 to 337.3 ps behind 2 buffers, mean of all 342.3 ps
+   gate balance: u_queue/g_partition\[0\].u_next_gate/u_icg: 192 registers from 321.8 to 346.5 ps behind 1 buffers, mean of all 343.4 ps
+   gate balance: u_queue/g_partition\[1\].u_head_gate/u_icg: 192 registers from 321.7 to 346.4 ps behind 1 buffers, mean of all 344.4 ps
+   gate balance: u_queue/g_partition\[1\].u_next_gate/u_icg: 192 registers from 321.4 to 345.6 ps behind 1 buffers, mean of all 345.5 ps
+   gate balance: 6 buffers at 18 clock gates
+
+(These arrivals are the flow's own, with the flow's SDC and its margins, so they lie above sign-off's.)
+Lane sign-off 20 (``signoff run signoff/kvs_lane.toml`` on that build) gave SIGNOFF PASS with 29 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane sign-off 18 (1142695)
+     - Lane sign-off 19 (d42978b)
+     - Lane sign-off 20 (3ef42c4)
+   * - Setup / hold (ps)
+     - +20.6 / +4.8
+     - +17.0 / +10.9
+     - +18.5 / +10.5
+   * - Port-register skew, func SS (ps, limit 46.85)
+     - 19.6
+     - 53.1
+     - 18.5
+   * - Clock skew, SS (ps)
+     - 127.8
+     - 158.1
+     - 148.2
+   * - ``head_valid`` after the clock pin, slow view (ps)
+     - 453 to 508
+     - 398 to 413
+     - 399 to 413
+   * - Static drop, VDD / VSS (limit 0.5%)
+     - 0.202% / 0.235%
+     - 0.362% / 0.480%
+     - 0.359% / 0.476%
+   * - Power on the workload, TT (mW)
+     - 27.7
+     - 27.8
+     - 27.8
+   * - Cell area (um2)
+     - 3,821.1
+     - 3,848.6
+     - 3,843.7
+
+The drop is the weak figure of this lane: 3.33 mV (0.476%) on VSS and 2.51 mV on VDD, both at
+``u_queue/delaybuf_3_core_clk`` (62.26, 101.0), a delay buffer of the tree's own balancing, in the same
+column as lane sign-off 18's worst VSS node (62.26, 68.04), and lane sign-off 19 read the same node at
+0.480%. It passes, with 0.024% to spare; the budget, not the balancing, moved it.
+
+``make signoff THREADS=8`` for top route 22 then ran the lane's sign-off again on the same lane (lane
+sign-off 21, ``runs/lane_signoff_21.txt``): SIGNOFF PASS with 29 checks and lane sign-off 20's figures.
+Its figures went into ``runs/signoff.csv`` by ``signoff run signoff/kvs_lane.toml --only
+slack,power,routing,size,placement --record`` on the same build (those checks passed again). This lane is
+the lane of record.

@@ -10,110 +10,95 @@ macros and four partitions.
 
 <img src="doc/images/kvs_top_route.png" width="560" alt="Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register files at the east end, the head buses rising from the lanes' north edges">
 
-The routed top of top route 16 after its ECO stage. It is the last layout whose two levels were both
-signed off in one build, and it predates the two RTL mends of HEAD (below).
+The routed top of top route 22, the layout of record, from the ECO stage's final report.
 
 ## Status
 
-The design is **not signed off**. HEAD mends two RTL bugs: a DMA reset alone no longer drops the open
-partitions or a core reset's aborted end-of-scan beats (commit c34771f, `kvs_out_stream` and
-`kvs_reset_ctrl`), and a lane's progress key rises to a record's key only once the record has closed
-well-formed (c34771f and 1142695, `kvs_lane` and `kvs_match_buffer`). The testbench runs
-`reset_sequence`, `malformed_progress` and `progress_rise` fail on the RTL before the mends and pass on
-HEAD. No build of both levels at HEAD has reached sign-off.
+The lane is **signed off**; the top is **not signed off**: its sign-off gives SIGNOFF OPEN, with
+only the rows below open. Both levels of the layout of record carry HEAD's RTL, with its two mends: a DMA
+reset alone no longer drops the open partitions or a core reset's aborted end-of-scan beats (commit
+c34771f, `kvs_out_stream` and `kvs_reset_ctrl`), and a lane's progress key rises to a record's key only
+once the record has closed well-formed (c34771f and 1142695, `kvs_lane` and `kvs_match_buffer`). The
+testbench runs `reset_sequence`, `malformed_progress` and `progress_rise` fail on the RTL before the mends
+and pass on HEAD.
 
-- **Lane of HEAD: signed off.** The lane of commit 1142695 (HEAD's lane RTL and flow) gives SIGNOFF PASS
-  in lane sign-off 18 (`runs/lane_signoff_18.txt`): `make final-lane THREADS=6 NUM_CORES=6` from a clean
-  checkout of 1142695 in a build folder of its own, so not with the 8 threads of `make signoff`.
-- **Top of HEAD: not routed.** Top route 19, `make signoff` from a clean checkout of c34771f (the
-  checkout moved to 9e184f3 before the top's stages, which changes only the ECO stage's sizing step, the
-  testbench and the top's sign-off configuration), built the lane of c34771f, which fails lane sign-off
-  16 (setup -17.3 ps and static drop 0.578%, both mended by 1142695), and a top on it: -37.7 ps of setup
-  after the tree on the merges' loop through the lanes' heads, no overflow only after the 30th round of
-  global routing (863,447 um of wire), +27.4 ps after the repair there, and a detailed route that did not
-  converge (14,815 violations after three rounds), where it was stopped. Top route 20 (the lane of
-  1142695 and the trunk of db370f9, a top of its own up to global routing) read -25.3 ps after the tree on
-  the same loop, and +5.7 ps after the repair at global routing (no overflow after 23 rounds).
-- **Layout of record: top route 16** (RTL de06121, `make signoff` from a clean checkout of ba72ffd, the
-  ECO stage of e53e81e and 0afc907, 8 threads): lane sign-off 14 PASS, top sign-off 33 OPEN with only the
-  two drop rows, which are faults of the analysis. Its flat timing and gate-level four-state run fail.
-  Its figures below are of that RTL.
+**Layout of record: top route 22.** Its flow, constraints and RTL are HEAD's. It was built in three
+steps, the first two in one build folder and the third in a copy of it:
+
+1. The lane: `make final-lane THREADS=6 NUM_CORES=6` at commit 3ef42c4, from the tree on; its stages up to
+   placement are lane sign-off 19's (a clean checkout of d42978b, whose lane RTL, constraints and flow up
+   to placement are HEAD's). A `make signoff` from a clean checkout builds the lane with 8 threads, which
+   gives another lane.
+2. The top: `make signoff THREADS=8` at 3ef42c4, from the top's synthesis to its own checks.
+3. The ECO stage again at dfb105e, which adds the sizing step's electrical part, and everything after it:
+   `make LANE_VIEW_SOURCE=final final-top eco-top bumps-top views-top THREADS=8`, `signoff run
+   signoff/kvs_top.toml --record` and `make -k own-checks`.
 
 | Level | Run | Result |
 |---|---|---|
-| `kvs_lane` of HEAD | lane sign-off 18 (lane of 1142695, 6 threads) | SIGNOFF PASS (setup +20.6 ps, hold +4.8 ps, drop 0.20% and 0.24%) |
-| `kvs_lane` of c34771f | lane sign-off 16 (top route 19's build) | SIGNOFF FAIL (setup -17.3 ps, drop 0.578% and 0.514%) |
-| `kvs_lane` of de06121 | lane sign-off 14 (top route 16's build) | SIGNOFF PASS (setup +19.0 ps, hold +1.1 ps) |
-| `kvs_top` of de06121 | top sign-off 33 (top route 16) | SIGNOFF OPEN: 29 checks pass, the drop rows open (setup +4.5 ps, hold +3.3 ps) |
-| Own checks of de06121 | `make own-checks` (top route 16) | scan shift, cell list, Vt mix, floorplan, drop at the lanes' pins, views, RTL four-state and the reset proof pass; flat timing and the gate-level four-state run fail |
+| `kvs_lane` | lane sign-off 21 (`make signoff`'s lane run; lane sign-off 20 alone before it, the same figures) | SIGNOFF PASS, 29 checks (setup +18.5 ps, hold +10.5 ps, port-register skew 18.5 ps, drop 0.359% and 0.476%) |
+| `kvs_top` | top sign-off 35 (after the ECO stage of dfb105e) | SIGNOFF OPEN: 27 checks pass; open only the drop rows (tool) and the `page*_tready` test-mode rows (setup +4.8 ps, hold +7.6 ps). Run with `--record`, so its record check was not applicable |
+| `kvs_top` before the electrical step | top sign-off 34 (ECO stage of 3ef42c4) | SIGNOFF FAIL: 7 pins over the slew limit, the `page*_tready` test-mode rows, the record |
+| Own checks | `make -k own-checks` on the layout of record | all pass: flat timing (setup +0.02 ps at SS, hold +10.5 ps at FF, insertion 556.7 ps, skew 84.8 ps), the RTL and gate-level four-state runs, the reset proof and its self-test, scan shift at both levels, cell list, Vt mix and flop masters, floorplan, drop at the lanes' pins, views of both levels |
 
 Each open item stands in `signoff/pending` with its figure:
 
 | Pending row | Figure | Limit |
 |---|---|---|
-| `kvs_top:ir:drop/VDD` | 5.01% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool); 1.25% at worst elsewhere (top route 16) | 1.5% |
-| `kvs_top:ir:drop/VSS` | 2.96% at `u_lane2`, on the same lumped row; 0.97% at worst elsewhere (top route 16) | 1.5% |
-| `flat_timing` | top route 16: setup -5.21 ps (6 endpoints, `page2_tvalid` and `page3_tvalid` into the lanes), test-mode hold -16.50 ps at `page*_tready`; skew 91.1 ps, insertion 552.0 ps and func hold met. No flat timing of HEAD | 0, 0 |
-| `xprop_gate` | top route 16: the gate-level four-state run turns X 11 cycles after the pages start, through the cell models' pessimism at one register, whose reset `make xprop-gate-resets` proves. No final netlist of HEAD has been run | no X |
-| `page_tready_reference` | the top's sign-off judges `page*_tready` in shift and capture from the mean arrival, while the constraints count it from the `core_clk` pin in every mode | from the pin |
+| `kvs_top:ir:drop/VDD` | 5.07% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool); `make lane-feed-drop` stands in and passes | 1.5% |
+| `kvs_top:ir:drop/VSS` | 2.99% at `u_lane2`, on the same lumped row; `make lane-feed-drop` stands in and passes | 1.5% |
+| `kvs_top:sdc:output_delay/shift`, `kvs_top:sdc:output_delay/capture` | `page*_tready` read against the mean arrival in the test modes: [0.4843, 0.8593] ns, min at most 0 asked; the constraints count it from the `core_clk` pin in every mode | a limit that misstates the requirement |
+| `page_tready_reference` | the same cause: the locked limits bind the pin reference of `page*_tready` in func only, and an entry with `against = "pin"` for the test modes fails sign-off's lock check | from the pin |
 
 `make lane-feed-drop`, the project's drop analysis with each lane's current spread along its stripes,
-stands in for the lumped rows and passes on top route 16 (0.545% on VDD and 0.919% on VSS at the lanes'
-pins).
+stands in for the lumped rows and passes on the layout of record: 0.550% on VDD and 0.928% on VSS at the
+lanes' pins, 1.184% and 1.185% at worst among the top's own instances.
 
 ### Open items
 
-- No full build of HEAD. Next: `make signoff` from a clean checkout (about 3.5 hours at 8 threads).
-- The merges' loop through the lanes' heads binds the top: a lane's `head_valid` into a merge's
-  `lower_first` register, and `lower_first` into a lane's head clock gate. After the tree it read
-  -37.7 ps in top route 19 and -25.3 ps in top route 20 (+13.9 ps in top route 18); from the lane's port
-  the top's head-bus buffering and compares took 657 to 688 ps. The lane of 1142695 puts `head_valid`
-  454 to 517 ps after its clock pin (slow view). A budget of a quarter of the period for that port
-  (commit d42978b, lane sign-off 19) brought it to 398 to 413 ps but pulled the head registers onto a
-  shorter branch of the lane's tree, and the port-register skew failed (53.1 ps against 46.85), so
-  86b662d took it back. A top on that lane (top route 21, up to the clock tree) read +40.0 ps after the
-  tree, so the budget is the lever. Next: keep it and hold the head registers' clock to the port
-  registers' mean in the lane's tree.
-- The sizing step's new session after DRT-1231 (dbfea85) has not run: no top of this build reached the
-  ECO stage.
-- `page*_tready` in shift and capture: an entry of the top's sign-off configuration with
-  `against = "pin"` for those modes fails sign-off's lock check ("files that are not locked set
-  timing.port.against, which moves the locked budgets"), and the locked limits bind the pin in `func`
-  only. The row `page_tready_reference` stands for it.
-- The gate-level four-state run and flat timing have no result on HEAD's netlists.
-- Hold inside the lane stays thin: +4.8 ps at FF in lane sign-off 18.
+- The top's drop rows: the tool lumps each lane's current on one row (above).
+- `page*_tready` in shift and capture: the locked limits judge the port from the mean arrival in the
+  test modes, which the constraints and the design specification do not (above).
+- Thin figures: flat setup +0.02 ps at SS (the merges' loop, `u_lane1`'s `head_valid[0]` into merge 0's
+  `lower_first[3]`; sign-off's own timing +4.8 ps on the same loop); the top's worst slew 317.9 ps against
+  320; the lane's drop on VSS 0.476% against 0.5%, at a delay buffer of the lane's tree.
+- `make signoff` from a clean checkout of HEAD has not run: the layout of record was built in the three
+  steps above, and its lane with 6 threads.
+- Top route 20 (the lane of 1142695) routed to the ECO stage and stopped there, 15 to 19 ps short on the
+  merges' loop; top route 22's lane puts `head_valid` 399 to 413 ps after its clock pin against 453 to
+  508 ps.
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 19),
-"Top placement, clock tree and routing" (top routes 16 to 21) and "Testbench, coverage and mutants".
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 21),
+"Top placement, clock tree and routing" (top routes 16 to 22) and "Testbench, coverage and mutants".
 
 ## Targets and results
 
-Lane figures are those of lane sign-off 18 (the lane of HEAD). Top and flat figures are those of top route
-16, the layout of record, whose RTL predates HEAD's mends.
+Figures are those of the layout of record, top route 22: the lane from lane sign-off 21, the top from top
+sign-off 35 and flat timing of the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +20.6 ps, hold +4.8 ps | lane sign-off 18 | met |
-| `core_clk` period, top | 937 ps | setup +4.5 ps, hold +3.3 ps; flat timing -5.21 ps setup, -16.50 ps hold (test modes) | top sign-off 33, flat | met in sign-off, missed in flat timing |
-| `dma_clk` period | 1,250 ps | met, +173.6 ps in flat timing at SS | top sign-off 33, flat | met |
-| `page_tready` from the clock pin | 534 ps | setup +18.2 to +23.2 ps | top sign-off 33 | met |
-| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets pass (`page*_tready` in the test modes +7.5 ps of hold) | top sign-off 33 | met |
-| Core insertion delay | at most 595 ps | 552.0 ps in the lanes, 518.8 ps at the top (SS) | flat | met |
-| Core skew, lanes and top | at most 100 ps | 91.1 ps (SS) with the four port registers left out, 168.8 ps with them | flat | met |
-| Port-register skew | 5% of the period | lane 19.6 ps (limit 46.9) | lane sign-off 18 | met |
-| Clock-pin slew at TT | at most 60 ps | lane 41.9 ps | lane sign-off 18 | met |
-| Slew, capacitance | Liberty's and the SDC's | clean at both levels | lane sign-off 18, top sign-off 33 | met |
-| SLVT share | at most 35% per level | lane 15.1%, top 25.7% | `make checks-final` (top route 16) | met |
-| Approved cell list | no barred master | both final netlists pass | `make checks-final` (top route 16) | met |
-| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 18, top sign-off 33 | met |
-| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 18, top sign-off 33 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.20% and 0.24%; top 5.01% and 2.96% on the lumped rows | lane sign-off 18, top sign-off 33 | lane met, top open (tool) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 18, top sign-off 33 | met |
-| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 720 and 721, top 28 chains, shift simulation passes | `make scan-sim` (top route 16) | met |
-| Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload (lane sign-off 18) | met |
-| Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate (lane sign-off 18) | met |
-| Power | none set | lane 27.7 mW at TT on the workload; top 133.6 mW | lane sign-off 18, top sign-off 33 | measured |
-| Cells | about 112,000 | 113,021 after synthesis at HEAD (4 x 21,629 + 26,505) | synthesis (lane sign-off 18, top route 20) | see the specification |
+| `core_clk` period, lane | 937 ps | setup +18.5 ps, hold +10.5 ps | lane sign-off 21 | met |
+| `core_clk` period, top | 937 ps | setup +4.8 ps, hold +7.6 ps; flat timing setup +0.02 ps, hold +10.5 ps | top sign-off 35, flat | met |
+| `dma_clk` period | 1,250 ps | met, +100.4 ps in flat timing at SS | top sign-off 35, flat | met |
+| `page_tready` from the clock pin | 534 ps | setup +57.8 ps at SS | top sign-off 35 | met |
+| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets met in func; `page*_tready` in shift and capture read against the mean arrival (pending rows) | top sign-off 35 | met in func; open in the test modes |
+| Core insertion delay | at most 595 ps | 539.6 in the lanes, 556.7 at the top ps (SS) | flat | met |
+| Core skew, lanes and top | at most 100 ps | 84.8 ps (SS) with the four port registers left out | flat | met |
+| Port-register skew | 5% of the period | lane 18.5 ps, top 11.3 ps (limit 46.9) | lane sign-off 21, top sign-off 35 | met |
+| Clock-pin slew at TT | at most 60 ps | lane 34.5 ps, top 36.0 ps | lane sign-off 21, top sign-off 35 | met |
+| Slew, capacitance | Liberty's and the SDC's | clean at both levels (top: worst slew 317.9 ps against 320 at SS) | lane sign-off 21, top sign-off 35 | met |
+| SLVT share | at most 35% per level | lane 14.4%, top 12.9% | `make checks-final` | met |
+| Approved cell list | no barred master | both final netlists pass | `make checks-final` | met |
+| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 21, top sign-off 35 | met |
+| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 21, top sign-off 35 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.359% and 0.476%; top 5.07% and 2.99% on the lumped rows | lane sign-off 21, top sign-off 35 | lane met, top open (tool) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 21, top sign-off 35 | met |
+| Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 743, top 28 chains, shift simulation passes | `make scan-sim` | met |
+| Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload (lane sign-off 21) | met |
+| Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate (lane sign-off 21) | met |
+| Power | none set | lane 27.8 mW at TT on the workload; top 134.6 mW | lane sign-off 21, top sign-off 35 | measured |
+| Cells | about 112,000 | 113,014 after synthesis (4 x 21,629 + 26,498) | lane sign-off 21, top sign-off 35 | see the specification |
 
 ## Release 1.0
 
