@@ -120,6 +120,20 @@ module kvs_out_stream
     core_reset_seen_last <= core_reset_seen;
   end
 
+  // a beat is transferred at every edge at which out_tvalid and out_tready are both 1, the edge at which a DMA
+  // reset takes hold included, so the open flags follow every transfer
+  always_ff @(posedge dma_clk) begin
+    if (both_resets) begin
+      open <= '0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (output_take & (out_tdest == 3'(p))) begin
+          open[p] <= ~out_tlast;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge dma_clk) begin
     if (dma_reset) begin
       out_tvalid <= 1'b0;
@@ -128,7 +142,6 @@ module kvs_out_stream
       output_from_fifo <= 1'b0;
       skid_valid <= 1'b0;
       if (both_resets) begin
-        open <= '0;
         abort_pending <= 1'b0;
         abort_owed <= 1'b0;
       end
@@ -145,12 +158,6 @@ module kvs_out_stream
         skid_valid <= 1'b1;
       end else if (skid_to_output) begin
         skid_valid <= 1'b0;
-      end
-
-      for (int p = 0; p < PARTITIONS; p++) begin
-        if (output_take & (out_tdest == 3'(p))) begin
-          open[p] <= ~out_tlast;
-        end
       end
 
       if (abort_pending & ~dma_hold & ~out_tvalid & ~(|open)) begin

@@ -30,7 +30,7 @@ uncertainty_ns = [0.010, 0.038]
 
 [[timing.port]]
 name = "page*_tready"
-modes = ["func"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 0.375]
 against = "pin"
 

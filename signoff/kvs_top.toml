@@ -54,9 +54,9 @@ reason = "scan flops are swapped and chained after synthesis, by location"
 [power]
 workload = "test=workload"
 
-# every other port. page*_tready in shift and capture falls here as well and is judged from the mean
-# arrival, although the constraints count it from the core_clk pin in every mode, because sign-off's
-# lock check refuses against in a file that is not locked
+# every port that the locked limits do not set: page*_tready is set there from the core_clk pin in
+# func, shift and capture, and page* and out_* in func; the other ports, and page* and out_* in the
+# test modes, fall here
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.375]
