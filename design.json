@@ -69,7 +69,7 @@
       "+test=malformed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=malformed_progress,progress_rise,reset_sequence"
+      "+test=malformed_progress,progress_rise,reset_sequence,reset_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1352,6 +1352,220 @@ module kvs_tb;
     end
   endtask
 
+  // a dma reset of minimum length, with out_tready 1 from before edge ready_edge on; edges count the dma_clk
+  // rising edges after dma_rst_n falls, and the beats taken at edges 1 to 4 are returned
+  task automatic dma_reset_ready_from(int ready_edge, output bit edge_taken[4], output out_beat_t edge_beat[4]);
+    realtime start;
+    if (ready_edge <= 1) begin
+      out_ready_force = 1;
+      @(posedge dma_clk);
+      #0.1;
+    end
+    assert_resets(0, 1);
+    start = $realtime;
+    for (int e = 1; e <= 4; e++) begin
+      @(posedge dma_clk);
+      edge_taken[e - 1] = out_tvalid && out_tready;
+      edge_beat[e - 1] = {out_tdata, out_tdest, out_tlast};
+      if (e == ready_edge - 2) begin
+        #0.1;
+        out_ready_force = 1;
+      end
+    end
+    #(start + RESET_MIN_NS - $realtime);
+    release_resets(0, 1);
+  endtask
+
+  function automatic string edge_list(bit edge_taken[4], out_beat_t edge_beat[4]);
+    string text;
+    text = "";
+    for (int e = 0; e < 4; e++) begin
+      if (edge_taken[e]) begin
+        text = {text, $sformatf(" edge %0d: %0d/%0d", e + 1, edge_beat[e].dest,
+                                edge_beat[e].last ? edge_beat[e].data[23:16] : 8'hff)};
+      end
+    end
+    return text;
+  endfunction
+
+  // aborted end-of-scan beats in the log, by partition
+  function automatic void count_aborted(output int aborted[PARTITIONS]);
+    foreach (aborted[d]) begin
+      aborted[d] = 0;
+    end
+    foreach (out_log[i]) begin
+      if (int'(out_log[i].dest) < PARTITIONS && reference.is_abort_beat(out_log[i].data, out_log[i].last)) begin
+        aborted[out_log[i].dest]++;
+      end
+    end
+  endfunction
+
+  // hold out_tready low, reset the core, and take everything 300 cycles later
+  task automatic core_reset_behind_stopped_host();
+    wait_cycles(300);
+    out_ready_force = 0;
+    out_ready_budget = 0;
+    wait_cycles(100);
+    reset_at_minimum(1, 0);
+    wait_cycles(300);
+    out_ready_budget = -1;
+    out_ready_percent = 100;
+    wait_cycles(2000);
+  endtask
+
+  // a beat taken at the edge at which a dma reset takes hold (edge 3) is a transfer, and the open
+  // partitions follow it: an aborted end beat taken there is not sent again, an end beat taken there closes
+  // its partition, and an entry taken there opens it
+  task automatic test_reset_edge();
+    bit edge_taken[4];
+    out_beat_t edge_beat[4];
+    int aborted[PARTITIONS];
+    int taken[PARTITIONS];
+    string where;
+    config_extra_percent = 0;
+    out_ready_percent = 100;
+    out_ready_force = 0;
+
+    // case a: the aborted end beat of partition 0 taken at edge 3
+    where = "reset_edge case a";
+    out_ready_budget = 24;
+    out_log.delete();
+    log_on = 1;
+    stage_spread_scan(16'h6c00, 40);
+    wait_ready_budget(where, 20000);
+    wait_cycles(50);
+    foreach (taken[d]) begin
+      taken[d] = 0;
+    end
+    foreach (out_log[i]) begin
+      if (!out_log[i].last && int'(out_log[i].dest) < PARTITIONS) begin
+        taken[out_log[i].dest]++;
+      end
+    end
+    foreach (taken[d]) begin
+      if (taken[d] == 0) begin
+        reference.fail($sformatf("%s: no entry of partition %0d was taken before the resets", where, d));
+      end
+    end
+    out_log.delete();
+    reset_at_minimum(1, 0);
+    wait_cycles(300);
+    dma_reset_ready_from(1, edge_taken, edge_beat);
+    if (!edge_taken[0] || edge_beat[0].last || !edge_taken[2] || !edge_beat[2].last || edge_beat[2].dest != 0 ||
+        !reference.is_abort_beat(edge_beat[2].data, edge_beat[2].last)) begin
+      reference.fail($sformatf("%s: not an entry at edge 1 and the aborted end beat of partition 0 at edge 3:%s",
+                               where, edge_list(edge_taken, edge_beat)));
+    end
+    out_ready_budget = -1;
+    out_ready_force = 0;
+    wait_cycles(2000);
+    log_on = 0;
+    reference.settle(where);
+    count_aborted(aborted);
+    foreach (aborted[d]) begin
+      if (aborted[d] != 1) begin
+        reference.fail($sformatf("%s: partition %0d got %0d aborted end beats, one expected", where, d, aborted[d]));
+      end
+    end
+    $display("%s: edges%s; tdest/status of each beat%s", where, edge_list(edge_taken, edge_beat), end_beat_list());
+
+    // case b: end beats of partitions 0, 1 and 2 taken at edges 1, 2 and 3, then a core reset
+    where = "reset_edge case b";
+    out_ready_budget = 8 * LANES;
+    stage_spread_scan(16'h6d00, 8);
+    wait_ready_budget(where, 20000);
+    for (int cycles = 0; cycles < 2000 && !(out_tvalid && out_tlast); cycles++) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+    if (!out_tvalid || !out_tlast || out_tdest != 0) begin
+      reference.fail($sformatf("%s: the end beat of partition 0 is not waiting on the port", where));
+    end
+    out_log.delete();
+    log_on = 1;
+    dma_reset_ready_from(1, edge_taken, edge_beat);
+    for (int e = 0; e < 3; e++) begin
+      if (!edge_taken[e] || !edge_beat[e].last || int'(edge_beat[e].dest) != e) begin
+        reference.fail($sformatf("%s: not the end beats of partitions 0, 1 and 2 at edges 1, 2 and 3:%s", where,
+                                 edge_list(edge_taken, edge_beat)));
+        break;
+      end
+    end
+    core_reset_behind_stopped_host();
+    log_on = 0;
+    reference.settle(where);
+    count_aborted(aborted);
+    foreach (aborted[d]) begin
+      if (aborted[d] != 0) begin
+        reference.fail($sformatf("%s: partition %0d got %0d aborted end beats, none expected", where, d, aborted[d]));
+      end
+    end
+    if (out_log.size() != 4 || !out_log[3].last || out_log[3].dest != 3 ||
+        out_log[3].data[23:16] != STATUS_DMA_RESET) begin
+      reference.fail($sformatf("%s: not the three end beats and partition 3's end beat with status 2:%s", where,
+                               end_beat_list()));
+    end
+    $display("%s: edges%s; tdest/status of each beat%s", where, edge_list(edge_taken, edge_beat), end_beat_list());
+
+    // case c: the scan stays open with one entry of partition 1 (lane 3) and one of partition 3 (lane 0); the
+    // host takes the first of them, whichever the merges send first, and the other at edge 3
+    where = "reset_edge case c";
+    begin
+      key_t low;
+      record_t lane0[$];
+      record_t lane3[$];
+      int first;
+      int second;
+      low = '0;
+      lane0.push_back(make_record(make_key(32'h2000_0000, 8, 3), 16, 32'($urandom)));
+      lane3.push_back(make_record(make_key(32'h6000_0000, 8, 1), 16, 32'($urandom)));
+      out_ready_budget = 1;
+      out_log.delete();
+      log_on = 1;
+      lane_records[0] = lane0;
+      stage_lane_scan(0, 16'h6e00, low, all_keys_high(), 512, 1);
+      stage_lane_scan(1, 16'h6e00, low, all_keys_high(), 512, 1);
+      stage_lane_scan(2, 16'h6e00, low, all_keys_high(), 512, 1);
+      lane_records[3] = lane3;
+      stage_lane_scan(3, 16'h6e00, low, all_keys_high(), 512, 0);
+      release_limit[3] = reference.staged_beats[3];
+      stage_scan_end(3);
+      wait_ready_budget(where, 20000);
+      first = out_log.size() > 0 ? int'(out_log[0].dest) : -1;
+      second = 4 - first;
+      if (out_log.size() != 1 || out_log[0].last || (first != 1 && first != 3)) begin
+        reference.fail($sformatf("%s: the host did not take one entry of partition 1 or 3:%s", where,
+                                 end_beat_list()));
+      end
+      for (int cycles = 0; cycles < 5000 && !(out_tvalid && !out_tlast && int'(out_tdest) == second); cycles++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(100);
+      if (!out_tvalid || out_tlast || int'(out_tdest) != second) begin
+        reference.fail($sformatf("%s: the entry of partition %0d is not waiting on the port", where, second));
+      end
+      out_log.delete();
+      dma_reset_ready_from(3, edge_taken, edge_beat);
+      if (edge_taken[0] || edge_taken[1] || !edge_taken[2] || edge_beat[2].last ||
+          int'(edge_beat[2].dest) != second) begin
+        reference.fail($sformatf("%s: not partition %0d's entry alone at edge 3:%s", where, second,
+                                 edge_list(edge_taken, edge_beat)));
+      end
+      core_reset_behind_stopped_host();
+      log_on = 0;
+      reference.settle(where);
+      count_aborted(aborted);
+      foreach (aborted[d]) begin
+        if (aborted[d] != ((d == 1 || d == 3) ? 1 : 0)) begin
+          reference.fail($sformatf("%s: partition %0d got %0d aborted end beats, %0d expected", where, d,
+                                   aborted[d], (d == 1 || d == 3) ? 1 : 0));
+        end
+      end
+      $display("%s: first entry on tdest %0d; edges%s; tdest/status of each beat%s", where, first,
+               edge_list(edge_taken, edge_beat), end_beat_list());
+    end
+  endtask
+
   // review findings
   task automatic test_review();
     int partition;
@@ -2463,6 +2677,7 @@ module kvs_tb;
       "reset_dma": test_reset_dma();
       "reset_min": test_reset_min();
       "reset_sequence": test_reset_sequence();
+      "reset_edge": test_reset_edge();
       "review": test_review();
       "table": test_table();
       "malformed": test_malformed();
