@@ -80,6 +80,48 @@ and the oldest waiting match's key so that a neighbour's entry just below it lea
 and a malformed key must not reach the merges in the one cycle after its close. The three runs share one
 bench run, since sign-off allows 12.
 
+Beats taken as a DMA reset takes hold
+-------------------------------------
+
+The output register clears at the third ``dma_clk`` edge after ``dma_rst_n`` falls, since the
+synchronized reset is up from the second. A beat on offer at that edge is still transferred when
+``out_tready`` is 1, but ``kvs_out_stream`` updated its open flags only outside its reset branch. The
+flags outlive a DMA reset alone, so they went stale: an aborted end-of-scan beat taken there was sent
+again after the reset, an end-of-scan beat taken there left its partition open for a later core reset,
+and an opening entry taken there left its partition closed, so a later core reset sent no aborted beat
+for it. Commit ce5550f moves the flags to a register of their own that follows every transfer and clears
+only when both resets overlap. The FIFO's pointer of taken beats already ignored the reset.
+
+The run ``reset_edge`` sets up each case at 937 ps and 1,250 ps with a 20 ns reset, checks which beats
+were taken at edges 1 to 3, and then counts the aborted end-of-scan beats after a later core reset. It
+joins the bench's last combined run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Taken at edges 1 to 3
+     - Aborted beats, RTL of a4b7551
+     - Aborted beats, RTL of ce5550f
+   * - a, after a core reset
+     - an entry at edge 1, partition 0's aborted beat at edge 3
+     - 0, 1, 2, 3 after the reset (0 twice)
+     - 1, 2, 3 after the reset
+   * - b, end beats on offer
+     - end beats of partitions 0, 1 and 2
+     - 2 (none expected)
+     - none
+   * - c, open scan
+     - partition 1's entry at edge 3, after partition 3's entry before the reset
+     - 3 only
+     - 1 and 3
+
+The same beats are taken at edges 1 to 3 at ``core_clk`` periods of 0.937, 1.6, 2.5 and 4.0 ns. On the
+RTL of a4b7551 the run ends with 7 errors at each of those periods, and on ce5550f it passes at each of
+them with seeds 1 to 3. ``signoff run --only lock,design,bench,coverage,mutants`` at the top on commit 5c2f071, in a folder of
+its own, passed: the 16 bench items, lines 100% (626 of 626), branches 98.6% (278 of 282), mutants 30 of
+30 and control mutants 19 of 20 (1 proved equivalent, 1 set aside), with the survivor listed below.
+
 Survivors
 ---------
 
