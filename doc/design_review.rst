@@ -179,7 +179,7 @@ is not yet part of the testbench or the flow.
        while the top misses 534 ps.
      - High
      - The lane's figure is a proxy only. Sign-off measures the top's ``page*_tready`` from the clock at
-       the pin in func (the locked entry), and flat timing times every lane's port from the pin.
+       the pin in func, shift and capture (the locked entry), and flat timing times every lane's port from the pin.
      - Top sign-off 29 (``page*_tready`` +46.7 to +50.5 ps from the pin) and top sign-off 33 (+18.2 to +23.2 ps, with the test modes' hold buffers); flat timing of top routes 15 and 16, where the four ports are not among the failing setup endpoints
    * - R22
      - The hold reference of ``page_tready`` in shift and capture is not stated, and counted from the
@@ -187,11 +187,11 @@ is not yet part of the testbench or the flow.
      - Medium
      - The lane and the top count the port from the clock at the pin in every mode: the port's receiver
        is clocked from the pin, and the test modes clock it the same way. The top's limits bind the port
-       in func only. Until commit c8b4ba4 the top counted it from the mean arrival in shift and capture,
+       to the pin in func, shift and capture. Until commit c8b4ba4 the top counted it from the mean arrival in shift and capture,
        and with the whole die's mean as the reference that left no room under 5% OCV: flat timing of top
        route 16 read -16.50 ps of hold in shift against +18.2 ps of func setup from the pin, and a delay
        d adds 0.95 d to the one and takes 1.05 d from the other.
-     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival. With the trunk balanced to the lanes' tree the mean moved 43 ps later and top sign-off 32 read -13.6 ps at SS; a delay buffer in front of each port gave +7.5 ps at SS in top sign-off 33 and -16.50 ps in flat timing from the whole die's mean. Counted from the pin in every mode (commit c8b4ba4): no sign-off run of the top yet (top route 18 stopped in its ECO stage).
+     - Lane sign-off 9 (shift, FF): ``page_tready`` hold +224.6 ps. Top sign-off 29 (shift, FF): ``page*_tready`` hold +20.0 ps from the mean arrival. With the trunk balanced to the lanes' tree the mean moved 43 ps later and top sign-off 32 read -13.6 ps at SS; a delay buffer in front of each port gave +7.5 ps at SS in top sign-off 33 and -16.50 ps in flat timing from the whole die's mean. Counted from the pin in every mode (commit c8b4ba4), top sign-off 36 on top route 23 passes the port's output delay in func, shift and capture.
    * - R23
      - Nothing makes the copy end its chain, and a balanced flop after it misses hold in shift by about
        80 ps at FF.

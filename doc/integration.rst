@@ -204,8 +204,7 @@ register that takes it is assumed to be clocked at the edge that reaches the blo
 the port to that register. To meet this, each lane drives ``page_tready`` from a port copy of its
 ``page_ready`` register, placed beside the lane's page pins and clocked from the lane's clock pin by three
 buffers apart from the lane's tree. The design specification derives the budget (Clock tree, Budget of
-``page_tready``). Sign-off's port check times it from the pin in ``func`` and from the mean arrival in
-``shift`` and ``capture``.
+``page_tready``). Sign-off's port check times it from the pin in every mode.
 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -279,9 +278,8 @@ its ``page_tready`` port register from the early branch, at 329.5 to 332.0 ps at
 The top's trunk balances its registers to the lanes' balanced tree: it aims at the lanes' clock pins plus
 the mean late insertion of the lanes' balanced registers, which the lane's slow view session writes
 (design review, R25 and R29). ``pageN_tready`` counts from the clock at the pin in every mode, shift and
-capture included (design review, R22): a receiver of the port is clocked from the pin. Sign-off's sdc
-check reads the port against the mean arrival in shift and capture, where the locked limits place it
-([0.4843, 0.8593] ns at SS, a minimum at most 0 asked), and lists both modes as open items.
+capture included (design review, R22), because a receiver of the port is clocked from the pin. The
+block's limits bind the port to the pin in the same three modes.
 
 Resets
 ------
