@@ -209,11 +209,11 @@ buffers apart from the lane's tree. The design specification derives the budget 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of top route 22, the layout of record (the lane of commit 3ef42c4, the top built
-by ``make signoff`` at 3ef42c4 and its ECO stage again at dfb105e). The insertion and skew come from flat
-timing of its netlists and sign-off SPEF, and the mean arrivals, port-register skew, slew and
-``page_tready`` from the clocks and timing checks of top sign-off 35 on the same layout. Each lane clocks
-its ``page_tready`` port register from the early branch, at 329.5 to 332.0 ps at SS.
+The figures are those of top route 23, the layout of record (the lane of commit 3ef42c4, the top built
+by ``make signoff`` at ce5550f). The insertion and skew come from flat timing of its netlists and
+sign-off SPEF, and the mean arrivals, port-register skew, slew and ``page_tready`` from the clocks and
+timing checks of top sign-off 37 on the same layout. Each lane clocks its ``page_tready`` port register
+from the early branch, at 335.7 to 337.1 ps at SS in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -225,55 +225,55 @@ its ``page_tready`` port register from the early branch, at 329.5 to 332.0 ps at
      - Limit
      - Run
    * - ``core_clk`` insertion, latest lane register
-     - 539.6 ps
-     - 351.4 ps
+     - 545.5 ps
+     - 357.1 ps
      - 595 ps
-     - top route 22
+     - top route 23
    * - ``core_clk`` insertion, latest register of the top
      - 556.7 ps
-     - 338.8 ps
+     - 349.3 ps
      - 595 ps
-     - top route 22
+     - top route 23
    * - ``core_clk`` skew over the lanes and the top, port registers left out
-     - 84.8 ps
-     - 51.4 ps
+     - 62.2 ps
+     - 41.9 ps
      - 100 ps
-     - top route 22
+     - top route 23
    * - ``core_clk`` skew with the four port registers
-     - 183.7 ps
-     - 94.2 ps
+     - 176.6 ps
+     - 93.2 ps
      -
-     - top route 22
+     - top route 23
    * - ``core_clk`` mean arrival at the port registers
-     - 484.3 ps
-     - 305.1 ps
+     - 490.6 ps
+     - 309.6 ps
      -
-     - top sign-off 35
+     - top sign-off 37
    * - ``dma_clk`` mean arrival at the port registers
-     - 212.5 ps
-     - 117.0 ps
+     - 219.5 ps
+     - 120.5 ps
      -
-     - top sign-off 35
+     - top sign-off 37
    * - Port-register skew, ``core_clk``
-     - 11.3 ps
-     - 7.2 ps
+     - 21.0 ps
+     - 13.4 ps
      - 46.9 ps
-     - top sign-off 35
+     - top sign-off 37
    * - Port-register skew, ``dma_clk``
-     - 16.7 ps
-     - 11.7 ps
+     - 17.3 ps
+     - 11.1 ps
      - 62.5 ps
-     - top sign-off 35
+     - top sign-off 37
    * - Clock-pin slew at TT
-     - 36.0 ps
+     - 33.8 ps
      -
      - 60 ps
-     - top sign-off 35
+     - top sign-off 37
    * - ``pageN_tready`` setup from the edge at the pin
-     - +57.8 ps (worst of the four)
-     - +220.5 ps
+     - +51.8 ps (worst of the four)
+     - +214.8 ps
      - 534 ps
-     - top sign-off 35
+     - top sign-off 37
 
 The top's trunk balances its registers to the lanes' balanced tree: it aims at the lanes' clock pins plus
 the mean late insertion of the lanes' balanced registers, which the lane's slow view session writes

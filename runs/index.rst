@@ -12,11 +12,13 @@ lanes' ``page_ready`` register drives ``page_tready`` from an early branch of th
 flat timing of top route 14 read ``page_tready`` at its port 733.9 to 739.5 ps after the clock edge at the
 pin against the 534 ps of design review R17, and no balanced register could meet it. The top's congestion
 was closed by the floorplan and the router's layer settings (0 overflows after the tree), not by the lanes'
-interface. An RTL change needs a reason from a report, a review or a failing test. Two bug mends
+interface. An RTL change needs a reason from a report, a review or a failing test. Three bug mends
 followed, each with a testbench run that fails before it: commit c34771f keeps the out stream's open
 partitions and a core reset's aborted-beat duty through a DMA reset alone, and makes the lane's progress
 key rise to a record's key only once the record has closed well-formed; commit 1142695 puts
-``drain_done`` last in the progress key's clock-gate enable, after lane sign-off 16 failed on that path.
+``drain_done`` last in the progress key's clock-gate enable, after lane sign-off 16 failed on that path;
+commit ce5550f makes the out stream's open flags follow a beat taken at the edge at which a DMA reset
+takes hold.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +559,7 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 0
      - DRC, LVS and routing clean
      - 3,844
-   * - top route 22, ``make signoff THREADS=8`` at 3ef42c4 on that lane, then the ECO stage and later again at dfb105e (the layout of record)
+   * - top route 22, ``make signoff THREADS=8`` at 3ef42c4 on that lane, then the ECO stage and later again at dfb105e
      - 1142695
      - top sign-off 34: SIGNOFF FAIL (slew, test-mode ``page*_tready``, record); top sign-off 35: SIGNOFF OPEN (drop rows and test-mode ``page*_tready`` rows)
      - +39.9 after the tree, +40.1 after the repair at global route; sign-off +4.8; flat +0.02
@@ -566,6 +568,24 @@ key rise to a record's key only once the record has closed well-formed; commit 1
      - 0 after 23 extra rounds (833,652 um)
      - 0 after 29 rounds of detailed route; DRC, LVS and routing clean in sign-off
      - 3,976
+   * - lane sign-off 22, the lane of record (commit 3ef42c4) in ``make signoff`` at ce5550f, up to date
+     - 1142695
+     - lane sign-off 22: SIGNOFF PASS, record check passes
+     - +18.5
+     - 0
+     - +10.5
+     - 0
+     - DRC, LVS and routing clean
+     - 3,844
+   * - top route 23, ``make signoff THREADS=8`` at ce5550f on that lane (the layout of record)
+     - ce5550f
+     - top sign-off 36: SIGNOFF FAIL (pending rows to remove, record); top sign-off 37: SIGNOFF OPEN (drop rows)
+     - +40.1 after the tree, +40.1 after the repair at global route; sign-off +4.8; flat +0.21
+     - 0
+     - +7.3 at FF in sign-off
+     - 0 after 14 extra rounds (790,498 um)
+     - 0 after 9 rounds of detailed route; DRC, LVS and routing clean in sign-off
+     - 3,913
 
 .. toctree::
 

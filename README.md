@@ -10,36 +10,38 @@ macros and four partitions.
 
 <img src="doc/images/kvs_top_route.png" width="560" alt="Routed top: the four lanes along the south edge, the strip with the merges and the FIFO's register files at the east end, the head buses rising from the lanes' north edges">
 
-The routed top of top route 22, the layout of record, from the ECO stage's final report.
+The routed top of top route 23, the layout of record, from the ECO stage's final report.
 
 ## Status
 
-The lane is **signed off**; the top is **not signed off**: its sign-off gives SIGNOFF OPEN, with
-only the rows below open. Both levels of the layout of record carry HEAD's RTL, with its two mends: a DMA
-reset alone no longer drops the open partitions or a core reset's aborted end-of-scan beats (commit
-c34771f, `kvs_out_stream` and `kvs_reset_ctrl`), and a lane's progress key rises to a record's key only
-once the record has closed well-formed (c34771f and 1142695, `kvs_lane` and `kvs_match_buffer`). The
-testbench runs `reset_sequence`, `malformed_progress` and `progress_rise` fail on the RTL before the mends
-and pass on HEAD.
+The lane is **signed off**; the top is **not signed off**: its sign-off gives SIGNOFF OPEN, and the only
+open check is the static drop, whose two rows are a fault of the tool. Both levels of the layout of
+record carry HEAD's RTL. Its mends since the RTL freeze each came with a testbench run that fails on the
+RTL before the mend and passes on HEAD:
 
-**Layout of record: top route 22.** Its flow, constraints and RTL are HEAD's. It was built in three
-steps, the first two in one build folder and the third in a copy of it:
+| Mend | Commits | Units | Testbench runs |
+|---|---|---|---|
+| A DMA reset alone keeps the open partitions and a core reset's aborted end-of-scan beats | c34771f | `kvs_out_stream`, `kvs_reset_ctrl` | `reset_sequence` |
+| A lane's progress key rises to a record's key only once the record has closed well-formed | c34771f, 1142695 | `kvs_lane`, `kvs_match_buffer` | `malformed_progress`, `progress_rise` |
+| A beat taken at the edge at which a DMA reset takes hold counts for the open partitions | ce5550f | `kvs_out_stream` | `reset_edge` |
+
+**Layout of record: top route 23.** Its flow, constraints and RTL are HEAD's. It was built in two steps:
 
 1. The lane: `make final-lane THREADS=6 NUM_CORES=6` at commit 3ef42c4, from the tree on; its stages up to
    placement are lane sign-off 19's (a clean checkout of d42978b, whose lane RTL, constraints and flow up
-   to placement are HEAD's). A `make signoff` from a clean checkout builds the lane with 8 threads, which
-   gives another lane.
-2. The top: `make signoff THREADS=8` at 3ef42c4, from the top's synthesis to its own checks.
-3. The ECO stage again at dfb105e, which adds the sizing step's electrical part, and everything after it:
-   `make LANE_VIEW_SOURCE=final final-top eco-top bumps-top views-top THREADS=8`, `signoff run
-   signoff/kvs_top.toml --record` and `make -k own-checks`.
+   to placement are HEAD's). No lane input has changed since 3ef42c4. A `make signoff` from a clean
+   checkout builds the lane with 8 threads, which gives another lane.
+2. The top: `make signoff THREADS=8` at ce5550f in a copy of that lane's build folder, where make found
+   the lane up to date and built the top from its synthesis to its own checks. The checkout moved to
+   5c2f071 before the sign-off runs (a testbench change that no stage reads). Top sign-off 37 then ran
+   with `--record` at 7426c89, after the pending rows that top sign-off 36 asked to remove were removed.
 
 | Level | Run | Result |
 |---|---|---|
-| `kvs_lane` | lane sign-off 21 (`make signoff`'s lane run; lane sign-off 20 alone before it, the same figures) | SIGNOFF PASS, 29 checks (setup +18.5 ps, hold +10.5 ps, port-register skew 18.5 ps, drop 0.359% and 0.476%) |
-| `kvs_top` | top sign-off 35 (after the ECO stage of dfb105e) | SIGNOFF OPEN: 27 checks pass; open only the drop rows (tool) and the `page*_tready` test-mode rows (setup +4.8 ps, hold +7.6 ps). Run with `--record`, so its record check was not applicable |
-| `kvs_top` before the electrical step | top sign-off 34 (ECO stage of 3ef42c4) | SIGNOFF FAIL: 7 pins over the slew limit, the `page*_tready` test-mode rows, the record |
-| Own checks | `make -k own-checks` on the layout of record | all pass: flat timing (setup +0.02 ps at SS, hold +10.5 ps at FF, insertion 556.7 ps, skew 84.8 ps), the RTL and gate-level four-state runs, the reset proof and its self-test, scan shift at both levels, cell list, Vt mix and flop masters, floorplan, drop at the lanes' pins, views of both levels |
+| `kvs_lane` | lane sign-off 22 (`make signoff`'s lane run), excerpt `runs/lane_signoff_22.txt` | SIGNOFF PASS, 29 checks, record check passes (setup +18.5 ps, hold +10.5 ps, port-register skew 18.5 ps, drop 0.359% and 0.476%) |
+| `kvs_top` | top sign-off 37 (`--record`), excerpt `runs/top_signoff_37.txt` | SIGNOFF OPEN: 28 checks pass, open only the drop rows (tool); setup +4.8 ps, hold +7.3 ps. Its record check was not applicable, since this run wrote the record |
+| `kvs_top` | top sign-off 36 (`make signoff`'s top run), excerpt `runs/top_signoff_36.txt` | SIGNOFF FAIL: the sdc check asked for the removal of the `page*_tready` test-mode pending rows, which nothing failed under, and the record moved with the new layout |
+| Own checks | `make -k own-checks`, part of the same `make signoff` | all pass: flat timing (setup +0.21 ps at SS, hold +7.3 ps at FF, insertion 556.7 ps, skew 62.2 ps), the RTL and gate-level four-state runs, the reset proof and its self-test, scan shift at both levels, cell list, Vt mix and flop masters, floorplan, drop at the lanes' pins, views of both levels |
 
 Each open item stands in `signoff/pending` with its figure:
 
@@ -47,58 +49,52 @@ Each open item stands in `signoff/pending` with its figure:
 |---|---|---|
 | `kvs_top:ir:drop/VDD` | 5.07% at `u_lane1`, on the row where the analysis lumps each lane's 39.35 mA (a fault of the tool); `make lane-feed-drop` stands in and passes | 1.5% |
 | `kvs_top:ir:drop/VSS` | 2.99% at `u_lane2`, on the same lumped row; `make lane-feed-drop` stands in and passes | 1.5% |
-| `kvs_top:sdc:output_delay/shift`, `kvs_top:sdc:output_delay/capture` | `page*_tready` read against the mean arrival in the test modes: [0.4843, 0.8593] ns, min at most 0 asked; the constraints count it from the `core_clk` pin in every mode | a limit that misstates the requirement |
-| `page_tready_reference` | the same cause: the locked limits bind the pin reference of `page*_tready` in func only, and an entry with `against = "pin"` for the test modes fails sign-off's lock check | from the pin |
 
 `make lane-feed-drop`, the project's drop analysis with each lane's current spread along its stripes,
 stands in for the lumped rows and passes on the layout of record: 0.550% on VDD and 0.928% on VSS at the
-lanes' pins, 1.184% and 1.185% at worst among the top's own instances.
+lanes' pins, 1.185% and 1.098% at worst among the top's own instances.
 
 ### Open items
 
 - The top's drop rows: the tool lumps each lane's current on one row (above).
-- `page*_tready` in shift and capture: the locked limits judge the port from the mean arrival in the
-  test modes, which the constraints and the design specification do not (above).
-- Thin figures: flat setup +0.02 ps at SS (the merges' loop, `u_lane1`'s `head_valid[0]` into merge 0's
-  `lower_first[3]`; sign-off's own timing +4.8 ps on the same loop); the top's worst slew 317.9 ps against
-  320; the lane's drop on VSS 0.476% against 0.5%, at a delay buffer of the lane's tree.
-- `make signoff` from a clean checkout of HEAD has not run: the layout of record was built in the three
+- Thin figures: flat setup +0.21 ps at SS (the merges' loop from a lane's `head_valid` and
+  `progress_key` into a merge's `lower_first`; sign-off's own timing +4.8 ps on the same loop); the top's
+  worst slew 318.4 ps against 320; the top's hold +7.3 ps at FF; the lane's drop on VSS 0.476% against
+  0.5%, at a delay buffer of the lane's tree.
+- `make signoff` from a clean checkout of HEAD has not run: the layout of record was built in the two
   steps above, and its lane with 6 threads.
-- Top route 20 (the lane of 1142695) routed to the ECO stage and stopped there, 15 to 19 ps short on the
-  merges' loop; top route 22's lane puts `head_valid` 399 to 413 ps after its clock pin against 453 to
-  508 ps.
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 21),
-"Top placement, clock tree and routing" (top routes 16 to 22) and "Testbench, coverage and mutants".
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 22),
+"Top placement, clock tree and routing" (top routes 16 to 23) and "Testbench, coverage and mutants".
 
 ## Targets and results
 
-Figures are those of the layout of record, top route 22: the lane from lane sign-off 21, the top from top
-sign-off 35 and flat timing of the same layout.
+Figures are those of the layout of record, top route 23: the lane from lane sign-off 22, the top from top
+sign-off 37 and flat timing of the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` period, lane | 937 ps | setup +18.5 ps, hold +10.5 ps | lane sign-off 21 | met |
-| `core_clk` period, top | 937 ps | setup +4.8 ps, hold +7.6 ps; flat timing setup +0.02 ps, hold +10.5 ps | top sign-off 35, flat | met |
-| `dma_clk` period | 1,250 ps | met, +100.4 ps in flat timing at SS | top sign-off 35, flat | met |
-| `page_tready` from the clock pin | 534 ps | setup +57.8 ps at SS | top sign-off 35 | met |
-| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets met in func; `page*_tready` in shift and capture read against the mean arrival (pending rows) | top sign-off 35 | met in func; open in the test modes |
-| Core insertion delay | at most 595 ps | 539.6 in the lanes, 556.7 at the top ps (SS) | flat | met |
-| Core skew, lanes and top | at most 100 ps | 84.8 ps (SS) with the four port registers left out | flat | met |
-| Port-register skew | 5% of the period | lane 18.5 ps, top 11.3 ps (limit 46.9) | lane sign-off 21, top sign-off 35 | met |
-| Clock-pin slew at TT | at most 60 ps | lane 34.5 ps, top 36.0 ps | lane sign-off 21, top sign-off 35 | met |
-| Slew, capacitance | Liberty's and the SDC's | clean at both levels (top: worst slew 317.9 ps against 320 at SS) | lane sign-off 21, top sign-off 35 | met |
-| SLVT share | at most 35% per level | lane 14.4%, top 12.9% | `make checks-final` | met |
+| `core_clk` period, lane | 937 ps | setup +18.5 ps, hold +10.5 ps | lane sign-off 22 | met |
+| `core_clk` period, top | 937 ps | setup +4.8 ps, hold +7.3 ps; flat timing setup +0.21 ps, hold +7.3 ps | top sign-off 37, flat | met |
+| `dma_clk` period | 1,250 ps | met, +143.9 ps in flat timing at SS | top sign-off 37, flat | met |
+| `page_tready` from the clock pin | 534 ps | setup +51.8 ps at SS in func; output delay judged from the pin in func, shift and capture | top sign-off 37 | met |
+| Page and output stream delays from the mean arrival | 375 ps, 560 ps | port budgets met in every mode | top sign-off 37 | met |
+| Core insertion delay | at most 595 ps | 545.5 in the lanes, 556.7 at the top ps (SS) | flat | met |
+| Core skew, lanes and top | at most 100 ps | 62.2 ps (SS) with the four port registers left out | flat | met |
+| Port-register skew | 5% of the period | lane 18.5 ps, top 21.0 ps (limit 46.9) | lane sign-off 22, top sign-off 37 | met |
+| Clock-pin slew at TT | at most 60 ps | lane 34.5 ps, top 33.8 ps | lane sign-off 22, top sign-off 37 | met |
+| Slew, capacitance | Liberty's and the SDC's | clean at both levels (top: worst slew 318.4 ps against 320 at SS) | lane sign-off 22, top sign-off 37 | met |
+| SLVT share | at most 35% per level | lane 14.4%, top 16.1% | `make checks-final` | met |
 | Approved cell list | no barred master | both final netlists pass | `make checks-final` | met |
-| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 21, top sign-off 35 | met |
-| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 21, top sign-off 35 | met |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.359% and 0.476%; top 5.07% and 2.99% on the lumped rows | lane sign-off 21, top sign-off 35 | lane met, top open (tool) |
-| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 21, top sign-off 35 | met |
+| Outline | lane 12,564 um2, top 95,188 um2 | 85.536 x 146.880 um, 436.320 x 218.160 um | lane sign-off 22, top sign-off 37 | met |
+| Routing layers | lanes to M5, top to M7, M8 and M9 power | no lane net above M5, no top signal net above M7 | lane sign-off 22, top sign-off 37 | met |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.359% and 0.476%; top 5.07% and 2.99% on the lumped rows | lane sign-off 22, top sign-off 37 | lane met, top open (tool) |
+| DRC, LVS | no class beyond a stock block's | clean at both levels | lane sign-off 22, top sign-off 37 | met |
 | Scan chains | at most 800 flops, none crossing a partition | lane 6 chains of 743, top 28 chains, shift simulation passes | `make scan-sim` | met |
-| Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload (lane sign-off 21) | met |
-| Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate (lane sign-off 21) | met |
-| Power | none set | lane 27.8 mW at TT on the workload; top 134.6 mW | lane sign-off 21, top sign-off 35 | measured |
-| Cells | about 112,000 | 113,014 after synthesis (4 x 21,629 + 26,498) | lane sign-off 21, top sign-off 35 | see the specification |
+| Lane throughput | at least 1.0 beat a cycle | 1.000 | testbench run workload (lane sign-off 22) | met |
+| Merge rate | at most 2.0 cycles an entry | 2.00 | testbench run merge_rate (lane sign-off 22) | met |
+| Power | none set | lane 27.8 mW at TT on the workload; top 134.6 mW | lane sign-off 22, top sign-off 37 | measured |
+| Cells | about 112,000 | 112,756 after synthesis (4 x 21,629 + 26,240) | lane sign-off 22, top sign-off 37 | within 1% of the estimate |
 
 ## Release 1.0
 
@@ -132,12 +128,12 @@ after installing pytest:
     make ci floorplan-check-lane
 
 `eco/top_route_16/` holds the ECO stage's sizing and hold step and its constraints for `page*_tready`
-as they made top route 16, the layout of record. They run at commit 0afc907, where they stood at
+as they made top route 16. They run at commit 0afc907, where they stood at
 `flow/kvs_top/size_eco.tcl` and `constraints/kvs_top/eco.sdc`. The flow of HEAD no longer needs them,
 since `page*_tready` counts from the pin in every mode, and neither the build nor CI reads them.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs `signoff run` at the lane and then
-at the top, and then the project's own checks. It takes about 3 hours and runs outside CI. The stages,
+at the top, and then the project's own checks. It takes about 3 to 4 hours with 8 threads and runs outside CI. The stages,
 the own checks and their self-tests are described in the Shufflet-KVS build flow.
 
 ## Hand-off
