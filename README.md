@@ -57,14 +57,14 @@ lanes' pins, 1.185% and 1.098% at worst among the top's own instances.
 ### Open items
 
 - The top's drop rows: the tool lumps each lane's current on one row (above).
-- Thin figures: flat setup +0.21 ps at SS (the merges' loop from a lane's `head_valid` and
-  `progress_key` into a merge's `lower_first`; sign-off's own timing +4.8 ps on the same loop); the top's
+- Thin figures: flat setup +0.21 ps at SS (the merges' loop, `u_lane3`'s `progress_key[3]` into merge 3's
+  `lower_first[4]`; sign-off's own timing +4.8 ps on the same path); the top's
   worst slew 318.4 ps against 320; the top's hold +7.3 ps at FF; the lane's drop on VSS 0.476% against
   0.5%, at a delay buffer of the lane's tree.
 - `make signoff` from a clean checkout of HEAD has not run: the layout of record was built in the two
   steps above, and its lane with 6 threads.
 
-The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 22),
+The run records are in `runs/`: "Lane clock tree, routing and sign-off" (lane sign-offs 14 to 21; lane sign-off 22 is recorded with top route 23),
 "Top placement, clock tree and routing" (top routes 16 to 23) and "Testbench, coverage and mutants".
 
 ## Targets and results
