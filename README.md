@@ -34,12 +34,14 @@ RTL before the mend and passes on HEAD:
 2. The top: `make signoff THREADS=8` at ce5550f in a copy of that lane's build folder, where make found
    the lane up to date and built the top from its synthesis to its own checks. The checkout moved to
    5c2f071 before the sign-off runs (a testbench change that no stage reads). Top sign-off 37 then ran
-   with `--record` at 7426c89, after the pending rows that top sign-off 36 asked to remove were removed.
+   with `--record` at 7426c89, after the pending rows that top sign-off 36 asked to remove were removed,
+   and top sign-off 38 compared the layout with that record.
 
 | Level | Run | Result |
 |---|---|---|
 | `kvs_lane` | lane sign-off 22 (`make signoff`'s lane run), excerpt `runs/lane_signoff_22.txt` | SIGNOFF PASS, 29 checks, record check passes (setup +18.5 ps, hold +10.5 ps, port-register skew 18.5 ps, drop 0.359% and 0.476%) |
-| `kvs_top` | top sign-off 37 (`--record`), excerpt `runs/top_signoff_37.txt` | SIGNOFF OPEN: 28 checks pass, open only the drop rows (tool); setup +4.8 ps, hold +7.3 ps. Its record check was not applicable, since this run wrote the record |
+| `kvs_top` | top sign-off 38, excerpt `runs/top_signoff_38.txt` | SIGNOFF OPEN: 29 checks pass, the record check included; open only the drop rows (tool); setup +4.8 ps, hold +7.3 ps |
+| `kvs_top` | top sign-off 37 (`--record`), excerpt `runs/top_signoff_37.txt` | SIGNOFF OPEN with the same figures: 28 checks pass; its record check was not applicable, since this run wrote the record |
 | `kvs_top` | top sign-off 36 (`make signoff`'s top run), excerpt `runs/top_signoff_36.txt` | SIGNOFF FAIL: the sdc check asked for the removal of the `page*_tready` test-mode pending rows, which nothing failed under, and the record moved with the new layout |
 | Own checks | `make -k own-checks`, part of the same `make signoff` | all pass: flat timing (setup +0.21 ps at SS, hold +7.3 ps at FF, insertion 556.7 ps, skew 62.2 ps), the RTL and gate-level four-state runs, the reset proof and its self-test, scan shift at both levels, cell list, Vt mix and flop masters, floorplan, drop at the lanes' pins, views of both levels |
 
